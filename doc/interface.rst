@@ -1,0 +1,172 @@
+Blit engine interface
+=====================
+
+All ports are synchronous to ``clk`` except the ring ports, which are
+synchronous to ``ring_clk``. Every stream port follows AXI4-Stream: a beat
+moves on a rising edge where tvalid and tready are both high, and a source
+never withdraws tvalid or changes its payload until the beat has moved.
+
+Ports
+-----
+
+=====================  =====  =====  ========  ===============================================
+Port                   Dir    Bits   Edge      Use
+=====================  =====  =====  ========  ===============================================
+clk                    in     1      west      core clock, 1.0 GHz
+rst_n                  in     1      west      core reset, active low, asynchronous assertion
+scan_en                in     1      west      scan shift enable, also the clock gates' test enable
+scan_in                in     17    west      scan chain inputs, bit 16 is the ring chain
+span_tvalid            in     1      west      span beat valid
+span_tready            out    1      west      span beat accepted
+span_tdata             in     192    west      six RGBA8888 pixels
+span_tstrb             in     24     west      byte strobes of span_tdata
+span_tlast             in     1      west      last beat of a tile row, not checked
+cin_tvalid             in     1      west      compressed word valid
+cin_tready             out    1      west      compressed word accepted
+cin_tdata              in     128    west      compressed word
+cin_tdest              in     3      west      pipe (bit 2) and column (bits 1:0) of the word
+cin_tlast              in     1      west      last word of a pipe's tile row
+cout_tvalid            out    1      east      compressed word valid
+cout_tready            in     1      east      compressed word accepted
+cout_tdata             out    128    east      compressed word
+cout_tdest             out    3      east      pipe (bit 2) and column (bits 1:0) of the word
+cout_tlast             out    1      east      last word of a pipe's tile row
+rret_in_data           in     256    north     read-return data
+rret_in_side           in     32     north     read-return sideband
+rret_out_data          out    256    south     rret_in_data two cycles later
+rret_out_side          out    32     south     rret_in_side two cycles later
+ring_clk               in     1      east      ring clock, 200 MHz
+ring_rst_n             in     1      east      ring reset, active low, asynchronous assertion
+ring_in_valid          in     1      east      ring word valid
+ring_in_cmd            in     2      east      ring command
+ring_in_hop            in     4      east      hop count
+ring_in_addr           in     8      east      register address
+ring_in_data           in     32     east      write data or read response
+ring_out_valid         out    1      east      forwarded ring word valid
+ring_out_cmd           out    2      east      forwarded command
+ring_out_hop           out    4      east      forwarded hop count
+ring_out_addr          out    8      east      forwarded address
+ring_out_data          out    32     east      forwarded data
+scan_out               out    17     east      scan chain outputs, bit 16 is the ring chain
+=====================  =====  =====  ========  ===============================================
+
+Span input
+----------
+
+Each span beat carries one group of pixels for each pipe: bits 95:0 for pipe 0
+and 191:96 for pipe 1, pixel j of the group at bits 32 j + 31 to 32 j of its
+half. A pixel holds R in bits 7:0, G in 15:8, B in 23:16 and A in 31:24, and
+its strobes are the four matching bits of ``span_tstrb``. Beats come in slot
+order: tile row, then group, then column 0, 1 and 2. A disabled pipe's half is
+ignored. The pixels of a short last group that are not real are ignored. One
+beat is taken for each admitted slot.
+
+Compressed input
+----------------
+
+Each word carries its pipe and column in ``cin_tdest``. The source sends each
+pipe's words in that slice stream's demand order (see the specification) and
+alternates strictly between the two pipes, word by word, while both have words
+left in the job, waiting for the stream whose turn it is. With one pipe
+enabled, only its words are sent. ``cin_tlast`` is high on the last word of
+each tile row of each pipe.
+
+The compressed input port is checked word by word:
+
+=============================================  ===========================================
+Case                                           Outcome
+=============================================  ===========================================
+tdest pipe is a disabled pipe                  word dropped, tag error set
+tdest column differs from the demanding one    word used as the demanded column's, tag error set
+tlast differs from the word's position         word used, tile-end error set
+word after the pipe's last word of the job     word dropped, tile-end error set
+=============================================  ===========================================
+
+Compressed output
+-----------------
+
+Each pipe's words leave in its slice stream's demand order, with ``cout_tdest``
+and ``cout_tlast`` as on the input. Words of the two pipes are interleaved in
+a free order. ``cout_tready`` can fall at any time. The pipes then fill their
+output buffers and the slot sequencer stops admitting slots, and no word is
+lost.
+
+Read-return pass-through
+------------------------
+
+``rret_out_data`` and ``rret_out_side`` equal ``rret_in_data`` and
+``rret_in_side`` exactly two ``clk`` cycles earlier. There is no handshake and
+no reset: the bus keeps flowing through a core reset.
+
+Register ring
+-------------
+
+A ring word is valid, cmd, hop, addr and data. Each word on ``ring_in`` leaves
+on ``ring_out`` one ``ring_clk`` cycle later, through a register stage that has
+no reset.
+
+=====  ==============  ==========================================================
+cmd    Meaning         Node with hop = 0
+=====  ==============  ==========================================================
+0      none            forwarded, hop decremented
+1      write           writes the register, leaves as cmd 3 with the same data
+2      read            leaves as cmd 3 with the register's value in data
+3      response        forwarded, hop decremented
+=====  ==============  ==========================================================
+
+A word with hop other than 0 is forwarded with hop decremented, whatever its
+command. A served word leaves with hop 15. While ``ring_rst_n`` is asserted, a
+write or read with hop = 0 is dropped (``ring_out_valid`` low in its cycle),
+and every other word is forwarded as usual.
+
+Registers
+---------
+
+Addresses are word addresses on the ring. Reads of unused addresses return 0
+and writes to them are ignored. Every register resets to 0 on the ring reset.
+
+=====  ========  ======  =====================================================
+Addr   Name      Access  Fields
+=====  ========  ======  =====================================================
+0x00   ID        RO      0x424C5401
+0x01   CONTROL   WO      bit 0: start a job
+0x02   STATUS    RO      bit 0 busy, bit 1 done, bit 2 core in reset
+0x03   ERROR     RW1C    bit 0 tag, bit 1 tile end, bit 2 geometry, bit 3 write while busy, bit 4 start during core reset
+0x04   PIPES     RW      bits 1:0 pipe enables
+0x05   OP        RW      bit 4 blend, bits 3:0 raster op code
+0x06   WIDTH     RW      bits 7:0 W
+0x07   HEIGHT    RW      bits 7:0 H
+0x08   ROWS      RW      bits 11:0 R
+=====  ========  ======  =====================================================
+
+Writing 1 to CONTROL bit 0 starts a job when the block is idle, no error bit is
+set, the geometry is legal and the core is out of reset. Otherwise:
+
+==============================================  ====================================
+Case                                            Outcome
+==============================================  ====================================
+start while busy                                ignored, write-while-busy error set
+start with an error bit set                     ignored
+start with an illegal geometry                  ignored, geometry error set
+start while the core is in reset                ignored, start-during-reset error set
+write to PIPES, OP, WIDTH, HEIGHT or ROWS       ignored, write-while-busy error set
+while busy
+core reset during a job                         job aborted, busy falls, done stays
+                                                low, start-during-reset error set
+ring reset during a job                         job completes in the core, not reported
+==============================================  ====================================
+
+STATUS busy is high from an accepted start until the core reports the job
+complete, which is after the last output word of every enabled pipe has left
+on ``cout``. Done is set then and cleared by the next accepted start. A read of
+STATUS in the same ring cycle as a start returns the state before the start.
+ERROR bits are set by the core or the ring and cleared by writing 1 to them.
+The core's errors cross as synchronized levels and are held in the ring domain.
+
+Start and completion cross between the domains by a four-phase handshake. The
+ring raises a request with the job's configuration held stable. The core
+captures the configuration on the request's rising edge, runs the job and
+raises its acknowledge when the job is complete. The ring then lowers the
+request and the core lowers the acknowledge. Both sides reset to idle. The
+core also raises a core-reset indication from its reset until the ring has
+seen it.

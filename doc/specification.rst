@@ -1,0 +1,344 @@
+Blit engine specification
+=========================
+
+The blit engine composes overlay layers into a compressed framebuffer. Each of
+its two slice pipes reads a compressed slice of the destination surface,
+decodes one group of three pixels per cycle, combines each pixel with the
+matching pixel of an RGBA span, and encodes the result again at exactly 8 bits
+per pixel. With both pipes the block moves 6 pixels per cycle at 1.0 GHz. The
+block also carries the fabric's 288-bit read-return bus from its north edge to
+its south edge through two register stages, and it is configured over the
+chip's register ring.
+
+The block is one flat macro, ``blit_engine``. The parameter ``PIPES`` is 2.
+Ports and registers are given in :doc:`interface`.
+
+Surface format
+--------------
+
+A surface is cut into tile columns of W pixels and tile rows of H lines. One W
+and one H hold for a whole job. Three adjacent tile columns form a slice, and
+a job codes one slice per enabled pipe over R tile rows. Each tile of each
+column is coded on its own, so prediction and rate control restart at the top
+of every tile.
+
+A job's geometry is legal when all of these hold. Any other geometry sets the
+geometry error and the job does not start.
+
+========================  ==========================================
+Quantity                  Rule
+========================  ==========================================
+W                         24 to 128
+H                         1 to 255
+W x H                     a multiple of 16
+G = ceil(W x H / 3)       at least N = 17 groups in each tile column
+R                         1 to 4095
+pipe enables              at least one pipe
+========================  ==========================================
+
+A 3,840 x 3,840 surface is 30 columns of 128 pixels, so 10 slices, for
+example with H = 8 and R = 480.
+
+Pixels and groups
+~~~~~~~~~~~~~~~~~
+
+The pixels of a tile column are numbered i = y x W + x in raster order. A
+group holds pixels 3g, 3g + 1 and 3g + 2, so a group can run across a line
+end. Only the last group of a tile column can be short. Its missing pixels are
+filled by repeating its last real pixel before the encoder, and they are coded
+like real pixels. The decoder produces them too, and they are discarded.
+
+The drain of a group is 8 bits for each real pixel: 24 for a full group, 8 or
+16 for a short last group.
+
+Word lengths
+~~~~~~~~~~~~
+
+Every word length follows the format-propagation rules of *Fixed-point
+refinement of digital signal processing systems*, section 2.2: a sum or
+difference takes one more integer bit than its wider operand unless its range
+is known to be smaller, and a product takes the sum of its operands' widths.
+All values are integers (no fractional bits).
+
+============================  =======  ==================  =================
+Value                         Bits     Range               Format
+============================  =======  ==================  =================
+R, G, B, A                    8        0 to 255            unsigned
+Y                             8        0 to 255            unsigned
+Co, Cg                        9        -256 to 255         two's complement
+a + b - c (Y)                 10       -255 to 510         two's complement
+a + b - c (Co, Cg)            11       -766 to 765         two's complement
+prediction P (Y)              8        0 to 255            unsigned
+prediction P (Co, Cg)         9        -256 to 255         two's complement
+residual x - P (Y)            9        -255 to 255         two's complement
+residual x - P (Co, Cg)       10       -511 to 511         two's complement
+rounded residual (Y)          9        as its shift gives  two's complement
+quantized residual q          size     see below           two's complement
+P + (q << s) (Y)              10       before saturation   two's complement
+P + (q << s) (Co, Cg)         11       before saturation   two's complement
+inverse transform t           10       -128 to 383         two's complement
+inverse G, B, R               11       before the clamp    two's complement
+blend sum x                   16       0 to 65,025         unsigned
+fullness F                    8        0 to 192            unsigned
+effective fullness F_eff      9        0 to 379            unsigned
+group code length             7        3 to 111            unsigned
+============================  =======  ==================  =================
+
+Colour transform
+~~~~~~~~~~~~~~~~
+
+The encoder converts RGB888 to YCoCg-R. Shifts are arithmetic, which is the
+truncation of section 2.3 of the same reference::
+
+    Co = R - B
+    t  = B + (Co >>> 1)
+    Cg = G - t
+    Y  = t + (Cg >>> 1)
+
+The decoder inverts it and then clamps each colour to 0 to 255, because
+reconstructed Y, Co and Cg that are each in range can still give a colour
+outside it::
+
+    t = Y - (Cg >>> 1)
+    G = clamp(Cg + t)
+    B = clamp(t - (Co >>> 1))
+    R = clamp(B_unclamped + Co)
+
+For example Y = 255, Co = 0, Cg = 6 gives t = 252, G = 258 and R = B = 252,
+and the clamp makes G = 255. Without it, G would wrap to 2.
+
+Prediction
+~~~~~~~~~~
+
+Each pixel and component is predicted by the median of a, b and a + b - c.
+Here a is the last reconstructed pixel of the previous group of the same
+column, b the reconstructed pixel above (i - W) and c the one above and to the
+left (i - W - 1). All three pixels of a group use the same a.
+
+=========================================  ==================================
+Pixel                                      Prediction
+=========================================  ==================================
+first group of a tile                      mid-grey: Y = 128, Co = 0, Cg = 0
+other pixels on the tile's first line      a
+start of a line below the first (x = 0)    b
+every other pixel                          median(a, b, a + b - c)
+=========================================  ==================================
+
+The median always lies between a and b, so the prediction needs no
+saturation.
+
+Quantization
+~~~~~~~~~~~~
+
+A group has one quantization parameter QP from 0 to 7. The QP gives a shift s
+and a size cap for each component.
+
+====  =========  ===========  =========  ===========  ===========
+QP    s (Y)      s (Co, Cg)   cap (Y)    cap (Co,Cg)  MAXBITS
+====  =========  ===========  =========  ===========  ===========
+0     0          0            9          10           111
+1     1          1            8          9            102
+2     2          2            7          8            93
+3     3          3            6          7            84
+4     4          4            5          6            75
+5     5          5            4          5            66
+6     6          6            3          4            57
+7     n/a        n/a          0          0            12
+====  =========  ===========  =========  ===========  ===========
+
+The residual r = x - P is rounded by the conventional rounding of *Fixed-point
+refinement of digital signal processing systems*, section 2.3, and then
+saturated to the cap's two's-complement range as in section 2.4::
+
+    q  = sat_cap((r + 2^(s-1)) >>> s)     for s > 0
+    q  = sat_cap(r)                       for s = 0
+    x' = sat_range(P + (q << s))
+
+A cap of c bits holds -2^(c-1) to 2^(c-1) - 1, and a cap of 0 holds only 0.
+At QP 7 every residual is 0 and x' = P. The reconstructed value x' saturates
+to 0 to 255 for Y and to -256 to 255 for Co and Cg. MAXBITS is the longest
+group code at that QP: 3 x 8 + 3 x cap(Y) + 6 x cap(Co, Cg), or 12 at QP 7.
+
+Residual code
+~~~~~~~~~~~~~
+
+The size of a component in a group is the smallest n that holds all three of
+its quantized residuals in n-bit two's complement, and 0 when all three are
+zero. Size is coded against the size of the same component in the previous
+group of the column, which is 0 at the start of every tile. The prefix is
+the first match in this table, read from the top.
+
+================  =================  ======
+Condition         Prefix bits        Length
+================  =================  ======
+same size         0                  1
+one larger        1 0                2
+one smaller       1 1 0              3
+size 0            1 1 1 0            4
+any other size    1 1 1 1 n0 n1 n2   8
+                  n3
+================  =================  ======
+
+The four bits n0 to n3 give the size, least significant bit first. A
+component's code is its prefix and then its three residuals, for pixels 0, 1
+and 2 of the group, each in size bits. The group code is the Y code, then the
+Co code, then the Cg code. The longest group code is 111 bits, so MAXGROUP is
+112.
+
+Every field goes into the stream least significant bit first, and the prefix
+bits go in the order shown. A column's stream fills 128-bit words from bit 0
+upwards.
+
+Rate control
+~~~~~~~~~~~~
+
+Each tile column keeps a buffer model with fullness F, which starts at 0. A
+group of code length L and drain D moves it to::
+
+    F' = max(F + L - D, 0)
+
+When F + L - D is negative, the encoder appends D - F - L zero bits after the
+group code (the padding), so the group takes C = L + max(D - F - L, 0) bits of
+the stream. The decoder computes the same padding from its own mirror of F
+and skips it.
+
+The QP of each group is set from F before the group and from the number of
+groups r that remain in the tile column, the group itself included::
+
+    r <= 2:  QP = 7
+    r >= 3:  F_eff = F + max(0, 211 - 12 r)
+             QP = the lowest q with F_eff <= T[q], else 7
+
+with the threshold table T = 105, 114, 123, 132, 141, 150, 159 for QP 0 to 6.
+Each threshold is FMAX + 24 - MAXBITS(q) with FMAX = 192, so a group coded at
+that QP can never take F above the limit. Over the last N = 17 groups of a
+tile column the limit falls by 12 bits a group, to 12 r - 19 after the group
+with r remaining, so F is at most 17 before the second-to-last group. The
+last two groups are coded at QP 7. The second-to-last takes at most 12 bits,
+so F is at most 5 before the last group, and the last group has all sizes 0
+and takes exactly 3 bits against a drain of at least 8. F therefore ends at 0
+after padding, and every tile column codes to exactly W x H x 8 bits, which
+is W x H / 16 words.
+
+The bound holds for a one-pixel last group (W = 128 and H = 8, 32 or 128
+leave one), whose 3-bit code stays under its drain of 8.
+
+Stream multiplexing
+~~~~~~~~~~~~~~~~~~~
+
+The three columns of a slice share one stream of 128-bit words, and every word
+belongs to one column. Words are stored in the order in which the decoder asks
+for them. The order is defined on the sequence of groups (column 0 group 0,
+column 1 group 0, column 2 group 0, column 0 group 1 and so on), never on
+cycles. Before each group, the decoder asks for the next word of that group's
+column when the column holds fewer than MAXGROUP bits and its tile column
+still has words left. A column then holds at most 239 bits. The encoder runs
+the same rule on its own group lengths C to choose its output order. Because
+every tile column ends with F = 0, every tile column ends with no bits held,
+and the next tile row starts clean.
+
+Slice pipe
+----------
+
+A pipe takes its three columns in turn, one group per admitted slot. A bubble
+holds the rotation, so the column that missed its slot takes the next admitted
+one, and a column's groups are never less than three cycles apart. Both codecs
+close two loops on that rotation. The last reconstructed pixel of a group
+becomes the column's next a, and the code length of a group sets the column's
+next QP and, in the decoder, moves its aligner window. Each loop has three
+register stages, and its state is kept for each column in registers written
+only in that column's slot.
+
+The two pipes run in lock step. The slot sequencer admits a slot to every
+active pipe when the span beat is valid, when the decoder of each active pipe
+holds the bits for the group (MAXGROUP bits, or all that remain of the tile
+column), and when each output buffer has room. Otherwise it inserts a bubble
+in all of them. Nothing stalls after admission.
+
+Combiner
+~~~~~~~~
+
+The operation register selects a raster op or the blend. A raster op with code
+OP (4 bits) computes every bit of R, G and B as OP[2 s + d], where s is the
+span bit and d the decoded bit. So OP = 0xC copies the span, 0xA keeps the
+destination, 0x6 is exclusive or and 0x0 clears. The blend computes each of R,
+G and B as::
+
+    x   = s x a + d x (255 - a)
+    out = (x + 128 + ((x + 128) >> 8)) >> 8
+
+which equals x / 255 rounded to the nearest integer, exactly, for every s, d
+and a. A span pixel whose four strobes are all low leaves the decoded pixel
+unchanged, whatever the operation.
+
+Memories
+~~~~~~~~
+
+Each pipe has five two-port register files. The decoder and encoder line stores
+each pair two 128 x 64 macros as one 128-bit entry, which holds four
+reconstructed pixels of 26 bits (Y, Co, Cg). The line store is a first-in
+first-out delay of exactly W pixels for each column, with a circular region of
+42 entries for each column. The output buffer is one 64 x 64 macro holding
+three column queues of 64-bit halves of output words, 10 words a column.
+
+Buffer sizes
+~~~~~~~~~~~~
+
+The input FIFO of each pipe must hold the drift between the pipes' demands.
+A column's aligner holds at most 239 bits, and its fullness reaches FMAX =
+192, so a column's demand can run ahead of its drain by at most 2 x 192 + 2 x
+240 = 864 bits, and three columns by 2,592 bits, 20.25 words. The FIFO holds
+24 words, which covers that with a margin of three words for the word in
+flight at the port and the aligners' fetch latency.
+
+The output buffer reserves room for every group in flight at 111 bits. Three
+columns that restart at F = 0 can code 984 bits in 9 slots while the 64-bit
+write port of the macro takes 576, so a staging queue of 14 halves (896 bits)
+in flops sits ahead of the macro.
+
+Interfaces
+----------
+
+The compressed input port carries both pipes' streams. The source sends the
+words of each slice stream in that stream's demand order. While both pipes
+have words left in the job, it alternates strictly between them, word by word,
+and it waits for the stream whose turn it is, even when the other stream has
+a word ready. This keeps the drift inside the FIFO depth derived above.
+
+Clocks, resets and modes
+------------------------
+
+The core clock ``clk`` runs at 1.0 ns and the ring clock ``ring_clk`` at 5.0
+ns, asynchronous to it. In the scan shift mode ``shift``, ``scan_en`` is high
+and both clocks run at 10 ns.
+
+Each reset is asserted asynchronously into its own synchronizer, which releases
+it on its clock. Two further register stages without reset follow it, and only
+their output drives the synchronous resets and the forced clock-gate enables,
+so the assertion of a reset is also synchronous and timed. Every gate enable
+is forced on while its domain's reset is asserted, so gated flops see it.
+
+A core reset alone stops the pipes, empties every FIFO and queue, lowers
+``span_tready``, ``cin_tready`` and ``cout_tvalid``, and aborts any job. The
+ring then reports the core as in reset, withdraws a pending start and sets the
+error bit for a start during core reset. After the core reset ends, the core
+ignores the start request until it has seen it low, so a request from before
+the reset can never start a job. The pass-through stages have no reset and
+keep flowing.
+
+A ring reset alone clears the ring registers. Words addressed to this node are
+dropped during the reset, and all others are forwarded with their hop count
+decremented. A running job completes on the configuration the core captured
+at start, and its completion is not reported.
+
+Test and clock gating
+---------------------
+
+Scan uses 16 chains on ``clk`` and one on ``ring_clk``, stitched by location
+from west to east. Clock gates stop each pipe when it has no job, each
+pipeline stage on its valid bit, each FIFO entry on its write, and each 32-bit
+slice of the pass-through when its next value equals its present one. Every
+gate enable comes from a flop one cycle ahead, except the first pass-through
+stage's, which compares the input port with the stage in the same cycle. The
+blend operand registers load only on a valid blend slot, so the multipliers
+hold still in raster-op mode and when idle.
