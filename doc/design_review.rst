@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+and a second set of cases was found later by reading the plan and the
+requirements. Each finding below was worked through the plan and then fixed in
+the specification. The last column names the test or run that covers it, and
+its state is in the README.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Groups confined to a line: W = 128, H = 8 gives 43 groups a line, and a
+       24-bit drain codes a tile column to 8,256 bits against 8,192.
+     - serious
+     - The drain is 8 bits for each real pixel, and groups run across line
+       ends, so only the last group of a tile column is short.
+     - model test ``test_tile_size_exact`` (W = 24, 127, 128); bench runs
+       ``stalls`` (cases narrow, odd) and ``workload``
+   * - DR-2
+     - 6 pixels per cycle out of reach at W = 128: 43 slots for 128 pixels.
+     - serious
+     - Groups are three consecutive pixels in raster order; the line store is
+       a delay of W pixels in four-pixel entries.
+     - bench run ``workload``, figure px_per_kcycle against 5,970
+   * - DR-3
+     - W = 126, H = 8: the demand rule asks for a 64th word that never comes.
+     - serious
+     - A column asks only while its tile column has words left; admission at
+       a tile's end waits only for the bits that remain; W x H is a multiple
+       of 16.
+     - bench runs with one and several tile rows (``rops``, ``stress``,
+       ``workload``) complete with every word consumed
+   * - DR-4
+     - A bubble in column 0's cycle let column 1 take column 0's span pixels.
+     - serious
+     - The order is defined on the sequence of groups, and a bubble holds the
+       rotation.
+     - bench run ``stalls``
+   * - DR-5
+     - W = 24 cannot end the rate model empty from F = 256.
+     - serious
+     - The limit falls over the last 17 groups, the last two groups are coded
+       at QP 7, FMAX is 192.
+     - model test ``test_noise_then_flat_ends_empty``; bench run ``stress``
+   * - DR-6
+     - A 12-word input FIFO deadlocks the lock-stepped pipes on flat content
+       against noise.
+     - serious
+     - 24 words a pipe, derived in the specification.
+     - model test ``test_drift_fits_fifo``; bench run ``stress`` (case drift)
+   * - DR-7
+     - The macro's 64-bit write port cannot take a 984-bit restart burst.
+     - serious
+     - A staging queue of 14 halves ahead of the macro, counted in the room
+       check.
+     - bench runs ``stress`` and ``stalls`` (east port stopped at random)
+   * - DR-8
+     - A gated pipe keeps its clock stopped through reset.
+     - serious
+     - Every gate enable is forced on while its domain's reset is asserted.
+     - gate-level runs from random starts; four-state simulation after reset
+   * - DR-9
+     - Toggle crossings reported an aborted job as complete and started a
+       stale job after a core reset.
+     - serious
+     - Four-phase level handshakes that reset to idle; a start during core
+       reset sets an error bit.
+     - bench run ``resets``
+   * - DR-10
+     - A ring node in reset dropped words for the next node.
+     - serious
+     - Forwarding stage without reset; only words for this node are dropped.
+     - bench run ``ring``
+   * - DR-11
+     - The sizing rule could choose one pipe.
+     - serious
+     - PIPES stays 2; the first synthesis sizes the outline.
+     - bench run ``workload``, throughput goal
+   * - DR-12
+     - The cell limit is twice the estimate, so a 90,000-cell netlist passes.
+     - serious, not adopted
+     - The limit stays a ceiling. Each synthesis records its cell count in
+       runs/ against the planned size.
+     - runs/ table
+   * - DR-13
+     - The first pass-through enable does not come from a flop.
+     - minor
+     - The one written exception, with about 350 ps for a 32-bit compare.
+     - placed and routed timing of the pass-through gates
+
+Cases of the second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - The source sends only pipe 0's words while pipe 1's memory read is
+       late. Pipe 0's FIFO fills, its next word waits at the port, and pipe
+       1's data can never arrive, so the block hangs.
+     - serious
+     - The source alternates strictly and waits for the stream whose turn it
+       is until that stream's last word of the job (:doc:`interface`).
+     - bench run ``late``
+   * - SR-2
+     - A start written just before a core reset leaves the request high, and
+       the idle core starts it when the reset ends.
+     - serious
+     - After reset the core ignores the request until it has seen it low. The
+       core-reset indication is held until the ring has seen it, and the ring
+       then withdraws the request and sets an error bit.
+     - bench run ``resets``
+   * - SR-3
+     - Reconstructed Y = 255, Co = 0, Cg = 6 inverts to G = 258, which wraps
+       to 2 in 8 bits.
+     - serious
+     - R, G and B are clamped to 0 to 255 after the inverse transform.
+     - model test ``test_white_clamp``; every bench run compares against the
+       model
+   * - SR-4
+     - A one-pixel last group at the 12-bit end band overruns the tile by 4
+       bits.
+     - serious
+     - Already handled by this specification: the last two groups are coded at
+       QP 7, so the last group has all sizes 0 and takes exactly 3 bits.
+     - model test ``test_one_pixel_last_group``; bench runs ``workload`` and
+       ``stalls`` (case odd)
+   * - SR-5
+     - The asynchronous assertion of the synchronized reset reaches data
+       inputs and live clock-gate enables at any point in the cycle.
+     - serious
+     - Two register stages without reset follow each reset synchronizer, and
+       only their output drives synchronous resets and gate enables.
+     - timing of the reset pipeline; bench run ``resets``
