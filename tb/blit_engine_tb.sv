@@ -1,0 +1,772 @@
+// Self-checking testbench of the blit engine
+module blit_engine_tb;
+  import bench_pkg::*;
+
+  localparam real RING_HALF_PERIOD_NS = 2.5015;
+  localparam real RING_PHASE_NS       = 0.37;
+  localparam real WATCHDOG_NS         = 400000.0;
+
+  // Design ports
+  logic         clk;
+  logic         rst_n;
+  logic         scan_en;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
+  logic         span_tvalid;
+  logic         span_tready;
+  logic [191:0] span_tdata;
+  logic [23:0]  span_tstrb;
+  logic         span_tlast;
+  logic         cin_tvalid;
+  logic         cin_tready;
+  logic [127:0] cin_tdata;
+  logic [2:0]   cin_tdest;
+  logic         cin_tlast;
+  logic         cout_tvalid;
+  logic         cout_tready;
+  logic [127:0] cout_tdata;
+  logic [2:0]   cout_tdest;
+  logic         cout_tlast;
+  logic [255:0] rret_in_data;
+  logic [31:0]  rret_in_side;
+  logic [255:0] rret_out_data;
+  logic [31:0]  rret_out_side;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ring_in_valid;
+  logic [1:0]   ring_in_cmd;
+  logic [3:0]   ring_in_hop;
+  logic [7:0]   ring_in_addr;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [1:0]   ring_out_cmd;
+  logic [3:0]   ring_out_hop;
+  logic [7:0]   ring_out_addr;
+  logic [31:0]  ring_out_data;
+
+  blit_engine dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .span_tvalid    (span_tvalid),
+    .span_tready    (span_tready),
+    .span_tdata     (span_tdata),
+    .span_tstrb     (span_tstrb),
+    .span_tlast     (span_tlast),
+    .cin_tvalid     (cin_tvalid),
+    .cin_tready     (cin_tready),
+    .cin_tdata      (cin_tdata),
+    .cin_tdest      (cin_tdest),
+    .cin_tlast      (cin_tlast),
+    .cout_tvalid    (cout_tvalid),
+    .cout_tready    (cout_tready),
+    .cout_tdata     (cout_tdata),
+    .cout_tdest     (cout_tdest),
+    .cout_tlast     (cout_tlast),
+    .rret_in_data   (rret_in_data),
+    .rret_in_side   (rret_in_side),
+    .rret_out_data  (rret_out_data),
+    .rret_out_side  (rret_out_side),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_cmd    (ring_in_cmd),
+    .ring_in_hop    (ring_in_hop),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_cmd   (ring_out_cmd),
+    .ring_out_hop   (ring_out_hop),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data),
+    .scan_out       (scan_out)
+  );
+
+  span_source span_driver (
+    .clk         (clk),
+    .span_tvalid (span_tvalid),
+    .span_tready (span_tready),
+    .span_tdata  (span_tdata),
+    .span_tstrb  (span_tstrb),
+    .span_tlast  (span_tlast)
+  );
+
+  compressed_source compressed_driver (
+    .clk        (clk),
+    .cin_tvalid (cin_tvalid),
+    .cin_tready (cin_tready),
+    .cin_tdata  (cin_tdata),
+    .cin_tdest  (cin_tdest),
+    .cin_tlast  (cin_tlast)
+  );
+
+  compressed_sink compressed_receiver (
+    .clk         (clk),
+    .cout_tvalid (cout_tvalid),
+    .cout_tready (cout_tready),
+    .cout_tdata  (cout_tdata),
+    .cout_tdest  (cout_tdest),
+    .cout_tlast  (cout_tlast)
+  );
+
+  read_return_checker read_return (
+    .clk           (clk),
+    .rret_in_data  (rret_in_data),
+    .rret_in_side  (rret_in_side),
+    .rret_out_data (rret_out_data),
+    .rret_out_side (rret_out_side)
+  );
+
+  ring_host ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_cmd    (ring_in_cmd),
+    .ring_in_hop    (ring_in_hop),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_cmd   (ring_out_cmd),
+    .ring_out_hop   (ring_out_hop),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Clocks
+  real clk_period_ns;
+
+  initial begin
+    clk = 1'b0;
+    clk_period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(RING_PHASE_NS);
+    forever #(RING_HALF_PERIOD_NS) ring_clk = ~ring_clk;
+  end
+
+  // Core port rules
+  // The reset pipeline delays the assertion by two edges and the release by
+  // at least four, so the ports must be closed from the third edge of
+  // rst_n low through the fourth edge after it rises.
+  int  core_low_edges;
+  int  core_high_edges;
+  bit  job_expected;
+  bit  core_ports_closed;
+
+  initial begin
+    core_low_edges    = 0;
+    core_high_edges   = 0;
+    job_expected      = 1'b0;
+    core_ports_closed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      core_high_edges = core_high_edges + 1;
+      core_low_edges  = 0;
+    end else begin
+      core_low_edges  = core_low_edges + 1;
+      core_high_edges = 0;
+    end
+    if (core_low_edges >= 3) begin
+      core_ports_closed = 1'b1;
+    end else if (core_high_edges > 4) begin
+      core_ports_closed = 1'b0;
+    end
+
+    if (core_ports_closed && (span_tready || cin_tready || cout_tvalid)) begin
+      fail($sformatf("core in reset with span_tready %0d, cin_tready %0d, cout_tvalid %0d",
+                     span_tready, cin_tready, cout_tvalid));
+    end
+    if (!job_expected && span_tvalid && span_tready) begin
+      fail("span beat accepted with no job");
+    end
+    if (!job_expected && cin_tvalid && cin_tready) begin
+      fail("compressed word accepted with no job");
+    end
+    if (!job_expected && cout_tvalid) begin
+      fail("compressed word offered with no job");
+    end
+  end
+
+  // Run bookkeeping
+  job_t  job;
+  string test;
+  int    seed;
+
+  task automatic finish_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic stop_if_failing();
+    if (failures > MAX_FAILURES) begin
+      finish_run();
+    end
+  endtask
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Resets
+  task automatic reset_all();
+    logic [31:0] status;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    core_cycles(40);
+    #0.3;
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    ring.idle(4);
+    for (int tries = 0; tries < 20; tries++) begin
+      ring.read_register(ADDR_STATUS, status);
+      if (!status[STATUS_CORE_RESET]) begin
+        break;
+      end
+    end
+    if (status !== 32'd0) begin
+      fail($sformatf("STATUS reads %08x after reset", status));
+    end
+    ring.expect_register(ADDR_ERROR, 32'd0, "after reset");
+  endtask
+
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    span_driver.halt();
+    compressed_driver.halt();
+    core_cycles(3);
+    job_expected = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+  endtask
+
+  // Cases
+  task automatic load_case(input string name);
+    logic [31:0] fields [0:8];
+    string       path;
+    path = case_file(name, "job.memh");
+    if (!file_exists(path)) begin
+      fail($sformatf("case file %s is missing", path));
+      finish_run();
+    end
+    $readmemh(path, fields);
+    job.pipes         = fields[0];
+    job.op            = fields[1];
+    job.width         = fields[2];
+    job.height        = fields[3];
+    job.rows          = fields[4];
+    job.cin_words     = fields[5];
+    job.span_beats    = fields[6];
+    job.cout_words[0] = fields[7];
+    job.cout_words[1] = fields[8];
+    if (job.span_beats > MAX_SPAN_BEATS || job.cin_words > MAX_CIN_WORDS - 4
+        || job.cout_words[0] > MAX_COUT_WORDS || job.cout_words[1] > MAX_COUT_WORDS) begin
+      fail($sformatf("case %s is larger than the bench holds", name));
+      finish_run();
+    end
+    span_driver.load(name, job.span_beats);
+    compressed_driver.load(name, job.cin_words);
+    compressed_receiver.load(name, job.cout_words[0], job.cout_words[1]);
+  endtask
+
+  task automatic configure(input job_t setting);
+    ring.write_register(ADDR_PIPES, setting.pipes);
+    ring.write_register(ADDR_OP, setting.op);
+    ring.write_register(ADDR_WIDTH, setting.width);
+    ring.write_register(ADDR_HEIGHT, setting.height);
+    ring.write_register(ADDR_ROWS, setting.rows);
+  endtask
+
+  task automatic begin_traffic(input int span_percent, input int cin_percent, input int ready_percent);
+    compressed_receiver.set_ready(ready_percent);
+    span_driver.begin_stream(span_percent);
+    compressed_driver.begin_stream(cin_percent);
+  endtask
+
+  task automatic start_job();
+    logic [31:0] status;
+    job_expected = 1'b1;
+    ring.write_register(ADDR_CONTROL, 32'd1);
+    ring.read_register(ADDR_STATUS, status);
+    if (!status[STATUS_BUSY] || status[STATUS_DONE]) begin
+      fail($sformatf("STATUS reads %08x after an accepted start", status));
+    end
+  endtask
+
+  // Start refused: nothing may be taken while the sources offer data
+  task automatic expect_start_ignored(input logic [31:0] status_before, input string what);
+    logic [31:0] status;
+    job_expected = 1'b0;
+    ring.write_register(ADDR_CONTROL, 32'd1);
+    ring.read_register(ADDR_STATUS, status);
+    if (status !== status_before) begin
+      fail($sformatf("%s: STATUS reads %08x after an ignored start, expected %08x", what, status, status_before));
+    end
+  endtask
+
+  function automatic int job_timeout_cycles();
+    return 8 * job.span_beats + 4 * job.cin_words + 4000;
+  endfunction
+
+  task automatic wait_until_idle(input string what);
+    logic [31:0] status;
+    longint      limit;
+    limit = longint'($time) + longint'(job_timeout_cycles() * clk_period_ns);
+    status = 32'd1;
+    while (status[STATUS_BUSY]) begin
+      ring.idle(4);
+      ring.read_register(ADDR_STATUS, status);
+      stop_if_failing();
+      if ($time > limit) begin
+        fail($sformatf("%s: job still busy, span %0d of %0d, cin %0d of %0d, cout %0d+%0d of %0d+%0d", what,
+                       span_driver.accepted, job.span_beats, compressed_driver.accepted, compressed_driver.word_count,
+                       compressed_receiver.received[0], compressed_receiver.received[1],
+                       job.cout_words[0], job.cout_words[1]));
+        finish_run();
+      end
+    end
+    if (status !== 32'd2) begin
+      fail($sformatf("%s: STATUS reads %08x at the end of the job", what, status));
+    end
+  endtask
+
+  task automatic wait_for_output(input string what);
+    longint limit;
+    limit = longint'($time) + longint'(job_timeout_cycles() * clk_period_ns);
+    while (!compressed_receiver.complete()) begin
+      core_cycles(50);
+      stop_if_failing();
+      if ($time > limit) begin
+        fail($sformatf("%s: output incomplete, span %0d of %0d, cin %0d of %0d, cout %0d+%0d of %0d+%0d", what,
+                       span_driver.accepted, job.span_beats, compressed_driver.accepted, compressed_driver.word_count,
+                       compressed_receiver.received[0], compressed_receiver.received[1],
+                       job.cout_words[0], job.cout_words[1]));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic check_job_end(input string what, input logic [31:0] errors);
+    if (!compressed_receiver.complete()) begin
+      fail($sformatf("%s: job reported complete after %0d+%0d of %0d+%0d words", what,
+                     compressed_receiver.received[0], compressed_receiver.received[1],
+                     job.cout_words[0], job.cout_words[1]));
+    end
+    if (span_driver.accepted != job.span_beats) begin
+      fail($sformatf("%s: %0d span beats taken, expected %0d", what, span_driver.accepted, job.span_beats));
+    end
+    if (compressed_driver.accepted != compressed_driver.word_count) begin
+      fail($sformatf("%s: %0d compressed words taken, expected %0d", what,
+                     compressed_driver.accepted, compressed_driver.word_count));
+    end
+    ring.expect_register(ADDR_ERROR, errors, what);
+    job_expected = 1'b0;
+    span_driver.halt();
+    compressed_driver.halt();
+  endtask
+
+  task automatic run_case(input string name, input int span_percent, input int cin_percent, input int ready_percent);
+    load_case(name);
+    configure(job);
+    begin_traffic(span_percent, cin_percent, ready_percent);
+    start_job();
+    wait_until_idle(name);
+    check_job_end(name, 32'd0);
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    longint cycles;
+    longint pixels;
+    read_return.set_traffic(100);
+    load_case("workload");
+    configure(job);
+    begin_traffic(100, 100, 100);
+    start_job();
+    wait_until_idle("workload");
+    check_job_end("workload", 32'd0);
+
+    // Steady-state rate over the admitted span beats
+    cycles = span_driver.last_accept_cycle - span_driver.first_accept_cycle + 1;
+    pixels = job_pixels(job) * ($countones(job.pipes[1:0]));
+    $display("FIGURE px_per_kcycle %0d", (pixels * 1000) / cycles);
+    $display("FIGURE load_start_ns %0d", longint'(span_driver.first_accept_cycle * clk_period_ns));
+    $display("FIGURE load_end_ns %0d", longint'(span_driver.last_accept_cycle * clk_period_ns));
+  endtask
+
+  task automatic run_idle();
+    read_return.set_traffic(0);
+    load_case("rop_0");
+    begin_traffic(100, 100, 100);
+    core_cycles(3000);
+    ring.expect_register(ADDR_STATUS, 32'd0, "idle");
+    ring.expect_register(ADDR_ERROR, 32'd0, "idle");
+    span_driver.halt();
+    compressed_driver.halt();
+  endtask
+
+  task automatic run_rops();
+    for (int op = 0; op < 16; op++) begin
+      run_case($sformatf("rop_%0d", op), 100, 100, 100);
+    end
+  endtask
+
+  task automatic run_stalls();
+    run_case("narrow", 60, 70, 50);
+    run_case("odd", 75, 50, 40);
+  endtask
+
+  task automatic run_stress();
+    run_case("stress", 100, 100, 100);
+    run_case("drift", 100, 100, 100);
+  endtask
+
+  task automatic run_late();
+    int index;
+    load_case("drift");
+    index = compressed_driver.find_pipe_word(job.cin_words / 4, 0);
+    compressed_driver.hold_before(0, index, 400);
+    index = compressed_driver.find_pipe_word(job.cin_words / 2, 1);
+    compressed_driver.hold_before(1, index, 400);
+    index = compressed_driver.find_pipe_word(3 * job.cin_words / 4, 0);
+    compressed_driver.hold_before(2, index, 150);
+    configure(job);
+    begin_traffic(100, 100, 100);
+    start_job();
+    wait_until_idle("late");
+    check_job_end("late", 32'd0);
+  endtask
+
+  task automatic run_tagerr();
+    int           index;
+    logic [131:0] word;
+
+    // Wrong column on one word of pipe 0
+    load_case("narrow");
+    index = compressed_driver.find_pipe_word(job.cin_words / 2, 0);
+    word = compressed_driver.word_at(index);
+    word[129:128] = (word[129:128] == 2'd2) ? 2'd0 : word[129:128] + 2'd1;
+    compressed_driver.replace_word(index, word);
+    configure(job);
+    begin_traffic(100, 100, 100);
+    start_job();
+    wait_until_idle("column tag");
+    check_job_end("column tag", ERROR_TAG);
+
+    // No start while an error is set
+    load_case("single1");
+    configure(job);
+    begin_traffic(100, 100, 100);
+    expect_start_ignored(32'd2, "start with the tag error set");
+    core_cycles(300);
+    ring.write_register(ADDR_ERROR, ERROR_TAG);
+    ring.expect_register(ADDR_ERROR, 32'd0, "tag error cleared");
+
+    // Disabled-pipe word and a wrong tlast, both on a pipe 1 job
+    index = compressed_driver.find_pipe_word(job.cin_words / 3, 1);
+    word = compressed_driver.word_at(index);
+    word[130] = 1'b0;
+    compressed_driver.insert_word(index, word);
+    index = compressed_driver.find_pipe_word(2 * job.cin_words / 3, 1);
+    word = compressed_driver.word_at(index);
+    word[131] = !word[131];
+    compressed_driver.replace_word(index, word);
+    start_job();
+    wait_until_idle("pipe tag and tlast");
+    check_job_end("pipe tag and tlast", ERROR_TAG | ERROR_TILE_END);
+    ring.write_register(ADDR_ERROR, ERROR_ALL);
+    ring.expect_register(ADDR_ERROR, 32'd0, "errors cleared");
+  endtask
+
+  task automatic run_ring();
+    logic [31:0]               pattern;
+    logic [31:0]               masks [ADDR_PIPES:ADDR_ROWS];
+    ring_word_t     response;
+    job_t                      illegal;
+
+    masks[ADDR_PIPES]  = 32'h3;
+    masks[ADDR_OP]     = 32'h1F;
+    masks[ADDR_WIDTH]  = 32'hFF;
+    masks[ADDR_HEIGHT] = 32'hFF;
+    masks[ADDR_ROWS]   = 32'hFFF;
+
+    // Forwarding with this node in reset
+    read_return.set_traffic(50);
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    core_cycles(40);
+    rst_n = 1'b1;
+    ring.idle(4);
+    for (int i = 0; i < 64; i++) begin
+      ring.transfer(2'($urandom_range(3)), 4'($urandom_range(15)), 8'($urandom_range(255)), $urandom(), response);
+    end
+    for (int cmd = 0; cmd < 4; cmd++) begin
+      ring.transfer(2'(cmd), 4'd0, ADDR_PIPES, 32'h3, response);
+      ring.transfer(2'(cmd), 4'd1, ADDR_ID, 32'h0, response);
+    end
+    if (ring.served_words != 0) begin
+      fail($sformatf("%0d words served with the ring in reset", ring.served_words));
+    end
+
+    // Registers after the ring reset, from its first cycle on
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    for (int tries = 0; tries < 8; tries++) begin
+      ring.transfer(CMD_READ, 4'd0, ADDR_ID, 32'd0, response);
+      if (response.valid) begin
+        break;
+      end
+    end
+    if (!response.valid || response.data !== ID_VALUE) begin
+      fail($sformatf("ID reads %08x, valid %0d, after the ring reset", response.data, response.valid));
+    end
+    for (int addr = ADDR_STATUS; addr <= ADDR_LAST; addr++) begin
+      ring.expect_register(8'(addr), 32'd0, "after the ring reset");
+    end
+
+    // Forwarding out of reset
+    for (int i = 0; i < 64; i++) begin
+      ring.transfer(2'($urandom_range(3)), 4'($urandom_range(1, 15)), 8'($urandom_range(255)), $urandom(), response);
+    end
+    ring.transfer(CMD_NONE, 4'd0, ADDR_PIPES, 32'h3, response);
+    ring.transfer(CMD_RESPONSE, 4'd0, ADDR_PIPES, 32'h3, response);
+    ring.expect_register(ADDR_PIPES, 32'd0, "after words passing with hop 0");
+
+    // Read and write registers
+    ring.write_register(ADDR_ID, 32'hFFFF_FFFF);
+    ring.expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+    ring.write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    ring.expect_register(ADDR_STATUS, 32'd0, "STATUS after a write");
+    for (int round = 0; round < 4; round++) begin
+      for (int addr = ADDR_PIPES; addr <= ADDR_ROWS; addr++) begin
+        pattern = (round == 0) ? 32'hFFFF_FFFF : $urandom();
+        ring.write_register(8'(addr), pattern);
+        ring.expect_register(8'(addr), pattern & masks[addr], "read back");
+      end
+    end
+    for (int addr = ADDR_LAST + 1; addr < 256; addr++) begin
+      ring.write_register(8'(addr), 32'hFFFF_FFFF);
+      ring.expect_register(8'(addr), 32'd0, "unused address");
+    end
+    ring.expect_register(ADDR_ERROR, 32'd0, "after register writes");
+
+    // Illegal geometries
+    for (int shape = 0; shape < 8; shape++) begin
+      illegal = '{pipes: 3, op: 0, width: 24, height: 4, rows: 1, cin_words: 0, span_beats: 0, cout_words: '{0, 0}};
+      case (shape)
+        0: illegal.width  = 23;
+        1: illegal.width  = 129;
+        2: illegal.height = 0;
+        3: illegal.height = 2;
+        4: illegal.height = 3;
+        5: illegal.rows   = 0;
+        6: illegal.pipes  = 0;
+        default: begin
+          illegal.width  = 25;
+          illegal.height = 8;
+        end
+      endcase
+      configure(illegal);
+      expect_start_ignored(32'd0, $sformatf("geometry %0d x %0d x %0d, pipes %0d",
+                                            illegal.width, illegal.height, illegal.rows, illegal.pipes));
+      ring.expect_register(ADDR_ERROR, ERROR_GEOMETRY, "geometry error");
+      ring.write_register(ADDR_ERROR, ERROR_GEOMETRY);
+      ring.expect_register(ADDR_ERROR, 32'd0, "geometry error cleared");
+    end
+
+    // Writes while busy, before the data arrives
+    load_case("rop_12");
+    configure(job);
+    start_job();
+    ring.write_register(ADDR_OP, 32'h5);
+    ring.expect_register(ADDR_ERROR, ERROR_WRITE_BUSY, "OP written while busy");
+    ring.expect_register(ADDR_OP, job.op, "OP kept while busy");
+    for (int addr = ADDR_PIPES; addr <= ADDR_ROWS; addr++) begin
+      ring.write_register(8'(addr), 32'h0);
+    end
+    ring.write_register(ADDR_CONTROL, 32'd1);
+    ring.expect_register(ADDR_STATUS, 32'd1, "second start while busy");
+    configure(job);
+    ring.write_register(ADDR_ERROR, ERROR_ALL & ~ERROR_WRITE_BUSY);
+    ring.expect_register(ADDR_ERROR, ERROR_WRITE_BUSY, "other error bits cleared");
+    ring.write_register(ADDR_ERROR, 32'd0);
+    ring.expect_register(ADDR_ERROR, ERROR_WRITE_BUSY, "zero written to ERROR");
+    ring.write_register(ADDR_ERROR, ERROR_WRITE_BUSY);
+    ring.expect_register(ADDR_ERROR, 32'd0, "write-while-busy error cleared");
+    ring.expect_register(ADDR_PIPES, job.pipes, "PIPES kept while busy");
+    ring.expect_register(ADDR_WIDTH, job.width, "WIDTH kept while busy");
+    ring.expect_register(ADDR_HEIGHT, job.height, "HEIGHT kept while busy");
+    ring.expect_register(ADDR_ROWS, job.rows, "ROWS kept while busy");
+    begin_traffic(100, 100, 100);
+    wait_until_idle("rop_12 after writes while busy");
+    check_job_end("rop_12 after writes while busy", 32'd0);
+
+    // Done cleared by the next accepted start
+    run_case("rop_9", 100, 100, 100);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0]           status;
+    int                    tries;
+    ring_word_t response;
+
+    // Core reset alone in mid-traffic
+    load_case("drift");
+    configure(job);
+    begin_traffic(100, 100, 100);
+    start_job();
+    while (compressed_receiver.total_received() < (job.cout_words[0] + job.cout_words[1]) / 3) begin
+      core_cycles(20);
+    end
+    assert_core_reset();
+    ring.idle(8);
+    ring.read_register(ADDR_STATUS, status);
+    if (status !== 32'h4) begin
+      fail($sformatf("STATUS reads %08x in a core reset during a job", status));
+    end
+    ring.expect_register(ADDR_ERROR, ERROR_START_RESET, "core reset during a job");
+
+    // Start refused in reset
+    ring.write_register(ADDR_ERROR, ERROR_ALL);
+    expect_start_ignored(32'h4, "start in a core reset");
+    ring.expect_register(ADDR_ERROR, ERROR_START_RESET, "start in a core reset");
+
+    // First cycle after the core reset: a ring read, and data offered
+    load_case("narrow");
+    configure(job);
+    @(negedge ring_clk);
+    #(RING_HALF_PERIOD_NS - 0.6);
+    release_core_reset();
+    begin_traffic(100, 100, 100);
+    ring.read_register(ADDR_STATUS, status);
+    if (status[STATUS_BUSY] || status[STATUS_DONE]) begin
+      fail($sformatf("STATUS reads %08x at the end of a core reset", status));
+    end
+    for (tries = 0; tries < 20 && status[STATUS_CORE_RESET]; tries++) begin
+      ring.read_register(ADDR_STATUS, status);
+    end
+    if (status !== 32'd0) begin
+      fail($sformatf("STATUS reads %08x after a core reset", status));
+    end
+    ring.write_register(ADDR_ERROR, ERROR_ALL);
+    ring.expect_register(ADDR_ERROR, 32'd0, "errors cleared after a core reset");
+    start_job();
+    wait_until_idle("narrow after a core reset");
+    check_job_end("narrow after a core reset", 32'd0);
+
+    // Start written just before a core reset
+    for (int delay = 0; delay < 3; delay++) begin
+      load_case("narrow");
+      configure(job);
+      begin_traffic(100, 100, 100);
+      job_expected = 1'b1;
+      ring.write_register(ADDR_CONTROL, 32'd1);
+      #(0.5 + delay * 4.0);
+      assert_core_reset();
+      begin_traffic(100, 100, 100);
+      core_cycles(60);
+      release_core_reset();
+      core_cycles(400);
+      ring.read_register(ADDR_STATUS, status);
+      if (status[STATUS_BUSY] || status[STATUS_DONE]) begin
+        fail($sformatf("STATUS reads %08x after a start cut by a core reset", status));
+      end
+      ring.write_register(ADDR_ERROR, ERROR_ALL);
+      ring.expect_register(ADDR_ERROR, 32'd0, "errors cleared after a cut start");
+      span_driver.halt();
+      compressed_driver.halt();
+    end
+
+    // Ring reset alone in mid-job
+    load_case("narrow");
+    configure(job);
+    begin_traffic(100, 100, 100);
+    start_job();
+    ring.idle(12);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring.idle(3);
+    for (int i = 0; i < 4; i++) begin
+      ring.transfer(CMD_READ, 4'd0, ADDR_STATUS, 32'd0, response);
+      ring.transfer(CMD_WRITE, 4'd0, ADDR_PIPES, 32'h1, response);
+      ring.transfer(CMD_READ, 4'd2, ADDR_STATUS, 32'd0, response);
+    end
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    for (tries = 0; tries < 8; tries++) begin
+      ring.transfer(CMD_READ, 4'd0, ADDR_PIPES, 32'd0, response);
+      if (response.valid) begin
+        break;
+      end
+    end
+    if (!response.valid || response.data !== 32'd0) begin
+      fail($sformatf("PIPES reads %08x, valid %0d, after a ring reset", response.data, response.valid));
+    end
+    wait_for_output("narrow across a ring reset");
+    ring.idle(10);
+    ring.expect_register(ADDR_STATUS, 32'd0, "job completed across a ring reset");
+    check_job_end("narrow across a ring reset", 32'd0);
+
+    // New job after the ring reset
+    run_case("narrow", 100, 100, 100);
+  endtask
+
+  initial begin
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+    seed       = 1;
+    test       = "workload";
+    void'($value$plusargs("test=%s", test));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    $display("test %s, seed %0d", test, seed);
+
+    if (test != "ring") begin
+      reset_all();
+    end
+    read_return.set_traffic(60);
+    case (test)
+      "workload": run_workload();
+      "partial":  run_case("partial", 100, 100, 100);
+      "idle":     run_idle();
+      "rops":     run_rops();
+      "stalls":   run_stalls();
+      "resets":   run_resets();
+      "ring":     run_ring();
+      "stress":   run_stress();
+      "tagerr":   run_tagerr();
+      "late":     run_late();
+      "single":   run_case("single1", 100, 100, 100);
+      default:    fail($sformatf("unknown test %s", test));
+    endcase
+    core_cycles(20);
+    finish_run();
+  end
+
+endmodule
