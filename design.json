@@ -50,7 +50,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/blit_model.py",
+  "model": "model/block.py",
   "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/blit_engine.func.sdc"]},

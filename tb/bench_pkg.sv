@@ -64,12 +64,12 @@ package bench_pkg;
   function automatic void fail(string text);
     failures++;
     if (failures <= MAX_FAILURES) begin
-      $display("MISMATCH at %0t ns: %s", $time, text);
+      $display("MISMATCH at %t: %s", $realtime, text);
     end
   endfunction
 
   function automatic void note(string text);
-    $display("note at %0t ns: %s", $time, text);
+    $display("note at %t: %s", $realtime, text);
   endfunction
 
   function automatic string case_file(string name, string file);

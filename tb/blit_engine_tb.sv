@@ -741,6 +741,7 @@ module blit_engine_tb;
     scan_in    = '0;
     seed       = 1;
     test       = "workload";
+    $timeformat(-9, 0, " ns", 0);
     void'($value$plusargs("test=%s", test));
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
