@@ -315,8 +315,8 @@ def decode_group(state, reader, errors=None):
     sizes = []
     for k in range(3):
         size = read_size(reader, state.sizes[k])
-        if size > cap(qp, k) and errors is not None:
-            errors.append(f"group {state.group}: size {size} above cap at QP {qp}")
+        if not 0 <= size <= cap(qp, k):
+            raise StreamError(f"group {state.group}: size {size} outside the cap of QP {qp}")
         sizes.append(size)
         quantized.append([from_twos(reader.take(size), size) for _ in range(3)])
     length = reader.consumed - start

@@ -2,7 +2,7 @@ import numpy as np
 import pytest
 
 from model.codec import (Geometry, decode_tile_column, encode_tile_column, geometry_legal,
-                         select_qp)
+                         quantize, reconstruct, select_qp)
 from model.colour import rgb_to_ycocg, ycocg_to_rgb
 from model.constants import END_GROUPS, FMAX, MAXBITS, THRESHOLD
 
@@ -99,3 +99,31 @@ def test_noise_then_flat_ends_empty(split_group):
     assert tile.groups[-1].fullness_after == 0
     assert tile.length == geometry.tile_bits
     assert decode_tile_column(tile.words(), geometry) == tile.decoded_rgb(geometry)
+
+
+def test_quantization_examples():
+    assert quantize(5, 1, 0) == 3
+    assert quantize(-5, 1, 0) == -2
+    assert quantize(-3, 2, 0) == -1
+    assert quantize(255, 1, 0) == 127
+    assert quantize(-511, 0, 1) == -511
+    assert quantize(40, 6, 1) == 1
+    assert quantize(200, 7, 0) == 0
+    assert reconstruct(250, 127, 1, 0) == 255
+    assert reconstruct(-250, -8, 5, 2) == -256
+
+
+def test_first_groups_bit_exact():
+    geometry = Geometry(24, 4)
+    pixels = [(130, 128, 128)] + [(128, 128, 128)] * (geometry.pixels - 1)
+    tile = encode_tile_column(pixels, geometry)
+    first, second = tile.groups[:2]
+
+    # Y same size 0, Co escape to size 3 with 2, 0, 0, Cg one larger with -1, 0, 0
+    assert (first.qp, first.sizes, first.length, first.padding) == (0, (0, 3, 1), 23, 1)
+    assert first.bits == 0b101000000010001111110
+
+    # Y same, Co to size 0, Cg one smaller
+    assert (second.sizes, second.length, second.padding) == ((0, 0, 0), 8, 16)
+    assert second.bits == 0b01101110
+    assert tile.bits & 0xFFFFFFFFFFFF == first.bits | second.bits << 24

@@ -16,8 +16,8 @@ def slice_pixels(seed, geometry, rows, kinds=("random", "flat", "noisy")):
             for row in range(rows)]
 
 
-@pytest.mark.parametrize("width,height,rows", [(24, 4, 3), (40, 2, 2), (127, 16, 1),
-                                               (128, 8, 2)])
+@pytest.mark.parametrize("width,height,rows", [(24, 4, 3), (40, 2, 2), (126, 8, 2),
+                                               (127, 16, 1), (128, 8, 2)])
 def test_slice_round_trip(width, height, rows):
     geometry = Geometry(width, height)
     code = encode_slice(slice_pixels(width, geometry, rows), geometry, rows)
@@ -69,3 +69,15 @@ def test_wrong_tlast_is_flagged():
     words = list(code.words)
     words[2] = dataclasses.replace(words[2], last=True)
     assert decode_slice(words, geometry, 1).tile_end_errors == [2]
+
+
+def test_word_for_disabled_pipe_is_dropped():
+    from model.block import PortWord, route_input
+
+    geometry = Geometry(24, 4)
+    code = encode_slice(slice_pixels(2, geometry, 1), geometry, 1)
+    port = [PortWord(0, w) for w in code.words]
+    port.insert(5, PortWord(1, code.words[0]))
+    streams, dropped = route_input(port, 1)
+    assert dropped == [5]
+    assert decode_slice(streams[0], geometry, 1).pixels == code.recon_rgb
