@@ -93,9 +93,28 @@ module out_buffer #(
         end
     end
 
-    assign head_col    = stage_col[stage_read_ptr];
-    assign head_data   = stage_data[stage_read_ptr];
-    assign stage_write = stage_count != 3'd0 && queue_halves[head_col] != 5'(QUEUE_HALVES);
+    logic       head_full;
+
+    always_comb begin
+        head_col  = stage_col[0];
+        head_data = stage_data[0];
+        for (int i = 1; i < STAGE_WORDS; i++) begin
+            if (stage_read_ptr == 3'(i)) begin
+                head_col  = stage_col[i];
+                head_data = stage_data[i];
+            end
+        end
+    end
+
+    always_comb begin
+        case (head_col)
+            2'd1:    head_full = queue_halves[1] == 5'(QUEUE_HALVES);
+            2'd2:    head_full = queue_halves[2] == 5'(QUEUE_HALVES);
+            default: head_full = queue_halves[0] == 5'(QUEUE_HALVES);
+        endcase
+    end
+
+    assign stage_write = stage_count != 3'd0 && !head_full;
     assign stage_pop   = stage_write && stage_high;
 
     always_ff @(posedge clk) begin
@@ -117,16 +136,21 @@ module out_buffer #(
 
     // Macro write port
     logic [5:0] write_addr [3];
-    logic [5:0] write_base [3];
+    logic [5:0] write_addr_now;
     logic [5:0] write_addr_next;
 
-    assign write_base[0] = 6'd0;
-    assign write_base[1] = 6'd20;
-    assign write_base[2] = 6'd40;
-
     always_comb begin
-        write_addr_next = write_addr[head_col] + 6'd1;
-        if (write_addr[head_col] == write_base[head_col] + 6'(QUEUE_HALVES - 1)) write_addr_next = write_base[head_col];
+        case (head_col)
+            2'd1:    write_addr_now = write_addr[1];
+            2'd2:    write_addr_now = write_addr[2];
+            default: write_addr_now = write_addr[0];
+        endcase
+    end
+
+    // Each column queue wraps within its own 20 entries
+    always_comb begin
+        write_addr_next = write_addr_now + 6'd1;
+        if (write_addr_now == 6'd19 || write_addr_now == 6'd39 || write_addr_now == 6'd59) write_addr_next = write_addr_now - 6'd19;
     end
 
     always_ff @(posedge clk) begin
@@ -136,7 +160,7 @@ module out_buffer #(
 
     always_ff @(posedge clk) begin
         if (stage_write) begin
-            ob_waddr <= write_addr[head_col];
+            ob_waddr <= write_addr_now;
             ob_wdata <= stage_high ? head_data[127:64] : head_data[63:0];
         end
     end
@@ -156,7 +180,7 @@ module out_buffer #(
         assign word_ready[c] = words != 4'd0;
 
         always_ff @(posedge clk) begin
-            if (rst)             write_addr[c] <= write_base[c];
+            if (rst)             write_addr[c] <= 6'(20 * c);
             else if (write_here) write_addr[c] <= write_addr_next;
         end
 

@@ -87,24 +87,38 @@ module out_order #(
     logic [1:0] reserved;
     logic       word_last;
     logic [5:0] read_addr [3];
-    logic [5:0] read_base [3];
+    logic [5:0] read_addr_now;
     logic [5:0] read_addr_next;
     logic [1:0] read_col;
     logic       read_step;
+    logic       head_ready;
 
-    assign read_base[0] = 6'd0;
-    assign read_base[1] = 6'd20;
-    assign read_base[2] = 6'd40;
+    always_comb begin
+        case (head_col)
+            2'd1:    head_ready = word_ready[1];
+            2'd2:    head_ready = word_ready[2];
+            default: head_ready = word_ready[0];
+        endcase
+    end
 
-    assign take_word = !reading_high && token_count != '0 && word_ready[head_col] && reserved != 2'd2;
+    assign take_word = !reading_high && token_count != '0 && head_ready && reserved != 2'd2;
     assign take_col  = head_col;
     assign word_last = row_word_count == row_last_index;
     assign read_step = take_word || reading_high;
     assign read_col  = reading_high ? high_col : head_col;
 
     always_comb begin
-        read_addr_next = read_addr[read_col] + 6'd1;
-        if (read_addr[read_col] == read_base[read_col] + 6'd19) read_addr_next = read_base[read_col];
+        case (read_col)
+            2'd1:    read_addr_now = read_addr[1];
+            2'd2:    read_addr_now = read_addr[2];
+            default: read_addr_now = read_addr[0];
+        endcase
+    end
+
+    // Each column queue wraps within its own 20 entries
+    always_comb begin
+        read_addr_next = read_addr_now + 6'd1;
+        if (read_addr_now == 6'd19 || read_addr_now == 6'd39 || read_addr_now == 6'd59) read_addr_next = read_addr_now - 6'd19;
     end
 
     always_ff @(posedge clk) begin
@@ -118,7 +132,7 @@ module out_order #(
     end
 
     always_ff @(posedge clk) begin
-        if (read_step) ob_raddr <= read_addr[read_col];
+        if (read_step) ob_raddr <= read_addr_now;
     end
 
     always_ff @(posedge clk) begin
@@ -130,7 +144,7 @@ module out_order #(
 
     for (genvar c = 0; c < 3; c++) begin : g_read_addr
         always_ff @(posedge clk) begin
-            if (rst)                                  read_addr[c] <= read_base[c];
+            if (rst)                                  read_addr[c] <= 6'(20 * c);
             else if (read_step && read_col == 2'(c))  read_addr[c] <= read_addr_next;
         end
     end

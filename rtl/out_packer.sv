@@ -36,9 +36,18 @@ module out_packer (
     logic         tile_last_1;
     logic         demand_1;
     logic [111:0] code_mask;
+    logic [6:0]   code_fill;
 
     // Bits above the code length are cleared, so the encoder may leave them undefined
     assign code_mask = ~({112{1'b1}} << code_len);
+
+    always_comb begin
+        case (code_col)
+            2'd1:    code_fill = fill[1];
+            2'd2:    code_fill = fill[2];
+            default: code_fill = fill[0];
+        endcase
+    end
 
     always_ff @(posedge clk) begin
         if (rst) valid_1 <= 1'b0;
@@ -50,7 +59,7 @@ module out_packer (
             col_1       <= code_col;
             bits_1      <= code_bits & code_mask;
             len_1       <= code_len;
-            shift_1     <= fill[code_col];
+            shift_1     <= code_fill;
             tile_last_1 <= code_tile_last;
             demand_1    <= code_demand;
         end
@@ -62,11 +71,20 @@ module out_packer (
     // Stage 2: shift and merge
     logic [238:0] shifted;
     logic [127:0] merged;
+    logic [127:0] held;
     logic [7:0]   fill_sum;
     logic         word_end;
 
+    always_comb begin
+        case (col_1)
+            2'd1:    held = partial[1];
+            2'd2:    held = partial[2];
+            default: held = partial[0];
+        endcase
+    end
+
     assign shifted  = {127'd0, bits_1} << shift_1;
-    assign merged   = ((shift_1 == 7'd0) ? 128'd0 : partial[col_1]) | shifted[127:0];
+    assign merged   = ((shift_1 == 7'd0) ? 128'd0 : held) | shifted[127:0];
     assign fill_sum = {1'b0, shift_1} + {1'b0, len_1};
     assign word_end = fill_sum[7];
 
