@@ -3,17 +3,19 @@
 // The asynchronous reset clears the two synchronizer flops at once and is
 // released through them on clk. Two further stages without reset follow, and
 // only their output is the domain's reset, so its assertion also arrives on a
-// clock edge and can be timed like any other path.
+// clock edge and can be timed like any other path. The port logic takes the
+// first of the two stages as well, so that its handshakes close in the same
+// cycle as the rest of the domain enters reset.
 
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
+  output logic rst_early,
   output logic rst
 );
 
   logic sync_meta;
   logic sync_release;
-  logic reset_stage;
 
   // Synchronizer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -28,8 +30,8 @@ module reset_sync (
 
   // Release pipeline
   always_ff @(posedge clk) begin
-    reset_stage <= !sync_release;
-    rst         <= reset_stage;
+    rst_early <= !sync_release;
+    rst       <= rst_early;
   end
 
 endmodule
