@@ -48,31 +48,19 @@ module enc_geometry (
   // Job constants
   logic [14:0] tile_pixels;
   logic [7:0]  wrap_step;
-  logic [5:0]  read_start;
-  logic [1:0]  read_slot_start;
-  logic        job_load;
   logic [7:0]  read_lead;
-
-  assign read_lead = 8'd2 - cfg_w;
+  logic [5:0]  read_start;
 
   always_ff @(posedge clk) begin
     if (job_start) begin
       tile_pixels <= 15'(cfg_w * cfg_h);
-      wrap_step <= cfg_w - 8'd3;
-      read_start <= 6'd42 + read_lead[7:2];
-      read_slot_start <= read_lead[1:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      job_load <= 1'b0;
-    end else begin
-      job_load <= job_start;
     end
   end
 
   assign tile_words = tile_pixels[14:4];
+  assign wrap_step = cfg_w - 8'd3;
+  assign read_lead = 8'd2 - cfg_w;
+  assign read_start = 6'd42 + read_lead[7:2];
 
   // Column state
   column_state_t state [3];
@@ -92,40 +80,42 @@ module enc_geometry (
 
   for (genvar c = 0; c < 3; c++) begin : g_restart
     always_comb begin
-      restart[c].remain = tile_pixels;
+      restart[c].remain = 15'd0;
       restart[c].line_left = cfg_w;
       restart[c].line_start = 1'b1;
       restart[c].top_line = 1'b1;
       restart[c].first = 1'b1;
       restart[c].bias = 8'd0;
       restart[c].read_addr = 7'(42 * c) + {1'b0, read_start};
-      restart[c].read_slot = read_slot_start;
+      restart[c].read_slot = read_lead[1:0];
       restart[c].read_live = 1'b0;
     end
   end
 
   // Group position
-  logic       last;
-  logic [1:0] real_pixels;
-  logic       near_end;
-  logic       wrap;
+  logic [14:0] remain;
+  logic        last;
+  logic [1:0]  real_pixels;
+  logic        near_end;
+  logic        wrap;
 
-  assign last = current.remain[14:2] == 13'd0;
-  assign real_pixels = last ? current.remain[1:0] : 2'd3;
-  assign near_end = current.remain[14:6] == 9'd0;
+  assign remain = current.first ? tile_pixels : current.remain;
+  assign last = remain[14:2] == 13'd0;
+  assign real_pixels = last ? remain[1:0] : 2'd3;
+  assign near_end = remain[14:6] == 9'd0;
   assign wrap = current.line_left <= 8'd3;
 
   // Rate-control terms of the next group
   logic       force_next;
   logic [7:0] bias_next;
 
-  assign force_next = near_end && current.remain[5:0] >= 6'd4 && current.remain[5:0] <= 6'd9;
+  assign force_next = near_end && remain[5:0] >= 6'd4 && remain[5:0] <= 6'd9;
 
   always_comb begin
     bias_next = 8'd0;
-    if (near_end && current.remain[5:0] >= 6'd52 && current.remain[5:0] <= 6'd54) begin
+    if (near_end && remain[5:0] >= 6'd52 && remain[5:0] <= 6'd54) begin
       bias_next = 8'd7;
-    end else if (near_end && current.remain[5:0] >= 6'd10 && current.remain[5:0] <= 6'd51) begin
+    end else if (near_end && remain[5:0] >= 6'd10 && remain[5:0] <= 6'd51) begin
       bias_next = current.bias + 8'd12;
     end
   end
@@ -168,7 +158,7 @@ module enc_geometry (
   // Step by one group
   always_comb begin
     next = current;
-    next.remain = current.remain - 15'd3;
+    next.remain = remain - 15'd3;
     next.line_left = wrap ? current.line_left + wrap_step : current.line_left - 8'd3;
     next.line_start = current.line_left == 8'd3;
     next.top_line = current.top_line && !wrap;
@@ -185,7 +175,7 @@ module enc_geometry (
     always_ff @(posedge clk) begin
       if (rst) begin
         state[c] <= '0;
-      end else if (job_load) begin
+      end else if (job_start) begin
         state[c] <= restart[c];
       end else if (enc_valid && enc_col == 2'(c)) begin
         state[c] <= last ? restart[c] : next;

@@ -130,7 +130,7 @@ module slice_encoder_tb;
     slot_count = job_fields[3];
     @(posedge clk);
     job_start <= 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (number % 2 == 0 ? 4 : 0) @(posedge clk);
     for (int slot = 0; slot < slot_count; slot++) begin
       while ($urandom_range(99) < gap_percent) begin
         enc_valid <= 1'b0;
