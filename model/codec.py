@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 from .colour import rgb_to_ycocg, ycocg_to_rgb
-from .constants import (COMPONENT_RANGE, END_GROUPS, FMAX, MAX_HEIGHT, MAX_ROWS, MAX_WIDTH,
+from .constants import (COMPONENT_RANGE, END_GROUPS, MAX_HEIGHT, MAX_ROWS, MAX_WIDTH,
                         MAXGROUP, MID_GREY, MIN_WIDTH, QP_FORCED, SHIFT, THRESHOLD, WORD_BITS,
                         cap)
 

@@ -1,9 +1,13 @@
 """Lock-step drift of two slice pipes fed by one compressed input port that alternates strictly."""
 
+import sys
 from dataclasses import dataclass
 
-from .block import alternate
+from .block import route_input
+from .casefile import read_case
+from .codec import Geometry
 from .constants import INPUT_FIFO_WORDS
+from .stream import decode_slice
 
 
 @dataclass
@@ -78,9 +82,25 @@ def smallest_depth(demands, port_pipes, limit=64):
     return None
 
 
-def job_drift(result, depth=INPUT_FIFO_WORDS):
-    """Drift figures of a job run through the block model (both pipes enabled)."""
-    demands = {p: result.slices_in[p].demands for p in result.slices_in}
-    port_pipes = [w.pipe for w in alternate({p: result.slices_in[p].words for p in demands})]
-    return (lockstep(demands, port_pipes, depth), smallest_depth(demands, port_pipes),
-            demand_drift(demands))
+def case_demands(folder):
+    case = read_case(folder)
+    geometry = Geometry(case["width"], case["height"])
+    streams, _ = route_input(case["cin"], case["pipes"])
+    demands = {p: decode_slice(words, geometry, case["rows"]).demands
+               for p, words in streams.items()}
+    return demands, [w.pipe for w in case["cin"]]
+
+
+def main(argv):
+    for folder in argv:
+        demands, port_pipes = case_demands(folder)
+        run = lockstep(demands, port_pipes, INPUT_FIFO_WORDS)
+        print(f"{folder}: lead {demand_drift(demands)} words, smallest depth "
+              f"{smallest_depth(demands, port_pipes)}, depth {INPUT_FIFO_WORDS} "
+              f"{'completes' if run.completed else 'deadlocks'} in {run.cycles} cycles "
+              f"with peak occupancy {run.peak_occupancy}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

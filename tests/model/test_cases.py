@@ -6,7 +6,7 @@ from model.block import route_input
 from model.casefile import read_case, write_case
 from model.codec import Geometry
 from model.combine import combine_pixel
-from model.drift import demand_drift, lockstep, smallest_depth
+from model.drift import case_demands, demand_drift, lockstep, smallest_depth
 from model.gen_cases import CASES, HEADER, build
 from model.constants import INPUT_FIFO_WORDS
 from model.stream import decode_slice, encode_slice, group_sequence
@@ -85,17 +85,9 @@ def test_generator_reproduces_committed_files(name, tmp_path):
         assert (tmp_path / file_name).read_text() == (CASE_ROOT / name / file_name).read_text()
 
 
-def case_demands(name):
-    data = read_case(CASE_ROOT / name)
-    geometry = Geometry(data["width"], data["height"])
-    streams, _ = route_input(data["cin"], data["pipes"])
-    demands = {p: decode_slice(w, geometry, data["rows"]).demands for p, w in streams.items()}
-    return demands, [w.pipe for w in data["cin"]]
-
-
 @pytest.mark.parametrize("name", ["drift", "stress"])
 def test_drift_fits_input_fifo(name):
-    demands, port = case_demands(name)
+    demands, port = case_demands(CASE_ROOT / name)
     run = lockstep(demands, port, INPUT_FIFO_WORDS)
     assert run.completed
     assert max(run.peak_occupancy.values()) <= INPUT_FIFO_WORDS
@@ -106,7 +98,7 @@ def test_drift_fits_input_fifo(name):
 
 
 def test_drift_model_finds_deadlock():
-    demands, port = case_demands("drift")
+    demands, port = case_demands(CASE_ROOT / "drift")
     depth = smallest_depth(demands, port)
     assert depth > 1
     stuck = lockstep(demands, port, depth - 1)
