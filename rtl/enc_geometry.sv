@@ -62,6 +62,9 @@ module enc_geometry (
   assign read_lead = 8'd2 - cfg_w;
   assign read_start = 6'd42 + read_lead[7:2];
 
+  // A group reads the entry of pixel 3g + 2 - W. The read pointer starts at
+  // that entry modulo 42, and reads begin when it wraps to entry 0.
+
   // Column state
   column_state_t state [3];
   column_state_t current;
@@ -105,7 +108,8 @@ module enc_geometry (
   assign near_end = remain[14:6] == 9'd0;
   assign wrap = current.line_left <= 8'd3;
 
-  // Rate-control terms of the next group
+  // Rate-control terms of the next group. Its bias 211 - 12 r grows by 12 a
+  // group over the last 17 groups, so it is counted from remain, in pixels.
   logic       force_next;
   logic [7:0] bias_next;
 

@@ -1,10 +1,8 @@
 // Encoder loop: prediction, quantization, reconstruction and rate control of
-// one group per cycle over three interleaved columns. Both per-column loops
-// span exactly three register stages, so a column's group can follow three
-// cycles after its previous one. The reconstructed last pixel (a) closes from
-// reconstruction back to prediction, and the group's code length closes
-// through the buffer model back to the QP used by quantization. Pixels are
-// 26 bits, Y in 7:0, Co in 16:8 and Cg in 25:17.
+// one group per cycle over three interleaved columns. The reconstructed last
+// pixel (a) closes back to prediction, and the code length closes through the
+// buffer model back to the QP of quantization, each over exactly three
+// register stages. Pixels are 26 bits, Y in 7:0, Co in 16:8 and Cg in 25:17.
 module enc_loop (
   input  logic        clk,
   input  logic        rst,
@@ -111,7 +109,8 @@ module enc_loop (
     end
   endfunction
 
-  // Column loop state
+  // Column loop state. A tile needs no clear here, because its last group
+  // leaves F and the sizes at 0, and with no end bias the next QP is 0.
   logic [25:0] left_pixel [3];
   logic [2:0]  qp [3];
   logic [7:0]  fullness [3];
