@@ -1,8 +1,9 @@
-// Output buffer of a slice pipe. Finished words from the packer wait in a
-// staging queue of flops and are written half by half into their column's
-// queue in the 64 x 64 macro, 20 halves a column. The order unit reads them
-// back in demand order. Room for a slot is granted while every half, partial
-// word and group in flight, each group at 111 bits, fits in the buffer.
+// Output buffer of a slice pipe. Finished words from the packer wait in seven
+// staging slots of flops, kept in order for each column, and are written half
+// by half into their column's queue in the 64 x 64 macro, 20 halves a column.
+// A full column queue therefore holds back only its own column. The order unit
+// reads the words back in demand order. Room for a slot is granted while every
+// half, partial word and group in flight, each group at 111 bits, fits.
 module out_buffer #(
     parameter int TOKEN_DEPTH = 64
 ) (
@@ -71,68 +72,153 @@ module out_buffer #(
         .fill_total     (fill_total)
     );
 
-    // Staging queue
-    logic [127:0] stage_data [STAGE_WORDS];
-    logic [1:0]   stage_col  [STAGE_WORDS];
-    logic [2:0]   stage_write_ptr;
-    logic [2:0]   stage_read_ptr;
-    logic [2:0]   stage_count;
-    logic         stage_high;
-    logic [1:0]   head_col;
-    logic [127:0] head_data;
-    logic         stage_write;
-    logic         stage_pop;
+    // Staging slots, kept in order for each column
+    logic [127:0] slot_data [STAGE_WORDS];
+    logic [STAGE_WORDS-1:0] slot_used;
+    logic [2:0]   free_slot;
+    logic [2:0]   order_slot  [3][8];
+    logic [2:0]   order_write [3];
+    logic [2:0]   order_read  [3];
+    logic [3:0]   order_count [3];
+    logic [2:0]   order_head  [3];
     logic [4:0]   queue_halves [3];
 
-    for (genvar i = 0; i < STAGE_WORDS; i++) begin : g_stage
+    always_comb begin
+        free_slot = 3'd0;
+        for (int i = STAGE_WORDS - 1; i >= 0; i--) begin
+            if (!slot_used[i]) free_slot = 3'(i);
+        end
+    end
+
+    for (genvar i = 0; i < STAGE_WORDS; i++) begin : g_slot
         always_ff @(posedge clk) begin
-            if (word_valid && stage_write_ptr == 3'(i)) begin
-                stage_data[i] <= word_data;
-                stage_col[i]  <= word_col;
-            end
-        end
-    end
-
-    logic       head_full;
-
-    always_comb begin
-        head_col  = stage_col[0];
-        head_data = stage_data[0];
-        for (int i = 1; i < STAGE_WORDS; i++) begin
-            if (stage_read_ptr == 3'(i)) begin
-                head_col  = stage_col[i];
-                head_data = stage_data[i];
-            end
-        end
-    end
-
-    always_comb begin
-        case (head_col)
-            2'd1:    head_full = queue_halves[1] == 5'(QUEUE_HALVES);
-            2'd2:    head_full = queue_halves[2] == 5'(QUEUE_HALVES);
-            default: head_full = queue_halves[0] == 5'(QUEUE_HALVES);
-        endcase
-    end
-
-    assign stage_write = stage_count != 3'd0 && !head_full;
-    assign stage_pop   = stage_write && stage_high;
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            stage_write_ptr <= 3'd0;
-            stage_read_ptr  <= 3'd0;
-            stage_count     <= 3'd0;
-            stage_high      <= 1'b0;
-        end else begin
-            if (word_valid) stage_write_ptr <= (stage_write_ptr == 3'(STAGE_WORDS - 1)) ? 3'd0 : stage_write_ptr + 3'd1;
-            if (stage_pop)  stage_read_ptr  <= (stage_read_ptr == 3'(STAGE_WORDS - 1)) ? 3'd0 : stage_read_ptr + 3'd1;
-            if (stage_write) stage_high <= !stage_high;
-            stage_count <= stage_count + 3'(word_valid) - 3'(stage_pop);
+            if (word_valid && free_slot == 3'(i)) slot_data[i] <= word_data;
         end
     end
 
     stage_no_overflow: assert property (@(posedge clk) disable iff (rst)
-        !(word_valid && !stage_pop && stage_count == 3'(STAGE_WORDS)));
+        !(word_valid && &slot_used));
+
+    // Column to write
+    logic       writing_high;
+    logic [1:0] last_col;
+    logic [2:0] eligible;
+    logic       pick_valid;
+    logic [1:0] pick_col;
+    logic [2:0] pick_slot;
+    logic [1:0] high_col;
+    logic [2:0] high_slot;
+    logic       stage_write;
+    logic [1:0] write_col;
+    logic [2:0] write_slot;
+    logic [127:0] write_word;
+
+    // A word needs two free halves, because its high half follows unconditionally
+    for (genvar c = 0; c < 3; c++) begin : g_eligible
+        assign eligible[c]   = order_count[c] != 4'd0 && queue_halves[c] <= 5'(QUEUE_HALVES - 2);
+        assign order_head[c] = order_slot[c][order_read[c]];
+    end
+
+    // Round robin from the column after the last one written
+    function automatic logic [1:0] following(logic [1:0] col);
+        return (col == 2'd2) ? 2'd0 : col + 2'd1;
+    endfunction
+
+    function automatic logic column_bit(logic [2:0] bits, logic [1:0] col);
+        case (col)
+            2'd1:    return bits[1];
+            2'd2:    return bits[2];
+            default: return bits[0];
+        endcase
+    endfunction
+
+    logic [1:0] first_col;
+    logic [1:0] second_col;
+
+    assign first_col  = following(last_col);
+    assign second_col = following(first_col);
+    assign pick_valid = eligible != 3'd0;
+
+    always_comb begin
+        if (column_bit(eligible, first_col))       pick_col = first_col;
+        else if (column_bit(eligible, second_col)) pick_col = second_col;
+        else                                       pick_col = last_col;
+    end
+
+    always_comb begin
+        case (pick_col)
+            2'd1:    pick_slot = order_head[1];
+            2'd2:    pick_slot = order_head[2];
+            default: pick_slot = order_head[0];
+        endcase
+    end
+
+    assign stage_write = writing_high || pick_valid;
+    assign write_col   = writing_high ? high_col : pick_col;
+    assign write_slot  = writing_high ? high_slot : pick_slot;
+
+    always_comb begin
+        write_word = slot_data[0];
+        for (int i = 1; i < STAGE_WORDS; i++) begin
+            if (write_slot == 3'(i)) write_word = slot_data[i];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            writing_high <= 1'b0;
+            last_col     <= 2'd0;
+        end else if (!writing_high && pick_valid) begin
+            writing_high <= 1'b1;
+            last_col     <= pick_col;
+        end else begin
+            writing_high <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!writing_high && pick_valid) begin
+            high_col  <= pick_col;
+            high_slot <= pick_slot;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < STAGE_WORDS; i++) begin
+            if (rst) begin
+                slot_used[i] <= 1'b0;
+            end else begin
+                if (writing_high && high_slot == 3'(i)) slot_used[i] <= 1'b0;
+                if (word_valid && free_slot == 3'(i))   slot_used[i] <= 1'b1;
+            end
+        end
+    end
+
+    for (genvar c = 0; c < 3; c++) begin : g_order
+        logic push;
+        logic pop;
+
+        assign push = word_valid && word_col == 2'(c);
+        assign pop  = !writing_high && pick_valid && pick_col == 2'(c);
+
+        for (genvar k = 0; k < 8; k++) begin : g_entry
+            always_ff @(posedge clk) begin
+                if (push && order_write[c] == 3'(k)) order_slot[c][k] <= free_slot;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                order_write[c] <= 3'd0;
+                order_read[c]  <= 3'd0;
+                order_count[c] <= 4'd0;
+            end else begin
+                if (push) order_write[c] <= order_write[c] + 3'd1;
+                if (pop)  order_read[c]  <= order_read[c] + 3'd1;
+                order_count[c] <= order_count[c] + 4'(push) - 4'(pop);
+            end
+        end
+    end
 
     // Macro write port
     logic [5:0] write_addr [3];
@@ -140,7 +226,7 @@ module out_buffer #(
     logic [5:0] write_addr_next;
 
     always_comb begin
-        case (head_col)
+        case (write_col)
             2'd1:    write_addr_now = write_addr[1];
             2'd2:    write_addr_now = write_addr[2];
             default: write_addr_now = write_addr[0];
@@ -161,7 +247,7 @@ module out_buffer #(
     always_ff @(posedge clk) begin
         if (stage_write) begin
             ob_waddr <= write_addr_now;
-            ob_wdata <= stage_high ? head_data[127:64] : head_data[63:0];
+            ob_wdata <= writing_high ? write_word[127:64] : write_word[63:0];
         end
     end
 
@@ -175,7 +261,7 @@ module out_buffer #(
         logic       write_here;
         logic       take_here;
 
-        assign write_here    = stage_write && head_col == 2'(c);
+        assign write_here    = stage_write && write_col == 2'(c);
         assign take_here     = take_word && take_col == 2'(c);
         assign word_ready[c] = words != 4'd0;
 
@@ -190,7 +276,7 @@ module out_buffer #(
                 words           <= 4'd0;
             end else begin
                 queue_halves[c] <= queue_halves[c] + 5'(write_here) - (take_here ? 5'd2 : 5'd0);
-                words           <= words + 4'(write_here && stage_high) - 4'(take_here);
+                words           <= words + 4'(write_here && writing_high) - 4'(take_here);
             end
         end
     end

@@ -220,7 +220,7 @@ module out_buffer_tb;
         cycle++;
 
         if (!rst) begin
-            if (int'(dut.stage_count) > max_stage) max_stage = int'(dut.stage_count);
+            if ($countones(dut.slot_used) > max_stage) max_stage = $countones(dut.slot_used);
             for (int c = 0; c < 3; c++) if (int'(dut.queue_halves[c]) > max_queue) max_queue = int'(dut.queue_halves[c]);
             if (int'(dut.u_order.token_count) > max_tokens) max_tokens = int'(dut.u_order.token_count);
             if (int'(dut.in_flight) > max_in_flight) max_in_flight = int'(dut.in_flight);
