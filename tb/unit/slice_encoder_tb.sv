@@ -70,8 +70,8 @@ module slice_encoder_tb;
       $display("ERROR line store entry %0d read and written in one cycle", ls_raddr);
       errors++;
     end
-    if (ls_ren && (ls_raddr % 42 == 7'd0) && ls_raddr > 7'd83 + 7'd41) begin
-      $display("ERROR read address %0d outside the column regions", ls_raddr);
+    if ((ls_ren && ls_raddr > 7'd125) || (ls_wen && ls_waddr > 7'd125)) begin
+      $display("ERROR line store address outside the column regions");
       errors++;
     end
   end
