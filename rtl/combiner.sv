@@ -1,8 +1,8 @@
 // Combiner of a slice pipe. Span groups are queued at admission and popped
-// with each decoded group. A raster op is a per-bit lookup into the op code;
-// the blend runs in three register stages: operand capture, multiply and sum,
-// and the exact division by 255. Both paths reach the encoder exactly three
-// cycles after dec_valid.
+// with each decoded group. A raster op looks up each bit in the op code. The
+// blend runs in three register stages (operand capture, multiply and sum, and
+// the exact division by 255), and both reach the encoder three cycles after
+// dec_valid.
 module combiner #(
     parameter int SPAN_DEPTH = 16
 ) (

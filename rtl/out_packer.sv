@@ -1,7 +1,7 @@
 // Packer of the output buffer. Each group's code is appended to its column's
 // partial 128-bit word, least significant bit first. The first stage registers
-// the group with the column's fill, the second shifts the code to the fill and
-// merges it; a group that crosses the word end releases the finished word.
+// the group with the column's fill, and the second shifts the code to the fill
+// and merges it. A group that crosses the word end releases the finished word.
 module out_packer (
     input  logic         clk,
     input  logic         rst,
