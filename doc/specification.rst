@@ -76,7 +76,7 @@ rounded residual (Y)          9        as its shift gives  two's complement
 quantized residual q          size     see below           two's complement
 P + (q << s) (Y)              10       before saturation   two's complement
 P + (q << s) (Co, Cg)         11       before saturation   two's complement
-inverse transform t           10       -128 to 383         two's complement
+inverse transform t           10       -127 to 383         two's complement
 inverse G, B, R               11       before the clamp    two's complement
 blend sum x                   16       0 to 65,025         unsigned
 fullness F                    8        0 to 192            unsigned
@@ -220,6 +220,10 @@ and takes exactly 3 bits against a drain of at least 8. F therefore ends at 0
 after padding, and every tile column codes to exactly W x H x 8 bits, which
 is W x H / 16 words.
 
+Because F_eff is at least 163 when r <= 4, the last four groups of every
+tile column are in fact coded at QP 7, and the rule for r <= 2 is a bound that
+the thresholds already meet.
+
 The bound holds for a one-pixel last group (W = 128 and H = 8, 32 or 128
 leave one), whose 3-bit code stays under its drain of 8.
 
@@ -269,7 +273,8 @@ G and B as::
 
 which equals x / 255 rounded to the nearest integer, exactly, for every s, d
 and a. A span pixel whose four strobes are all low leaves the decoded pixel
-unchanged, whatever the operation.
+unchanged, whatever the operation. A span pixel with at least one strobe high
+is combined in full.
 
 Memories
 ~~~~~~~~
@@ -284,17 +289,23 @@ three column queues of 64-bit halves of output words, 10 words a column.
 Buffer sizes
 ~~~~~~~~~~~~
 
-The input FIFO of each pipe must hold the drift between the pipes' demands.
-A column's aligner holds at most 239 bits, and its fullness reaches FMAX =
-192, so a column's demand can run ahead of its drain by at most 2 x 192 + 2 x
-240 = 864 bits, and three columns by 2,592 bits, 20.25 words. The FIFO holds
-24 words, which covers that with a margin of three words for the word in
-flight at the port and the aligners' fetch latency.
+The input FIFO of each pipe must hold the lead of one pipe's demand over the
+other's. A pipe's decoder has asked for exactly the bits its columns have
+drained, plus their fullness and the bits they hold. Both pipes drain the same
+bits at every slot, so one pipe's demand leads the other's by at most (192 +
+239) / 128 bits a column, which is 3 whole words a column and 9 words for the
+slice. With the strict alternation of the port, the leading pipe's FIFO holds
+that lead plus the word in flight at the port and the words that wait for the
+aligners' fetch. The plan's bound of 3 x (2 x FMAX + 2 x 240) / 128 = 20.25
+words counts the full swing of both pipes, and the FIFO keeps the planned 24
+words, which covers either bound. The reference model's lock-step drift model
+completes the drift case with any depth of 6 words or more.
 
 The output buffer reserves room for every group in flight at 111 bits. Three
 columns that restart at F = 0 can code 984 bits in 9 slots while the 64-bit
-write port of the macro takes 576, so a staging queue of 14 halves (896 bits)
-in flops sits ahead of the macro.
+write port of the macro takes 576, so a staging queue of seven words (896 bits)
+in flops sits ahead of the macro. Its slots are kept in order for each
+column, so a column whose macro queue is full never blocks the others.
 
 Interfaces
 ----------
@@ -303,7 +314,8 @@ The compressed input port carries both pipes' streams. The source sends the
 words of each slice stream in that stream's demand order. While both pipes
 have words left in the job, it alternates strictly between them, word by word,
 and it waits for the stream whose turn it is, even when the other stream has
-a word ready. This keeps the drift inside the FIFO depth derived above.
+a word ready. With both pipes enabled, the first word of a job belongs to
+pipe 0. This keeps the lead of one pipe inside the FIFO depth derived above.
 
 Clocks, resets and modes
 ------------------------
