@@ -25,7 +25,7 @@ Findings of the first review
      - serious
      - The drain is 8 bits for each real pixel, and groups run across line
        ends, so only the last group of a tile column is short.
-     - model test ``test_tile_size_exact`` (W = 24, 127, 128); bench runs
+     - model test ``test_tile_column_is_exactly_eight_bits_a_pixel`` (W = 24, 127, 128); bench runs
        ``stalls`` (cases narrow, odd) and ``workload``
    * - DR-2
      - 6 pixels per cycle out of reach at W = 128: 43 slots for 128 pixels.
@@ -58,7 +58,7 @@ Findings of the first review
        against noise.
      - serious
      - 24 words a pipe, derived in the specification.
-     - model test ``test_drift_fits_fifo``; bench run ``stress`` (case drift)
+     - model test ``test_drift_fits_input_fifo``; bench run ``stress`` (case drift)
    * - DR-7
      - The macro's 64-bit write port cannot take a 984-bit restart burst.
      - serious
@@ -132,7 +132,7 @@ Cases of the second review
        to 2 in 8 bits.
      - serious
      - R, G and B are clamped to 0 to 255 after the inverse transform.
-     - model test ``test_white_clamp``; every bench run compares against the
+     - model test ``test_white_pixel_clamp``; every bench run compares against the
        model
    * - SR-4
      - A one-pixel last group at the 12-bit end band overruns the tile by 4

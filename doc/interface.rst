@@ -67,7 +67,8 @@ Compressed input
 Each word carries its pipe and column in ``cin_tdest``. The source sends each
 pipe's words in that slice stream's demand order (see the specification) and
 alternates strictly between the two pipes, word by word, while both have words
-left in the job, waiting for the stream whose turn it is. With one pipe
+left in the job, waiting for the stream whose turn it is. The first word of a
+job with both pipes enabled belongs to pipe 0. With one pipe
 enabled, only its words are sent. ``cin_tlast`` is high on the last word of
 each tile row of each pipe.
 
