@@ -1,0 +1,59 @@
+# Tool-specific parts of the build: synthesis, place and route, equivalence
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# Synthesis at the slow corner: LVT first, SLVT beside it, the RVT clock gate
+# and the register files' views last.
+SYNTH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT = LVT SLVT
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VT), \
+    $(SYNTH_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(SYNTH_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(SYNTH_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(SYNTH_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+    $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    $(SYNTH_LIB_DIR)/fakeregfile_128x64.lib \
+    $(SYNTH_LIB_DIR)/fakeregfile_64x64.lib
+
+# $(call synthesize,OUT_DIR,SDC,RTL files)
+synthesize = SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(THREADS) \
+    $(GATESYN) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+    || { tail -20 $(1)/synth.log; exit 1; }
+
+# The stock flow, with laypnr in place of openroad
+ORFS_TOOL_ARGS = OPENROAD_EXE=$(LAYPNR) YOSYS_EXE=/bin/false
+
+# $(call layout_script,SCRIPT,LOG): a script of OpenROAD commands in laypnr
+layout_script = $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+    || { tail -20 $(2); exit 1; }
+
+# Equivalence of the placed netlist with the RTL, in functional mode
+# The reference and the netlist both lose scan_out, which only the layout
+# drives, and scan_en is held low. Two clocks need control_rule off, so
+# glitches and crossings are left to the crossing check of sign-off.
+# $(call equivalence,WORK_DIR,PLACED_NETLIST,RTL files)
+equivalence = rm -rf $(1) && mkdir -p $(1)/in && cp $(2) $(1)/in/placed.v \
+    && $(GATESYN) ref --top blit_engine $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+        --remove-port scan_out -o $(1)/in/reference.v $(3) > $(1)/reference.log 2>&1 \
+    && printf '%s\n' \
+        "input_paths: [['in/reference.v', 'in/reference.v.boxes'], ['in/placed.v', 'in/reference.v.boxes']]" \
+        "verilog_design1_top: blit_engine" \
+        "verilog_design2_top: blit_engine" \
+        "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SYNTH_LIBS)))]" \
+        "mode: replace" \
+        "golden_x: free" \
+        "coarse_cells: true" \
+        "clock: [clk, ring_clk]" \
+        "control_rule: off" \
+        "constants: {scan_en: 0}" \
+        "threads: $(THREADS)" \
+        "budget_wall_s: 1800" \
+        "report_json: equivalence.json" > $(1)/job.yaml \
+    && cd $(1) && $(EQCHECK) --config job.yaml > equivalence.log 2>&1; \
+    status=$$?; tail -5 $(1)/equivalence.log; exit $$status
+
+comma := ,
