@@ -1,0 +1,68 @@
+# Blit engine on the asap7 platform
+
+export DESIGN_NAME = blit_engine
+export DESIGN_NICKNAME = blit_engine
+export PLATFORM = asap7
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Libraries
+# LVT is the main flavour and SLVT the fast one. The RVT sequential library is
+# read for ICGx1_ASAP7_75t_R, the one clock gate that synthesis uses.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+NLDM_DIR = $(PLATFORM_DIR)/lib/NLDM
+MACRO_LIBS = $(NLDM_DIR)/fakeregfile_128x64.lib $(NLDM_DIR)/fakeregfile_64x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(NLDM_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(NLDM_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(NLDM_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES = $(BLIT_BUILD)/synth/blit_engine.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/blit_engine.sdc
+export BLIT_SDC = $(SDC_FILE)
+export BLIT_MODE = flow
+
+# Floorplan
+# flow/floorplan.tcl sets DIE_AREA and CORE_AREA from the cell area before
+# the floorplan is made.
+export BLIT_UTILIZATION = 0.53
+export BLIT_ASPECT = 1.2
+export BLIT_CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Reports
+export SKIP_REPORT_METRICS = 1
