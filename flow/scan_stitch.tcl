@@ -1,0 +1,86 @@
+# Scan chains by location after global placement
+
+source [file join [file dirname [info script]] scan_query.tcl]
+
+set block [ord::get_db_block]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_net"]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst} {
+    set block [ord::get_db_block]
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan"]
+        $output connect $net
+    }
+    return $net
+}
+
+proc stitch {chain flops} {
+    set block [ord::get_db_block]
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach flop $flops {
+        set shift_input [$flop findITerm SI]
+        if {[$shift_input getNet] ne "NULL"} { $shift_input disconnect }
+        $shift_input connect $previous
+        set previous [output_net $flop]
+    }
+
+    # The scan output was tied low until now, mostly through a port buffer.
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$bterm getNet]
+    set driver [expr {$tied eq "NULL" ? "" : [net_driver $tied]}]
+    if {$driver ne "" && [set input [buffer_input [$driver getInst]]] ne ""} {
+        $input disconnect
+        $input connect $previous
+    } else {
+        $bterm disconnect
+        $bterm connect $previous
+    }
+    puts "Scan chain $chain: [llength $flops] flops from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+}
+
+# Scan flops by clock
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [centre $inst] x y
+    switch [register_domain $inst] {
+        clk { lappend core_flops [list $inst $x $y] }
+        ring_clk { lappend ring_flops [list $inst $x $y] }
+        default { utl::error FLW 910 "scan flop [$inst getName] has no clock port behind it" }
+    }
+}
+
+# Core chains
+# The core flops are cut into 16 bands of equal count from south to north,
+# and each band is one chain that runs from west to east.
+set core_chains 16
+set by_height [lsort -integer -index 2 $core_flops]
+set total [llength $by_height]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $total / $core_chains}]
+    set last [expr {($chain + 1) * $total / $core_chains - 1}]
+    set band [lsort -integer -index 1 [lrange $by_height $first $last]]
+    stitch $chain [lmap entry $band { lindex $entry 0 }]
+}
+
+# Ring chain
+set band [lsort -integer -index 1 $ring_flops]
+stitch 16 [lmap entry $band { lindex $entry 0 }]
