@@ -1,5 +1,10 @@
 # Outline from the synthesized cell and macro area
 
+# Cells barred from repair
+# The floorplan step repairs timing before any later step reads the list, and
+# the RVT flops that come with the clock gate's library must stay out.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
