@@ -1,0 +1,71 @@
+# Sign-off of the blit engine
+include = "signoff/blit_engine.limits.toml"
+design = "design.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/synth/blit_engine.v"
+def = "$build/orfs/results/asap7/blit_engine/base/6_final.def"
+gds = "$build/orfs/results/asap7/blit_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/blit_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/blit_engine.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own reset_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive while the chains shift"
+
+# Ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_regs.start_request*", "u_ring_regs.reset_seen*"]
+reason = "the start request and the reset answer of the four-phase handshake cross through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_regs.cfg_*"]
+reason = "the job configuration is held stable while the request is high and is captured on its synchronized rising edge"
+
+# Core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.core_ack*", "u_handshake.core_reset_flag*", "u_handshake.core_err_tag*", "u_handshake.core_err_tile_end*"]
+reason = "the acknowledge, the core-reset flag and the error levels cross through sync_2ff"
+
+[power]
+mode = "func"
+workload = "test=workload"
