@@ -1,11 +1,10 @@
 // Register map of the blit engine in the ring clock domain
 //
-// The job registers are held stable while a job is pending, and they cross
-// into the core as held data qualified by start_request. The request is
-// raised on an accepted start and lowered once the core acknowledges; busy
-// falls and done is set when the acknowledge has fallen again. Core status
-// (acknowledge, core reset, tag and tile-end errors) arrives as levels through
-// two-flop synchronizers.
+// An accepted start copies the job registers into a held set, which crosses
+// into the core as data qualified by start_request. The request is lowered
+// once the core acknowledges, and busy falls and done is set when the
+// acknowledge has fallen again. Core status (acknowledge, core reset, tag and
+// tile-end errors) arrives as levels through two-flop synchronizers.
 
 module ring_registers (
   input  logic        clk,
@@ -16,11 +15,11 @@ module ring_registers (
   input  logic [11:0] reg_wdata,
   output logic [31:0] reg_rdata,
 
-  output logic [1:0]  cfg_pipes,
-  output logic [4:0]  cfg_op,
-  output logic [7:0]  cfg_w,
-  output logic [7:0]  cfg_h,
-  output logic [11:0] cfg_rows,
+  output logic [1:0]  job_pipes,
+  output logic [4:0]  job_op,
+  output logic [7:0]  job_w,
+  output logic [7:0]  job_h,
+  output logic [11:0] job_rows,
   output logic        start_request,
   output logic        reset_seen,
 
@@ -54,9 +53,14 @@ module ring_registers (
     RELEASE
   } handshake_t;
 
-  handshake_t state;
-  logic       done;
-  logic [4:0] error;
+  handshake_t  state;
+  logic        done;
+  logic [4:0]  error;
+  logic [1:0]  cfg_pipes;
+  logic [4:0]  cfg_op;
+  logic [7:0]  cfg_w;
+  logic [7:0]  cfg_h;
+  logic [11:0] cfg_rows;
 
   // Core status
   logic ack_sync;
@@ -119,6 +123,19 @@ module ring_registers (
       if (reg_addr == ADDR_WIDTH)  cfg_w     <= reg_wdata[7:0];
       if (reg_addr == ADDR_HEIGHT) cfg_h     <= reg_wdata[7:0];
       if (reg_addr == ADDR_ROWS)   cfg_rows  <= reg_wdata[11:0];
+    end
+  end
+
+  // Held copy for the core
+  // The copy has no reset and loads only on an accepted start, so a ring
+  // reset cannot change it while the core may still be capturing it.
+  always_ff @(posedge clk) begin
+    if (start_accept) begin
+      job_pipes <= cfg_pipes;
+      job_op    <= cfg_op;
+      job_w     <= cfg_w;
+      job_h     <= cfg_h;
+      job_rows  <= cfg_rows;
     end
   end
 

@@ -82,6 +82,7 @@ module slot_sequencer #(
   // Readiness for the next cycle
   logic [1:0]       next_column;
   logic             next_running;
+  logic [PIPES-1:0] column_ready;
   logic [PIPES-1:0] pipe_ready;
 
   assign next_column  = !admit ? column : group_end ? 2'd0 : column + 2'd1;
@@ -89,7 +90,12 @@ module slot_sequencer #(
 
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      pipe_ready[p] = !cfg_pipes[p] || (dec_col_ready[3*p + int'(next_column)] && out_room[p]);
+      case (next_column)
+        2'd0:    column_ready[p] = dec_col_ready[3*p];
+        2'd1:    column_ready[p] = dec_col_ready[3*p + 1];
+        default: column_ready[p] = dec_col_ready[3*p + 2];
+      endcase
+      pipe_ready[p] = !cfg_pipes[p] || (column_ready[p] && out_room[p]);
     end
   end
 
