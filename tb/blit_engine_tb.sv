@@ -739,6 +739,7 @@ module blit_engine_tb;
     ring_rst_n = 1'b0;
     scan_en    = 1'b0;
     scan_in    = '0;
+    failures   = 0;
     seed       = 1;
     test       = "workload";
     $timeformat(-9, 0, " ns", 0);
