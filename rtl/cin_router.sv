@@ -15,8 +15,8 @@ module cin_router #(
   input  logic                 rst,
   input  logic                 rst_early,
 
-  input  logic                 busy,
   input  logic                 job_setup,
+  input  logic                 job_complete,
   input  logic [11:0]          tile_words,
   input  logic [11:0]          cfg_rows,
   input  logic [PIPES-1:0]     cfg_pipes,
@@ -80,7 +80,7 @@ module cin_router #(
       open <= 1'b0;
     end else if (job_setup) begin
       open <= 1'b1;
-    end else if (!busy) begin
+    end else if (job_complete) begin
       open <= 1'b0;
     end
   end
@@ -89,7 +89,7 @@ module cin_router #(
     if (rst || rst_early) begin
       cin_tready <= 1'b0;
     end else begin
-      cin_tready <= (open || job_setup) && busy && (next_count != 2'd2);
+      cin_tready <= ((open && !job_complete) || job_setup) && (next_count != 2'd2);
     end
   end
 
