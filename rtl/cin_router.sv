@@ -52,8 +52,10 @@ module cin_router #(
   assign slice_count = 2'(slice_valid[0]) + 2'(slice_valid[1]);
   assign next_count  = slice_count + 2'(accept) - 2'(pop);
 
+  // The free entry loads on tready alone, so its clock gate has a flop as
+  // enable. Only an accepted beat marks it valid.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (cin_tready) begin
       slice_word[write_slot] <= {cin_tlast, cin_tdest, cin_tdata};
     end
   end

@@ -72,8 +72,10 @@ module cout_arbiter #(
 
   assign advance = !cout_tvalid || cout_tready;
 
+  // An empty skid entry follows the selected word every cycle, so its load
+  // enable does not depend on cout_tready.
   always_ff @(posedge clk) begin
-    if (take && !advance) begin
+    if (!skid_valid) begin
       skid_word <= word;
     end
     if (advance && (skid_valid || take)) begin
