@@ -72,10 +72,10 @@ module cout_arbiter #(
 
   assign advance = !cout_tvalid || cout_tready;
 
-  // An empty skid entry follows the selected word every cycle, so its load
-  // enable does not depend on cout_tready.
+  // An empty skid entry follows the selected word whenever a pipe offers one,
+  // so its load enable does not depend on cout_tready.
   always_ff @(posedge clk) begin
-    if (!skid_valid) begin
+    if (!skid_valid && |ob_valid) begin
       skid_word <= word;
     end
     if (advance && (skid_valid || take)) begin
