@@ -30,13 +30,12 @@ module bit_aligner (
   output logic         pop,
   output logic [10:0]  words_left_next [3],
 
-  output logic [52:0]  fields_s3,
-  output logic [105:0] rest_s3,
+  output logic [143:0] fields_s3,
+  output logic [6:0]   start_co_residuals_s3,
+  output logic [6:0]   start_cg_s3,
   output logic [3:0]   length_y_s3,
   output logic [3:0]   size_y_s3,
-  output logic [3:0]   length_co_s3,
   output logic [3:0]   size_co_s3,
-  output logic [5:0]   span_co_s3,
   output logic [3:0]   length_cg_s3,
   output logic [3:0]   size_cg_s3,
   output logic [2:0]   qp_s3
@@ -166,7 +165,7 @@ module bit_aligner (
   end
 
   // Stage 2: parse Co, pick out the Cg prefix
-  logic [WINDOW-1:0] window_co;
+  logic [60:0]       window_co;
   logic [12:0]       window_guess;
   logic [4:0]        kind_co;
   logic [3:0]        size_co_new;
@@ -175,7 +174,7 @@ module bit_aligner (
   logic [7:0]        escape_code;
   logic [7:0]        code_cg;
 
-  assign window_co    = window_s2 >> start_co_s2;
+  assign window_co    = 61'(window_s2 >> start_co_s2);
   assign window_guess = 13'(window_s2 >> start_cg_guess_s2);
 
   size_prefix u_prefix_co (
@@ -227,48 +226,46 @@ module bit_aligner (
   end
 
   logic [WINDOW-1:0] window_s3;
-  logic [7:0]        code_cg_full_s3;
+  logic [7:0]        code_cg_s3;
   logic [3:0]        previous_cg_s3;
   logic [5:0]        previous_cg_x3_s3;
   logic signed [9:0] pad_rest_s3;
-  logic [4:0]        pad_shift_s3;
+  logic [4:0]        drain_left_s3;
   logic signed [9:0] held_rest_s3;
   logic [7:0]        held_pad_s3;
 
   always_ff @(posedge clk) begin
     if (valid_s2) begin
-      window_s3         <= window_co;
-      fields_s3         <= window_s2[52:0];
-      code_cg_full_s3   <= code_cg;
-      previous_cg_s3    <= previous_cg_s2;
-      previous_cg_x3_s3 <= previous_cg_x3_s2;
-      pad_rest_s3       <= pad_start - 10'(span_co);
-      pad_shift_s3      <= pad_start[4:0];
-      held_rest_s3      <= 10'(held_s2) - 10'(start_co_s2) - 10'(span_co);
-      held_pad_s3       <= 8'(10'(held_s2) - drain_left);
-      length_y_s3       <= length_y_s2;
-      size_y_s3         <= size_y_s2;
-      length_co_s3      <= length_co_new;
-      size_co_s3        <= size_co_new;
-      span_co_s3        <= span_co;
-      qp_s3             <= qp;
+      window_s3             <= window_s2;
+      code_cg_s3            <= code_cg;
+      previous_cg_s3        <= previous_cg_s2;
+      previous_cg_x3_s3     <= previous_cg_x3_s2;
+      pad_rest_s3           <= pad_start - 10'(span_co);
+      drain_left_s3         <= drain_left[4:0];
+      start_cg_s3           <= 7'(start_co_s2) + 7'(span_co);
+      held_rest_s3          <= 10'(held_s2) - 10'(start_co_s2) - 10'(span_co);
+      held_pad_s3           <= 8'(10'(held_s2) - drain_left);
+      start_co_residuals_s3 <= 7'(start_co_s2) + 7'(length_co_new);
+      length_y_s3           <= length_y_s2;
+      size_y_s3             <= size_y_s2;
+      size_co_s3            <= size_co_new;
+      qp_s3                 <= qp;
     end
   end
 
-  assign rest_s3    = window_s3[105:0];
+  assign fields_s3 = window_s3[143:0];
 
   // Stage 3: length with padding, window advance
   logic [5:0]        span_cg;
   logic              padded;
-  logic [WINDOW-1:0] advance_code;
-  logic [WINDOW-1:0] advance_pad;
+  logic [6:0]        stream_bits;
   logic signed [9:0] held_code;
   logic [7:0]        held_next;
   logic [7:0]        fullness_code;
 
   // verilator lint_off PINCONNECTEMPTY
   size_prefix u_prefix_cg (
-    .code        (code_cg_full_s3),
+    .code        (code_cg_s3),
     .previous    (previous_cg_s3),
     .previous_x3 (previous_cg_x3_s3),
     .kind        (),
@@ -279,8 +276,7 @@ module bit_aligner (
   // verilator lint_on PINCONNECTEMPTY
 
   assign padded        = $signed(10'(span_cg)) < pad_rest_s3;
-  assign advance_code  = (window_s3 >> span_co_s3) >> span_cg;
-  assign advance_pad   = window_s3 >> pad_shift_s3;
+  assign stream_bits   = padded ? {2'd0, drain_left_s3} : start_cg_s3 + 7'(span_cg);
   assign held_code     = held_rest_s3 - 10'(span_cg);
   assign fullness_code = 8'(10'(span_cg) - pad_rest_s3);
 
@@ -293,7 +289,7 @@ module bit_aligner (
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
       if (hot_s3[c]) begin
-        window[c]     <= padded ? advance_pad : advance_code;
+        window[c]     <= window_s3 >> stream_bits;
         fullness[c]   <= padded ? 8'd0 : fullness_code;
         size_y[c]     <= size_y_s3;
         size_co[c]    <= size_co_s3;

@@ -5,13 +5,12 @@ module residual_decoder (
   input  logic         clk,
 
   input  logic         valid_s3,
-  input  logic [52:0]  fields_s3,
-  input  logic [105:0] rest_s3,
+  input  logic [143:0] window_s3,
+  input  logic [6:0]   start_co_residuals_s3,
+  input  logic [6:0]   start_cg_s3,
   input  logic [3:0]   length_y_s3,
   input  logic [3:0]   size_y_s3,
-  input  logic [3:0]   length_co_s3,
   input  logic [3:0]   size_co_s3,
-  input  logic [5:0]   span_co_s3,
   input  logic [3:0]   length_cg_s3,
   input  logic [3:0]   size_cg_s3,
   input  logic [2:0]   qp_s3,
@@ -52,9 +51,9 @@ module residual_decoder (
 
   always_ff @(posedge clk) begin
     if (valid_s3) begin
-      field_y_s4   <= 30'(fields_s3 >> length_y_s3);
-      field_co_s4  <= 30'(rest_s3[52:0] >> length_co_s3);
-      code_cg_s4   <= 38'(rest_s3 >> span_co_s3);
+      field_y_s4   <= 30'(window_s3[52:0] >> length_y_s3);
+      field_co_s4  <= 30'(window_s3[90:0] >> start_co_residuals_s3);
+      code_cg_s4   <= 38'(window_s3 >> start_cg_s3);
       length_cg_s4 <= length_cg_s3;
       size_y_s4    <= size_y_s3;
       size_co_s4   <= size_co_s3;

@@ -283,13 +283,12 @@ module slice_decoder (
 
   // Aligner and prefix parse
   logic [10:0]  words_left_next [3];
-  logic [52:0]  fields_s3;
-  logic [105:0] rest_s3;
+  logic [143:0] fields_s3;
+  logic [6:0]   start_co_residuals_s3;
+  logic [6:0]   start_cg_s3;
   logic [3:0]   length_y_s3;
   logic [3:0]   size_y_s3;
-  logic [3:0]   length_co_s3;
   logic [3:0]   size_co_s3;
-  logic [5:0]   span_co_s3;
   logic [3:0]   length_cg_s3;
   logic [3:0]   size_cg_s3;
   logic [2:0]   qp_s3;
@@ -312,12 +311,11 @@ module slice_decoder (
     .pop             (pop),
     .words_left_next (words_left_next),
     .fields_s3       (fields_s3),
-    .rest_s3         (rest_s3),
+    .start_co_residuals_s3 (start_co_residuals_s3),
+    .start_cg_s3     (start_cg_s3),
     .length_y_s3     (length_y_s3),
     .size_y_s3       (size_y_s3),
-    .length_co_s3    (length_co_s3),
     .size_co_s3      (size_co_s3),
-    .span_co_s3      (span_co_s3),
     .length_cg_s3    (length_cg_s3),
     .size_cg_s3      (size_cg_s3),
     .qp_s3           (qp_s3)
@@ -331,13 +329,12 @@ module slice_decoder (
   residual_decoder u_residual (
     .clk          (clk),
     .valid_s3     (valid_at[3]),
-    .fields_s3    (fields_s3),
-    .rest_s3      (rest_s3),
+    .window_s3    (fields_s3),
+    .start_co_residuals_s3 (start_co_residuals_s3),
+    .start_cg_s3  (start_cg_s3),
     .length_y_s3  (length_y_s3),
     .size_y_s3    (size_y_s3),
-    .length_co_s3 (length_co_s3),
     .size_co_s3   (size_co_s3),
-    .span_co_s3   (span_co_s3),
     .length_cg_s3 (length_cg_s3),
     .size_cg_s3   (size_cg_s3),
     .qp_s3        (qp_s3),
