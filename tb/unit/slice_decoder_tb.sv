@@ -122,9 +122,9 @@ module slice_decoder_tb;
     cycle <= cycle + 1;
     column = next_column;
     if (slot_valid) column = (slot_col == 2'd2) ? 2'd0 : slot_col + 2'd1;
-    next_column <= column;
+    next_column <= (rst || job_start) ? 2'd0 : column;
     slot_valid  <= 1'b0;
-    if (feeding && slot_index < slot_count && dec_col_ready[column]
+    if (!rst && feeding && slot_index < slot_count && dec_col_ready[column]
         && $urandom_range(99) >= bubble_percent) begin
       slot_valid <= 1'b1;
       slot_col   <= column;
@@ -161,17 +161,18 @@ module slice_decoder_tb;
   end
 
   // Jobs
-  task automatic run_job(input int number, input string folder);
-    string name;
-    int    limit;
-    name = $sformatf("%s/job%0d.memh", folder, number);
-    $readmemh(name, job_fields);
+  string folder;
+
+  task automatic load_job(input int number);
+    $readmemh($sformatf("%s/job%0d.memh", folder, number), job_fields);
     slot_count = job_fields[3];
     word_count = job_fields[4];
     $readmemh($sformatf("%s/words%0d.memh", folder, number), words, 0, word_count - 1);
     $readmemh($sformatf("%s/pixels%0d.memh", folder, number), groups, 0, slot_count - 1);
+  endtask
 
-    @(posedge clk);
+  // Drives job_start in the cycle after the calling edge
+  task automatic start_job();
     cfg_w        <= job_fields[0][7:0];
     cfg_h        <= job_fields[1][7:0];
     cfg_rows     <= job_fields[2][11:0];
@@ -182,7 +183,10 @@ module slice_decoder_tb;
     @(posedge clk);
     job_start <= 1'b0;
     feeding   <= 1'b1;
+  endtask
 
+  task automatic finish_job(input int number);
+    int limit;
     limit = 40 * slot_count + 2000;
     while (output_index < slot_count && limit > 0) begin
       @(posedge clk);
@@ -203,8 +207,24 @@ module slice_decoder_tb;
     repeat (20) @(posedge clk);
   endtask
 
+  // Reset in mid-job, then the next job starts in the first cycle after it
+  task automatic reset_during(input int aborted, input int next);
+    load_job(aborted);
+    @(posedge clk);
+    start_job();
+    wait (slot_index >= slot_count / 2);
+    @(posedge clk);
+    rst     <= 1'b1;
+    feeding <= 1'b0;
+    repeat (3) @(posedge clk);
+    $display("reset after %0d of %0d slots of job %0d", slot_index, slot_count, aborted);
+    load_job(next);
+    rst <= 1'b0;
+    start_job();
+    finish_job(next);
+  endtask
+
   initial begin
-    string folder;
     errors = 0;
     if (!$value$plusargs("vectors=%s", folder)) folder = "vectors";
     if (!$value$plusargs("bubbles=%d", bubble_percent)) bubble_percent = 25;
@@ -215,7 +235,13 @@ module slice_decoder_tb;
     rst <= 1'b0;
     repeat (2) @(posedge clk);
 
-    for (int n = 0; n < int'(job_count[0]); n++) run_job(n, folder);
+    for (int n = 0; n < int'(job_count[0]); n++) begin
+      load_job(n);
+      @(posedge clk);
+      start_job();
+      finish_job(n);
+    end
+    reset_during(3, 0);
 
     if (errors == 0 && checked > 0) $display("BENCH PASS %0d groups", checked);
     else $display("BENCH FAIL %0d errors in %0d groups", errors, checked);
