@@ -136,12 +136,14 @@ module slice_decoder_tb;
 
   // Output check
   int output_index;
+  int tag_pulses;
+  int tile_end_pulses;
+  int tag_expected;
+  int tile_end_expected;
 
   always @(posedge clk) begin
-    if (!rst && (err_tag || err_tile_end)) begin
-      errors <= errors + 1;
-      $display("error: word check raised (tag %0b, tile end %0b) at cycle %0d", err_tag, err_tile_end, cycle);
-    end
+    if (!rst && err_tag) tag_pulses <= tag_pulses + 1;
+    if (!rst && err_tile_end) tile_end_pulses <= tile_end_pulses + 1;
     if (!rst && dec_valid) begin
       logic [73:0] expected;
       logic [71:0] mask;
@@ -180,6 +182,8 @@ module slice_decoder_tb;
     word_index   <= 0;
     slot_index   <= 0;
     output_index <= 0;
+    tag_pulses      <= 0;
+    tile_end_pulses <= 0;
     @(posedge clk);
     job_start <= 1'b0;
     feeding   <= 1'b1;
@@ -199,6 +203,11 @@ module slice_decoder_tb;
     end
     if (word_index != word_count) begin
       $display("error: job %0d left %0d words unread", number, word_count - word_index);
+      errors++;
+    end
+    if (tag_pulses != tag_expected || tile_end_pulses != tile_end_expected) begin
+      $display("error: job %0d raised %0d tag and %0d tile-end errors, expected %0d and %0d", number,
+               tag_pulses, tile_end_pulses, tag_expected, tile_end_expected);
       errors++;
     end
     $display("job %0d: W %0d H %0d rows %0d, %0d slots in %0d cycles", number, job_fields[0],
@@ -235,6 +244,8 @@ module slice_decoder_tb;
     rst <= 1'b0;
     repeat (2) @(posedge clk);
 
+    tag_expected      = 0;
+    tile_end_expected = 0;
     for (int n = 0; n < int'(job_count[0]); n++) begin
       load_job(n);
       @(posedge clk);
@@ -242,6 +253,16 @@ module slice_decoder_tb;
       finish_job(n);
     end
     reset_during(3, 0);
+
+    // A wrong column and a wrong tlast: both words are used and each raises its error once
+    load_job(1);
+    words[5][129:128] = words[5][129:128] ^ 2'd1;
+    words[9][130]     = !words[9][130];
+    tag_expected      = 1;
+    tile_end_expected = 1;
+    @(posedge clk);
+    start_job();
+    finish_job(1);
 
     if (errors == 0 && checked > 0) $display("BENCH PASS %0d groups", checked);
     else $display("BENCH FAIL %0d errors in %0d groups", errors, checked);
