@@ -127,9 +127,11 @@ module line_window (
 
   always_ff @(posedge clk) begin
     if (valid_s9 && write_s9) begin
-      ls_waddr <= region_base + 7'(entry_s9);
-      ls_wdata <= {24'd0, entry_data};
+      ls_waddr        <= region_base + 7'(entry_s9);
+      ls_wdata[103:0] <= entry_data;
     end
   end
+
+  assign ls_wdata[127:104] = '0;
 
 endmodule

@@ -186,7 +186,7 @@ module slice_decoder (
 
   // Group fields by stage
   logic              first_s1;
-  logic [4:0]        drain_s1;
+  logic [1:0]        real_s1;
   logic              forced_s1;
   logic [7:0]        bias_s1;
   logic              read_at   [1:3];
@@ -199,7 +199,7 @@ module slice_decoder (
   always_ff @(posedge clk) begin
     if (slot_valid) begin
       first_s1     <= round_first;
-      drain_s1     <= {round_real, 3'd0};
+      real_s1      <= round_real;
       forced_s1    <= round_forced;
       bias_s1      <= round_bias;
       read_at[1]   <= round_read;
@@ -301,7 +301,7 @@ module slice_decoder (
     .col_s1          (col_at[1]),
     .hot_s1          (hot_at[1]),
     .first_s1        (first_s1),
-    .drain_s1        (drain_s1),
+    .drain_s1        ({real_s1, 3'd0}),
     .forced_s1       (forced_s1),
     .bias_s1         (bias_s1),
     .valid_s2        (valid_at[2]),
