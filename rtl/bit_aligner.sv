@@ -280,6 +280,8 @@ module bit_aligner (
   assign held_code     = held_rest_s3 - 10'(span_cg);
   assign fullness_code = 8'(10'(span_cg) - pad_rest_s3);
 
+  // A corrupt stream can take more bits than are held. The count then stops
+  // at 0 instead of wrapping, and the column is clean again at its next tile.
   always_comb begin
     if (padded)              held_next = held_pad_s3;
     else if (held_code < 0)  held_next = 8'd0;

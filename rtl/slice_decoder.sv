@@ -422,6 +422,9 @@ module slice_decoder (
     end
   end
 
+  // The slot of this cycle and one that may be admitted next cycle each pop
+  // before the slot that this readiness admits, so the FIFO must hold a word
+  // more than those. A column that has taken all its tile's words needs none.
   assign rotation_now  = !slot_valid ? rotation : (slot_col == 2'd2) ? 2'd0 : slot_col + 2'd1;
   assign slot_possible = dec_col_ready[rotation_now];
   assign fifo_enough   = 6'(count_next) > 6'(slot_valid) + 6'(slot_possible);
