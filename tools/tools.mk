@@ -31,29 +31,6 @@ ORFS_TOOL_ARGS = OPENROAD_EXE=$(LAYPNR) YOSYS_EXE=/bin/false
 layout_script = $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
     || { tail -20 $(2); exit 1; }
 
-# Equivalence of the placed netlist with the RTL, in functional mode
-# The reference and the netlist both lose scan_out, which only the layout
-# drives, and scan_en is held low. Two clocks need control_rule off, so
-# glitches and crossings are left to the crossing check of sign-off.
+# Equivalence of the placed netlist with the RTL
 # $(call equivalence,WORK_DIR,PLACED_NETLIST,RTL files)
-equivalence = rm -rf $(1) && mkdir -p $(1)/in && cp $(2) $(1)/in/placed.v \
-    && $(GATESYN) ref --top blit_engine $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
-        --remove-port scan_out -o $(1)/in/reference.v $(3) > $(1)/reference.log 2>&1 \
-    && printf '%s\n' \
-        "input_paths: [['in/reference.v', 'in/reference.v.boxes'], ['in/placed.v', 'in/reference.v.boxes']]" \
-        "verilog_design1_top: blit_engine" \
-        "verilog_design2_top: blit_engine" \
-        "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SYNTH_LIBS)))]" \
-        "mode: replace" \
-        "golden_x: free" \
-        "coarse_cells: true" \
-        "clock: [clk, ring_clk]" \
-        "control_rule: off" \
-        "constants: {scan_en: 0}" \
-        "threads: $(THREADS)" \
-        "budget_wall_s: 1800" \
-        "report_json: equivalence.json" > $(1)/job.yaml \
-    && cd $(1) && $(EQCHECK) --config job.yaml > equivalence.log 2>&1; \
-    status=$$?; tail -5 $(1)/equivalence.log; exit $$status
-
-comma := ,
+equivalence = SYNTH_LIBS="$(SYNTH_LIBS)" THREADS=$(THREADS) $(TOOLS_DIR)/equivalence.sh $(1) $(2) $(3)
