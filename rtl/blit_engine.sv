@@ -144,7 +144,6 @@ module blit_engine #(
   logic             start;
   logic             job_start;
   logic             job_setup;
-  logic             busy;
   logic             job_complete;
   logic [PIPES-1:0] cfg_pipes;
   logic [4:0]       cfg_op;
@@ -186,7 +185,6 @@ module blit_engine #(
     .cout_idle         (cout_idle),
     .job_start         (job_start),
     .job_setup         (job_setup),
-    .busy              (busy),
     .job_complete      (job_complete),
     .cfg_pipes         (cfg_pipes),
     .cfg_op            (cfg_op),

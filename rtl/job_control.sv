@@ -23,7 +23,6 @@ module job_control #(
 
   output logic             job_start,
   output logic             job_setup,
-  output logic             busy,
   output logic             job_complete,
   output logic [PIPES-1:0] cfg_pipes,
   output logic [4:0]       cfg_op,
@@ -63,6 +62,7 @@ module job_control #(
   end
 
   // Completion
+  logic       busy;
   logic [2:0] settle;
   logic       settled;
   logic       all_done;

@@ -106,6 +106,8 @@ module top_crossing_tb;
   logic        job_start;
   logic        job_setup;
   logic        busy;
+
+  assign busy = u_job.busy;
   logic        job_complete;
   logic [1:0]  cfg_pipes;
   logic [4:0]  cfg_op;
@@ -145,7 +147,6 @@ module top_crossing_tb;
     .cout_idle         (1'b1),
     .job_start         (job_start),
     .job_setup         (job_setup),
-    .busy              (busy),
     .job_complete      (job_complete),
     .cfg_pipes         (cfg_pipes),
     .cfg_op            (cfg_op),
