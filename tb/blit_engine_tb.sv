@@ -157,12 +157,14 @@ module blit_engine_tb;
   int  core_high_edges;
   bit  job_expected;
   bit  core_ports_closed;
+  bit  reset_seen;
 
   initial begin
     core_low_edges    = 0;
     core_high_edges   = 0;
     job_expected      = 1'b0;
     core_ports_closed = 1'b0;
+    reset_seen        = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -175,6 +177,7 @@ module blit_engine_tb;
     end
     if (core_low_edges >= 3) begin
       core_ports_closed = 1'b1;
+      reset_seen        = 1'b1;
     end else if (core_high_edges > 4) begin
       core_ports_closed = 1'b0;
     end
@@ -183,13 +186,13 @@ module blit_engine_tb;
       fail($sformatf("core in reset with span_tready %0d, cin_tready %0d, cout_tvalid %0d",
                      span_tready, cin_tready, cout_tvalid));
     end
-    if (!job_expected && span_tvalid && span_tready) begin
+    if (reset_seen && !job_expected && span_tvalid && span_tready) begin
       fail("span beat accepted with no job");
     end
-    if (!job_expected && cin_tvalid && cin_tready) begin
+    if (reset_seen && !job_expected && cin_tvalid && cin_tready) begin
       fail("compressed word accepted with no job");
     end
-    if (!job_expected && cout_tvalid) begin
+    if (reset_seen && !job_expected && cout_tvalid) begin
       fail("compressed word offered with no job");
     end
   end
@@ -231,6 +234,7 @@ module blit_engine_tb;
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     core_cycles(40);
+    compressed_receiver.watch();
     #0.3;
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
@@ -417,11 +421,21 @@ module blit_engine_tb;
     $display("FIGURE load_end_ns %0d", longint'(span_driver.last_accept_cycle * clk_period_ns));
   endtask
 
+  task automatic run_partial();
+    read_return.set_traffic(100);
+    run_case("partial", 100, 100, 100);
+    $display("FIGURE partial_start_ns %0d", longint'(span_driver.first_accept_cycle * clk_period_ns));
+    $display("FIGURE partial_end_ns %0d", longint'(span_driver.last_accept_cycle * clk_period_ns));
+  endtask
+
   task automatic run_idle();
     read_return.set_traffic(0);
     load_case("rop_0");
     begin_traffic(100, 100, 100);
+    core_cycles(100);
+    $display("FIGURE idle_start_ns %0d", longint'($time));
     core_cycles(3000);
+    $display("FIGURE idle_end_ns %0d", longint'($time));
     ring.expect_register(ADDR_STATUS, 32'd0, "idle");
     ring.expect_register(ADDR_ERROR, 32'd0, "idle");
     span_driver.halt();
@@ -518,6 +532,7 @@ module blit_engine_tb;
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     core_cycles(40);
+    compressed_receiver.watch();
     rst_n = 1'b1;
     ring.idle(4);
     for (int i = 0; i < 64; i++) begin
@@ -755,7 +770,7 @@ module blit_engine_tb;
     read_return.set_traffic(60);
     case (test)
       "workload": run_workload();
-      "partial":  run_case("partial", 100, 100, 100);
+      "partial":  run_partial();
       "idle":     run_idle();
       "rops":     run_rops();
       "stalls":   run_stalls();

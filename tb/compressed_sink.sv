@@ -14,11 +14,13 @@ module compressed_sink (
   int           expected_count [2];
   int           received [2];
   int           ready_percent;
+  bit           watching;
   bit           stalled;
   logic [131:0] stalled_word;
 
   initial begin
     cout_tready    = 1'b0;
+    watching       = 1'b0;
     ready_percent  = 100;
     stalled        = 1'b0;
     stalled_word   = '0;
@@ -44,6 +46,11 @@ module compressed_sink (
     end
   endtask
 
+  // Outputs are judged only once the reset has acted
+  function automatic void watch();
+    watching = 1'b1;
+  endfunction
+
   function automatic void set_ready(input int percent);
     ready_percent = percent;
   endfunction
@@ -65,13 +72,13 @@ module compressed_sink (
     automatic int pipe = int'(cout_tdest[2]);
 
     // Payload held while stalled
-    if (stalled && (!cout_tvalid || word !== stalled_word)) begin
+    if (watching && stalled && (!cout_tvalid || word !== stalled_word)) begin
       fail($sformatf("cout changed while stalled: %033x became valid %0d %033x", stalled_word, cout_tvalid, word));
     end
     stalled      = cout_tvalid && !cout_tready;
     stalled_word = word;
 
-    if (cout_tvalid && cout_tready) begin
+    if (watching && cout_tvalid && cout_tready) begin
       if (received[pipe] >= expected_count[pipe]) begin
         fail($sformatf("pipe %0d word %0d is beyond its %0d words: %033x", pipe, received[pipe], expected_count[pipe], word));
       end else if (word !== expected_word(pipe, received[pipe])) begin
