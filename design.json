@@ -85,6 +85,7 @@
       "+test=idle",
       "+test=rops",
       "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=resets",
       "+test=ring",
       "+test=stress",

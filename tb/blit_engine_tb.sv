@@ -451,6 +451,7 @@ module blit_engine_tb;
   task automatic run_stalls();
     run_case("narrow", 60, 70, 50);
     run_case("odd", 75, 50, 40);
+    run_case("drift", 90, 90, 30);
   endtask
 
   task automatic run_stress();
@@ -552,6 +553,7 @@ module blit_engine_tb;
     for (int tries = 0; tries < 8; tries++) begin
       ring.transfer(CMD_READ, 4'd0, ADDR_ID, 32'd0, response);
       if (response.valid) begin
+        note($sformatf("ring node serves again from its ring cycle %0d after the reset", tries + 1));
         break;
       end
     end
@@ -734,6 +736,7 @@ module blit_engine_tb;
     for (tries = 0; tries < 8; tries++) begin
       ring.transfer(CMD_READ, 4'd0, ADDR_PIPES, 32'd0, response);
       if (response.valid) begin
+        note($sformatf("ring node serves again from its ring cycle %0d after the reset", tries + 1));
         break;
       end
     end
