@@ -4,7 +4,7 @@ module blit_engine_tb;
 
   localparam real RING_HALF_PERIOD_NS = 2.5015;
   localparam real RING_PHASE_NS       = 0.37;
-  localparam real WATCHDOG_NS         = 400000.0;
+  localparam real WATCHDOG_NS         = 60000.0;
 
   // Design ports
   logic         clk;
