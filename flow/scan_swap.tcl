@@ -20,18 +20,40 @@ proc data_source {inst} {
     return ""
 }
 
+proc lone_load {inst} {
+    # The one register that the output feeds through buffers and inverters, or nothing
+    set net [[$inst findITerm QN] getNet]
+    while {$net ne "NULL"} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} { return "" }
+        set load [[lindex $loads 0] getInst]
+        if {[[$load getMaster] isSequential]} { return $load }
+        set input [buffer_input $load]
+        if {$input eq ""} { return "" }
+        set net [[$load findITerm Y] getNet]
+    }
+    return ""
+}
+
 # Synchronizer first stages
-# A register that loads straight from a register of the other clock is the
-# first stage of a synchronizer. It stays a plain flop, so no scan path runs
-# into a metastable node.
+# A register that loads straight from a register of the other clock and
+# feeds nothing but one register of its own clock is the first stage of a
+# synchronizer. It stays a plain flop, so no scan path runs into a
+# metastable node. Configuration captured under the handshake also loads
+# straight across, but fans out to logic, and is scanned.
 set first_stages {}
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName]]} continue
     set source [data_source $inst]
-    if {$source ne "" && [register_domain $source] ne "" \
-            && [register_domain $source] ne [register_domain $inst]} {
+    set domain [register_domain $inst]
+    set next_stage [lone_load $inst]
+    if {$source ne "" && [register_domain $source] ne "" && [register_domain $source] ne $domain
+            && $next_stage ne "" && [register_domain $next_stage] eq $domain} {
         lappend first_stages $inst
     } else {
         lappend plain_flops $inst
