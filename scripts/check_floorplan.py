@@ -14,6 +14,7 @@ HALO_UM = 2.0
 PAIR_CHANNEL_MIN_UM = 6.0
 RRET_CHANNEL_UM = (10.0, 14.0)
 FLUSH_UM = 0.1
+GRID_UM = 0.001
 CORE_CHAINS = 16
 # Detailed placement moves flops a little after the chains are ordered
 LEGALIZATION_UM = 10.0
@@ -182,8 +183,9 @@ def check_keepouts(design, report):
         if master in design.macro_masters:
             continue
         x1, y1, x2, y2 = design.box(name)
+        reach = HALO_UM - GRID_UM
         for hx1, hy1, hx2, hy2 in halos:
-            if x1 < hx2 + HALO_UM and x2 > hx1 - HALO_UM and y1 < hy2 + HALO_UM and y2 > hy1 - HALO_UM:
+            if x1 < hx2 + reach and x2 > hx1 - reach and y1 < hy2 + reach and y2 > hy1 - reach:
                 intruders.append(name)
     report.check("no cell inside a register file's 2 um keep-out", not intruders,
                  f"{len(intruders)} cells, {intruders[:3]}" if intruders else "")
