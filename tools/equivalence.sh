@@ -1,17 +1,21 @@
 #!/bin/sh
 # Equivalence of a placed netlist with the RTL, in functional mode
-# Usage: equivalence.sh WORK_DIR NETLIST RTL_FILES..
+# Usage: equivalence.sh WORK_DIR NETLIST HINTS_DIR RTL_FILES..
 # The reference and the netlist both lack scan_out, which only the layout
 # drives, and scan_en is held low. Two clocks need control_rule off, so
-# glitches and crossings are left to the crossing check of sign-off.
+# glitches and crossings are left to the crossing check of sign-off. The
+# synthesis hints guide the search, and both resets are held for the six
+# edges that the reset synchronizers and their release stages take.
 set -e
 work=$1
 netlist=$2
-shift 2
+hints=$3
+shift 3
 
 rm -rf "$work"
 mkdir -p "$work/in"
 cp "$netlist" "$work/in/placed.v"
+cp -r "$hints" "$work/in/hints"
 
 lib_args=""
 lib_list=""
@@ -31,6 +35,10 @@ verilog_design1_top: 'blit_engine'
 verilog_design2_top: 'blit_engine'
 liberty_files: [$lib_list]
 mode: replace
+reset: {rst_n: 0, ring_rst_n: 0}
+reset_cycles: 6
+clock_gates: as_enables
+hints: ['in/hints']
 golden_x: free
 coarse_cells: true
 clock: ['clk', 'ring_clk']
