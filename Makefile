@@ -92,7 +92,7 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 
 # Checks
 equivalence: $(PLACE_STAMP)
-	$(call equivalence,$(B)/equivalence,$(RESULTS)/3_place.v,$(abspath $(RTL_FILES)))
+	$(call equivalence,$(B)/equivalence,$(RESULTS)/3_place.v,$(B)/synth,$(abspath $(RTL_FILES)))
 
 early: $(PLACE_STAMP)
 	signoff run signoff/blit_engine.toml --early $(RESULTS)/3_place.def
