@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one build of the committed design from synthesis to the stage it
+reached. Timing is at the slow corner with ideal clocks and wire estimates
+from placement, in the flow's own mode, which leaves ``scan_en`` free so that
+the shift paths are timed too. Hold is repaired only after the clock tree, so
+the hold figures before it are for information.
+
+========================  ===========  ========  =========  =========  ==========  =====  =============
+Run                       Stage        WNS (ps)  TNS (ps)   Hold (ps)  Overflow    DRC    Area (um2)
+========================  ===========  ========  =========  =========  ==========  =====  =============
+First synthesis           synthesis    met       0          n/a        n/a         n/a    18,229
+First placement           placement    -317.0    -660.2     -14.3      0.099       n/a    21,542
+========================  ===========  ========  =========  =========  ==========  =====  =============
+
+Records:
+
+- :doc:`first_synthesis`: cell count and the outline it sets.
+- :doc:`first_placement`: the placed floorplan, its timing and worst paths.
+- :doc:`floorplan_check`: the floorplan and scan check on a good and a bad layout.
+
+.. image:: placed.png
+   :alt: Placed blit engine, pipe 0 in the north half and pipe 1 in the south half
