@@ -308,10 +308,20 @@ module out_buffer #(
     );
 
     // Room for one more slot
+    // The admission arrives late from the span port, so both outcomes are
+    // computed from registered state and the admission only selects one.
     logic [6:0]  stored_halves;
     logic [5:0]  in_flight;
-    logic [6:0]  reserved_groups;
-    logic [13:0] used_bits;
+    logic [5:0]  in_flight_held;
+    logic [5:0]  in_flight_added;
+    logic [13:0] base_bits;
+    logic [13:0] used_bits_held;
+    logic [13:0] used_bits_added;
+    logic        room_held;
+    logic        room_added;
+
+    assign in_flight_held  = in_flight - 6'(group_done);
+    assign in_flight_added = in_flight + 6'd1 - 6'(group_done);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -319,19 +329,22 @@ module out_buffer #(
             in_flight     <= 6'd0;
         end else begin
             stored_halves <= stored_halves + (word_valid ? 7'd2 : 7'd0) - (take_word ? 7'd2 : 7'd0);
-            in_flight     <= in_flight + 6'(slot_valid) - 6'(group_done);
+            in_flight     <= slot_valid ? in_flight_added : in_flight_held;
         end
     end
 
     in_flight_no_overflow: assert property (@(posedge clk) disable iff (rst)
         !(slot_valid && !group_done && in_flight == 6'h3f));
 
-    assign reserved_groups = {1'b0, in_flight} + 7'(slot_valid) + 7'd1;
-    assign used_bits       = {1'b0, stored_halves, 6'd0} + 14'(fill_total) + reserved_groups * 14'(MAX_GROUP);
+    assign base_bits       = {1'b0, stored_halves, 6'd0} + 14'(fill_total) + {8'd0, in_flight} * 14'(MAX_GROUP);
+    assign used_bits_held  = base_bits + 14'(MAX_GROUP);
+    assign used_bits_added = base_bits + 14'(2 * MAX_GROUP);
+    assign room_held       = used_bits_held <= 14'(CAPACITY_BITS);
+    assign room_added      = used_bits_added <= 14'(CAPACITY_BITS);
 
     always_ff @(posedge clk) begin
         if (rst) out_room <= 1'b0;
-        else     out_room <= (used_bits <= 14'(CAPACITY_BITS));
+        else     out_room <= slot_valid ? room_added : room_held;
     end
 
 endmodule
