@@ -452,6 +452,7 @@ module blit_engine_tb;
     run_case("narrow", 60, 70, 50);
     run_case("odd", 75, 50, 40);
     run_case("drift", 90, 90, 30);
+    run_case("single1", 100, 100, 20);
   endtask
 
   task automatic run_stress();
