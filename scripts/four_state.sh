@@ -1,0 +1,87 @@
+#!/bin/sh
+# Four-state reset check: four_state.sh [--netlist FILE] [--out DIR] [--seed N]
+# Record of a failing run: see the section on the four-state check in the run record of the own checks.
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+netlist=""
+out=/var/cache/blit_checks/four_state
+seed=1
+threads=${THREADS:-4}
+stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+
+while [ $# -gt 0 ]; do
+    case $1 in
+        --netlist) netlist=$2; shift 2 ;;
+        --out) out=$2; shift 2 ;;
+        --seed) seed=$2; shift 2 ;;
+        *) echo "four_state: unknown argument $1"; echo "CHECK four_state FAIL no-run"; exit 2 ;;
+    esac
+done
+
+fail() {
+    echo "four_state: $1"
+    echo "CHECK four_state FAIL $2"
+    exit 1
+}
+
+mkdir -p "$out" || fail "cannot make $out" no-run
+cd "$root" || fail "no project root" no-run
+
+# Sources
+python3 scripts/cell_models.py --stdcell "$stdcell" --out "$out/cells.v" > /dev/null \
+    || fail "no cell models from $stdcell" no-run
+if [ -n "$netlist" ]; then
+    [ -s "$netlist" ] || fail "netlist $netlist is missing" no-run
+    design="$netlist"
+    view=netlist
+else
+    design=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+        || fail "design.json is unread" no-run
+    view=rtl
+fi
+models=$(ls tb/models/*.sv)
+
+# Simulation
+log="$out/$view.log"
+rm -f "$log"
+tools/four_state.sh "$log" four_state_tb "$seed" "$threads" \
+    "$out/cells.v" $models $design tb/four_state/four_state_tb.sv
+[ -s "$log" ] || fail "the simulator left no log" no-run
+
+# Verdict
+# Errors before the reset has acted are noted and not judged, since every
+# assertion of the design sees an unknown reset there.
+python3 - "$log" "$view" <<'PYTHON'
+import re
+import sys
+
+log, view = sys.argv[1], sys.argv[2]
+text = open(log).read()
+
+judged = re.search(r"^FOUR_STATE judged from (\d+) ps", text, re.M)
+counts = re.search(r"^FOUR_STATE core (\d+) unknown of (\d+) samples, ring (\d+) unknown of (\d+) samples", text, re.M)
+verdict = re.search(r"^FOUR_STATE (PASS|FAIL)$", text, re.M)
+if not (judged and counts and verdict):
+    print("four_state: the run ended before its verdict; last lines:")
+    print("\n".join(text.splitlines()[-10:]))
+    print("CHECK four_state FAIL no-run")
+    sys.exit(1)
+
+start = int(judged.group(1))
+early = []
+late = []
+for match in re.finditer(r"^SIM_ERROR (\d+) (.*)$", text, re.M):
+    (late if int(match.group(1)) >= start else early).append(match.group(2))
+unknown = int(counts.group(1)) + int(counts.group(3))
+samples = int(counts.group(2)) + int(counts.group(4))
+
+if early:
+    print(f"four_state: {len(early)} errors before the reset acted at {start} ps are not judged")
+for message in late[:5]:
+    print(f"four_state: {message}")
+print(f"four_state: {view}, {unknown} of {samples} samples with an unknown control output, "
+      f"{len(late)} errors after reset")
+passed = verdict.group(1) == "PASS" and not late and unknown == 0
+print(f"CHECK four_state {'PASS' if passed else 'FAIL'} {unknown}/{samples}")
+sys.exit(0 if passed else 1)
+PYTHON
