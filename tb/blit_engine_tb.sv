@@ -255,6 +255,7 @@ module blit_engine_tb;
     @(posedge clk);
     #0.3;
     rst_n = 1'b0;
+    compressed_receiver.ignore();
     span_driver.halt();
     compressed_driver.halt();
     core_cycles(3);
@@ -265,6 +266,7 @@ module blit_engine_tb;
     @(posedge clk);
     #0.3;
     rst_n = 1'b1;
+    compressed_receiver.watch();
   endtask
 
   // Cases
@@ -515,6 +517,16 @@ module blit_engine_tb;
     check_job_end("pipe tag and tlast", ERROR_TAG | ERROR_TILE_END);
     ring.write_register(ADDR_ERROR, ERROR_ALL);
     ring.expect_register(ADDR_ERROR, 32'd0, "errors cleared");
+
+    // Word past the last of the job
+    load_case("narrow");
+    word = compressed_driver.word_at(job.cin_words - 2);
+    compressed_driver.insert_word(job.cin_words, word);
+    configure(job);
+    begin_traffic(100, 100, 100);
+    start_job();
+    wait_until_idle("word past the end");
+    check_job_end("word past the end", ERROR_TILE_END);
   endtask
 
   task automatic run_ring();
@@ -651,10 +663,10 @@ module blit_engine_tb;
     int                    tries;
     ring_word_t response;
 
-    // Core reset alone in mid-traffic
+    // Core reset alone in mid-traffic, output stalled in part
     load_case("drift");
     configure(job);
-    begin_traffic(100, 100, 100);
+    begin_traffic(100, 100, 40);
     start_job();
     while (compressed_receiver.total_received() < (job.cout_words[0] + job.cout_words[1]) / 3) begin
       core_cycles(20);

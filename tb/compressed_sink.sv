@@ -46,9 +46,14 @@ module compressed_sink (
     end
   endtask
 
-  // Outputs are judged only once the reset has acted
+  // Outputs are judged only out of a core reset, which may withdraw a stalled word
   function automatic void watch();
     watching = 1'b1;
+  endfunction
+
+  function automatic void ignore();
+    watching = 1'b0;
+    stalled  = 1'b0;
   endfunction
 
   function automatic void set_ready(input int percent);
