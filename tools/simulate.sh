@@ -1,5 +1,5 @@
 #!/bin/sh
-# Four-state simulation in Poppy: four_state.sh LOG TOP SEED THREADS FILE...
+# A run in Poppy, four-state and without cell delays: simulate.sh LOG TOP SEED THREADS FILE...
 # Each error that the run reports is repeated as a line
 # "SIM_ERROR <time in ps> <message>" at the end of the log.
 
