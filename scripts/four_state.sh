@@ -44,7 +44,7 @@ models=$(ls tb/models/*.sv)
 # Simulation
 log="$out/$view.log"
 rm -f "$log"
-tools/four_state.sh "$log" four_state_tb "$seed" "$threads" \
+tools/simulate.sh "$log" four_state_tb "$seed" "$threads" \
     "$out/cells.v" $models $design tb/four_state/four_state_tb.sv
 [ -s "$log" ] || fail "the simulator left no log" no-run
 
