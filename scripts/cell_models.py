@@ -12,6 +12,7 @@ FILES = [
     "asap7sc7p5t_OA_RVT_TT_201020.v",
     "asap7sc7p5t_SEQ_RVT_TT_220101.v",
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
+    "empty.v",
 ]
 FLAVOURS = ["R", "L", "SL"]
 BLOCK = re.compile(r"^(primitive|module)\s+(\w+).*?^end\1\b", re.S | re.M)

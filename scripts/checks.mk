@@ -3,6 +3,9 @@
 CHECKS_DIR ?= /var/cache/blit_checks
 CHECK_THREADS ?= 4
 CHECK_DEF ?= $(RESULTS)/6_final.def
+CHECK_NETLIST ?= $(RESULTS)/6_final.v
+CHECK_STITCH_REPORT ?= $(ORFS_WORK)/logs/asap7/blit_engine/base/3_3_place_gp.log
+FOUR_STATE_NETLIST ?=
 
 # Run a check script of OpenROAD commands, then show its verdict line
 # $(call layout_check,NAME,ENVIRONMENT)
@@ -10,10 +13,18 @@ layout_check = mkdir -p $(CHECKS_DIR) && cd $(CURDIR) && env $(2) CHECK_RESULTS=
     $(call layout_script,$(abspath scripts/$(1).tcl),$(CHECKS_DIR)/$(1).log) \
     && grep '^CHECK' $(CHECKS_DIR)/$(1).log
 
-.PHONY: own-checks gated-flops vt-share
+.PHONY: own-checks four-state gated-flops vt-share scan-shift
+
+four-state:
+	THREADS=$(CHECK_THREADS) scripts/four_state.sh --out $(CHECKS_DIR)/four_state \
+	    $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST))
 
 gated-flops:
 	@$(call layout_check,gated_flops,CHECK_DEF=$(CHECK_DEF))
 
 vt-share:
 	@$(call layout_check,vt_share,CHECK_DEF=$(CHECK_DEF))
+
+scan-shift:
+	THREADS=$(CHECK_THREADS) scripts/scan_shift.sh --netlist $(CHECK_NETLIST) \
+	    --report $(CHECK_STITCH_REPORT) --out $(CHECKS_DIR)/scan_shift

@@ -161,19 +161,14 @@ module four_state_tb;
   end
 
   // Core outputs
-  // Sampled just before each rising edge, where a register's unknown output
-  // has had the whole cycle to settle.
+  // Sampled on the falling edge, half a cycle after the registers load
   always @(negedge clk) begin
     if (core_judged) begin
       core_samples = core_samples + 1;
-      if ($isunknown({span_tready, cin_tready, cout_tvalid, cout_tlast, cout_tdest})) begin
+      if ($isunknown({span_tready, cin_tready, cout_tvalid, cout_tlast, cout_tdest, scan_out})) begin
         core_unknown = core_unknown + 1;
-        $error("unknown core control output at %t: span_tready %b cin_tready %b cout_tvalid %b cout_tlast %b cout_tdest %b",
-               $realtime, span_tready, cin_tready, cout_tvalid, cout_tlast, cout_tdest);
-      end
-      if ($isunknown(scan_out)) begin
-        core_unknown = core_unknown + 1;
-        $error("unknown scan_out at %t: %b", $realtime, scan_out);
+        $error("unknown core control output at %t: span_tready %b cin_tready %b cout_tvalid %b cout_tlast %b cout_tdest %b scan_out %b",
+               $realtime, span_tready, cin_tready, cout_tvalid, cout_tlast, cout_tdest, scan_out);
       end
     end
   end
