@@ -116,9 +116,12 @@ cmd    Meaning         Node with hop = 0
 =====  ==============  ==========================================================
 
 A word with hop other than 0 is forwarded with hop decremented, whatever its
-command. A served word leaves with hop 15. While ``ring_rst_n`` is asserted, a
-write or read with hop = 0 is dropped (``ring_out_valid`` low in its cycle),
-and every other word is forwarded as usual.
+command. A served word leaves with hop 15 and its address unchanged. While
+``ring_rst_n`` is asserted, and for up to two ``ring_clk`` cycles after its
+release while the reset synchronizer lets go, a write or read with hop = 0 is
+dropped (``ring_out_valid`` low in its cycle), and every other word is
+forwarded as usual. A write or read with hop = 0 is served from the second
+``ring_clk`` edge after the assertion of ``ring_rst_n`` at the latest.
 
 Registers
 ---------
@@ -130,7 +133,7 @@ and writes to them are ignored. Every register resets to 0 on the ring reset.
 Addr   Name      Access  Fields
 =====  ========  ======  =====================================================
 0x00   ID        RO      0x424C5401
-0x01   CONTROL   WO      bit 0: start a job
+0x01   CONTROL   WO      bit 0: start a job (reads return 0)
 0x02   STATUS    RO      bit 0 busy, bit 1 done, bit 2 core in reset
 0x03   ERROR     RW1C    bit 0 tag, bit 1 tile end, bit 2 geometry, bit 3 write while busy, bit 4 start during core reset
 0x04   PIPES     RW      bits 1:0 pipe enables
@@ -162,6 +165,9 @@ complete, which is after the last output word of every enabled pipe has left
 on ``cout``. Done is set then and cleared by the next accepted start. A read of
 STATUS in the same ring cycle as a start returns the state before the start.
 ERROR bits are set by the core or the ring and cleared by writing 1 to them.
+A core error is reported on the rising edge of its level, so an error of the
+same kind that recurs in one job after its bit was cleared is not reported
+again.
 The core's errors cross as synchronized levels and are held in the ring domain.
 
 Start and completion cross between the domains by a four-phase handshake. The
@@ -170,4 +176,5 @@ captures the configuration on the request's rising edge, runs the job and
 raises its acknowledge when the job is complete. The ring then lowers the
 request and the core lowers the acknowledge. Both sides reset to idle. The
 core also raises a core-reset indication from its reset until the ring has
-seen it.
+seen it. The core's ports close on the third ``clk`` edge after ``rst_n``
+falls and open again on the fourth edge after it rises.
