@@ -79,7 +79,18 @@ module cout_arbiter #(
       skid_word <= word;
     end
     if (advance && (skid_valid || take)) begin
-      {cout_tlast, cout_tdest, cout_tdata} <= skid_valid ? skid_word : word;
+      cout_tdata <= skid_valid ? skid_word[127:0] : word[127:0];
+    end
+  end
+
+  // Sideband resets with the valid, so no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (rst || rst_early) begin
+      cout_tlast <= 1'b0;
+      cout_tdest <= 3'd0;
+    end else if (advance && (skid_valid || take)) begin
+      cout_tlast <= skid_valid ? skid_word[131] : word[131];
+      cout_tdest <= skid_valid ? skid_word[130:128] : word[130:128];
     end
   end
 
