@@ -1,5 +1,9 @@
 #!/bin/sh
 # A run in Poppy, four-state and without cell delays: simulate.sh LOG TOP SEED THREADS FILE...
+# Optional settings from the environment:
+#   SIM_RANDOM_START=MODULE  that module's state starts random, in two states
+#   SIM_ACTIVITY=FILE        SAIF of the nets under SIM_ACTIVITY_SCOPE (dotted path),
+#                            from SIM_ACTIVITY_FROM_PS to the end of the run
 # Each error that the run reports is repeated as a line
 # "SIM_ERROR <time in ps> <message>" at the end of the log.
 
@@ -9,7 +13,16 @@ seed=$3
 threads=$4
 shift 4
 
-poppy sim "$@" -nospecify --top "$top" --seed "$seed" --threads "$threads" > "$log" 2>&1
+options=""
+if [ -n "$SIM_RANDOM_START" ]; then
+    options="$options --two-state=random:$seed --two-state-module $SIM_RANDOM_START"
+fi
+if [ -n "$SIM_ACTIVITY" ]; then
+    options="$options --activity $SIM_ACTIVITY --activity-scope $SIM_ACTIVITY_SCOPE"
+    options="$options --activity-from ${SIM_ACTIVITY_FROM_PS:-0}"
+fi
+
+poppy sim "$@" -nospecify --top "$top" --seed "$seed" --threads "$threads" $options > "$log" 2>&1
 status=$?
 
 awk '
