@@ -1,7 +1,7 @@
 #!/bin/sh
 # A run in Poppy, four-state and without cell delays: simulate.sh LOG TOP SEED THREADS FILE...
 # Optional settings from the environment:
-#   SIM_RANDOM_START=MODULE  that module's state starts random, in two states
+#   SIM_RANDOM_START=1       the state of every cell's table starts random
 #   SIM_ACTIVITY=FILE        SAIF of the nets under SIM_ACTIVITY_SCOPE (dotted path),
 #                            from SIM_ACTIVITY_FROM_PS to the end of the run
 # Each error that the run reports is repeated as a line
@@ -15,7 +15,7 @@ shift 4
 
 options=""
 if [ -n "$SIM_RANDOM_START" ]; then
-    options="$options --two-state=random:$seed --two-state-module $SIM_RANDOM_START"
+    options="$options -initreg random:$seed"
 fi
 if [ -n "$SIM_ACTIVITY" ]; then
     options="$options --activity $SIM_ACTIVITY --activity-scope $SIM_ACTIVITY_SCOPE"
