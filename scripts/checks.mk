@@ -5,7 +5,9 @@ CHECK_THREADS ?= 4
 CHECK_DEF ?= $(RESULTS)/6_final.def
 CHECK_NETLIST ?= $(RESULTS)/6_final.v
 CHECK_STITCH_REPORT ?= $(ORFS_WORK)/logs/asap7/blit_engine/base/3_3_place_gp.log
+CHECK_SPEF ?= $(RESULTS)/6_final.spef
 FOUR_STATE_NETLIST ?=
+POWER_DIR := $(CHECKS_DIR)/power
 
 # Run a check script of OpenROAD commands, then show its verdict line
 # $(call layout_check,NAME,ENVIRONMENT)
@@ -13,7 +15,7 @@ layout_check = mkdir -p $(CHECKS_DIR) && cd $(CURDIR) && env $(2) CHECK_RESULTS=
     $(call layout_script,$(abspath scripts/$(1).tcl),$(CHECKS_DIR)/$(1).log) \
     && grep '^CHECK' $(CHECKS_DIR)/$(1).log
 
-.PHONY: own-checks four-state gated-flops vt-share scan-shift
+.PHONY: own-checks four-state gated-flops vt-share scan-shift power-activity power-ratio
 
 four-state:
 	THREADS=$(CHECK_THREADS) scripts/four_state.sh --out $(CHECKS_DIR)/four_state \
@@ -28,3 +30,12 @@ vt-share:
 scan-shift:
 	THREADS=$(CHECK_THREADS) scripts/scan_shift.sh --netlist $(CHECK_NETLIST) \
 	    --report $(CHECK_STITCH_REPORT) --out $(CHECKS_DIR)/scan_shift
+
+# Power ratios
+# The activity comes from the same netlist as the layout, so every pin of the
+# layout finds its own. CHECK_SPEF=placement estimates parasitics before routing.
+power-activity:
+	scripts/power_activity.sh --netlist $(CHECK_NETLIST) --out $(POWER_DIR)
+
+power-ratio: power-activity
+	@$(call layout_check,power_ratio,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_ACTIVITY=$(POWER_DIR))

@@ -1,0 +1,79 @@
+#!/bin/sh
+# Activity of the workload, partial and idle runs on a netlist:
+# power_activity.sh [--netlist FILE] [--out DIR] [--seed N]
+# Each run is simulated twice with the same seed and random start: in full,
+# for the bench's verdict and the window that it prints, and then stopped at
+# the window's end with activity recorded from its start.
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+results=${CHECK_RESULTS:-build/orfs/results/asap7/blit_engine/base}
+netlist=$results/6_final.v
+out=/var/cache/blit_checks/power
+seed=1
+stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+
+while [ $# -gt 0 ]; do
+    case $1 in
+        --netlist) netlist=$2; shift 2 ;;
+        --out) out=$2; shift 2 ;;
+        --seed) seed=$2; shift 2 ;;
+        *) echo "power_activity: unknown argument $1"; echo "CHECK power_ratio FAIL no-run"; exit 2 ;;
+    esac
+done
+
+fail() {
+    echo "power_activity: $1"
+    echo "CHECK power_ratio FAIL no-run"
+    exit 1
+}
+
+cd "$root" || fail "no project root"
+[ -s "$netlist" ] || fail "netlist $netlist is missing"
+mkdir -p "$out" || fail "cannot make $out"
+rm -f "$out"/*.log "$out"/*.saif "$out/windows.txt"
+python3 scripts/cell_models.py --stdcell "$stdcell" --out "$out/cells.v" > /dev/null \
+    || fail "no cell models from $stdcell"
+bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+    || fail "design.json is unread"
+sources="$out/cells.v $(ls tb/models/*.sv) $netlist $bench tb/power/power_tb.sv"
+
+# Full runs
+# The three runs go side by side on one thread each.
+export SIM_RANDOM_START=1
+for run in workload partial idle; do
+    tools/simulate.sh "$out/$run.full.log" power_tb "$seed" 1 $sources +test=$run &
+done
+wait
+
+# Windows from the full runs
+for run in workload partial idle; do
+    case $run in
+        workload) figure=load ;;
+        *) figure=$run ;;
+    esac
+    log="$out/$run.full.log"
+    grep -q '^BENCH PASS$' "$log" && ! grep -q '^BENCH FAIL' "$log" \
+        || fail "the $run run does not pass on $netlist (see $log)"
+    start=$(sed -n "s/^FIGURE ${figure}_start_ns \([0-9]*\)$/\1/p" "$log")
+    end=$(sed -n "s/^FIGURE ${figure}_end_ns \([0-9]*\)$/\1/p" "$log")
+    [ -n "$start" ] && [ -n "$end" ] && [ "$end" -gt "$start" ] \
+        || fail "the $run run prints no window (${figure}_start_ns, ${figure}_end_ns)"
+    echo "$run $start $end" >> "$out/windows.txt"
+done
+
+# Activity runs
+export SIM_ACTIVITY_SCOPE=power_tb.bench.dut
+while read -r run start end; do
+    SIM_ACTIVITY="$out/$run.saif" SIM_ACTIVITY_FROM_PS=$((start * 1000)) \
+        tools/simulate.sh "$out/$run.activity.log" power_tb "$seed" 1 $sources +test=$run +window_end_ns=$end &
+done < "$out/windows.txt"
+wait
+
+while read -r run start end; do
+    grep -q "^POWER window ends at $end ns" "$out/$run.activity.log" \
+        || fail "the $run activity run did not reach its window's end (see $out/$run.activity.log)"
+    [ -s "$out/$run.saif" ] || fail "the $run activity run wrote no SAIF"
+    python3 scripts/saif_pins.py --saif "$out/$run.saif" --netlist "$netlist" \
+        --scope power_tb/bench/dut --out "$out/$run.pins.saif" || fail "no pin activity for the $run run"
+    echo "power_activity: $run from $start to $end ns in $out/$run.pins.saif"
+done < "$out/windows.txt"
