@@ -10,12 +10,12 @@ FOUR_STATE_NETLIST ?=
 POWER_DIR := $(CHECKS_DIR)/power
 
 # Run a check script of OpenROAD commands, then show its verdict line
-# $(call layout_check,NAME,ENVIRONMENT)
+# $(call layout_check,NAME,ENVIRONMENT[,LOG NAME])
 layout_check = mkdir -p $(CHECKS_DIR) && cd $(CURDIR) && env $(2) CHECK_RESULTS=$(RESULTS) \
-    $(call layout_script,$(abspath scripts/$(1).tcl),$(CHECKS_DIR)/$(1).log) \
-    && grep '^CHECK' $(CHECKS_DIR)/$(1).log
+    $(call layout_script,$(abspath scripts/$(1).tcl),$(CHECKS_DIR)/$(or $(3),$(1)).log) \
+    && grep '^CHECK' $(CHECKS_DIR)/$(or $(3),$(1)).log
 
-.PHONY: own-checks four-state gated-flops vt-share scan-shift power-activity power-ratio
+.PHONY: own-checks four-state gated-flops vt-share scan-shift power-activity power-ratio port-clock
 
 four-state:
 	THREADS=$(CHECK_THREADS) scripts/four_state.sh --out $(CHECKS_DIR)/four_state \
@@ -39,3 +39,20 @@ power-activity:
 
 power-ratio: power-activity
 	@$(call layout_check,power_ratio,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_ACTIVITY=$(POWER_DIR))
+
+# Clock arrival at the port registers, at the slow and the fast corner
+port-clock:
+	@status=0; \
+	( $(call layout_check,port_clock,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=SS,port_clock_slow) ) || status=1; \
+	( $(call layout_check,port_clock,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=FF,port_clock_fast) ) || status=1; \
+	exit $$status
+
+# Every check runs, and the target fails after the last one if any failed.
+OWN_CHECKS := four-state gated-flops vt-share scan-shift power-ratio port-clock
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
