@@ -1,11 +1,5 @@
 #!/bin/sh
-# A run in Poppy, four-state and without cell delays: simulate.sh LOG TOP SEED THREADS FILE...
-# Optional settings from the environment:
-#   SIM_RANDOM_START=1       the state of every cell's table starts random
-#   SIM_ACTIVITY=FILE        SAIF of the nets under SIM_ACTIVITY_SCOPE (dotted path),
-#                            from SIM_ACTIVITY_FROM_PS to the end of the run
-# Each error that the run reports is repeated as a line
-# "SIM_ERROR <time in ps> <message>" at the end of the log.
+# A run in Poppy, without cell delays: simulate.sh LOG TOP SEED THREADS FILE...
 
 log=$1
 top=$2
@@ -13,6 +7,10 @@ seed=$3
 threads=$4
 shift 4
 
+# Random start and activity
+# SIM_RANDOM_START starts the state of every cell's table at random.
+# SIM_ACTIVITY names a SAIF of the nets under SIM_ACTIVITY_SCOPE (a dotted
+# path), recorded from SIM_ACTIVITY_FROM_PS to the end of the run.
 options=""
 if [ -n "$SIM_RANDOM_START" ]; then
     options="$options -initreg random:$seed"
@@ -25,6 +23,8 @@ fi
 poppy sim "$@" -nospecify --top "$top" --seed "$seed" --threads "$threads" $options > "$log" 2>&1
 status=$?
 
+# Errors with their times
+# Each error is repeated at the end of the log as "SIM_ERROR <ps> <message>".
 awk '
     /^ERROR: / { message = substr($0, 8); next }
     message != "" && /Time: [0-9]+/ {
