@@ -1,9 +1,5 @@
 #!/bin/sh
-# Activity of the workload, partial and idle runs on a netlist:
-# power_activity.sh [--netlist FILE] [--out DIR] [--seed N]
-# Each run is simulated twice with the same seed and random start: in full,
-# for the bench's verdict and the window that it prints, and then stopped at
-# the window's end with activity recorded from its start.
+# Activity of the power runs: power_activity.sh [--netlist FILE] [--out DIR] [--seed N]
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 results=${CHECK_RESULTS:-build/orfs/results/asap7/blit_engine/base}
@@ -38,7 +34,10 @@ bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["
 sources="$out/cells.v $(ls tb/models/*.sv) $netlist $bench tb/power/power_tb.sv"
 
 # Full runs
-# The three runs go side by side on one thread each.
+# Each run is simulated twice with the same seed and random start: here in
+# full, for the bench's verdict and the window that it prints, and below
+# stopped at the window's end with activity recorded from its start. The
+# three runs go side by side on one thread each.
 export SIM_RANDOM_START=1
 for run in workload partial idle; do
     tools/simulate.sh "$out/$run.full.log" power_tb "$seed" 1 $sources +test=$run &

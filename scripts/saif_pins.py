@@ -29,7 +29,7 @@ def net_name(expression):
 
 
 def read_saif(path, scope):
-    # Returns the header lines and the entries of the nets in the scope
+    # Header lines, and the entries of the nets directly in the scope
     header = []
     nets = {}
     blocks = []
@@ -52,8 +52,7 @@ def read_saif(path, scope):
                 header.append(line)
             else:
                 match = ENTRY.match(line)
-                path_here = [block for block in blocks[1:-1]]
-                if match and blocks[-1] == "NET" and path_here == scope:
+                if match and blocks[-1] == "NET" and blocks[1:-1] == scope:
                     nets[unescape(match.group(1))] = match.group(2)
     if blocks:
         sys.exit(f"saif_pins: {path} ends inside a block")
