@@ -70,7 +70,8 @@ $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
 $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	rm -f $(STAMPS)/place.*
 	$(ORFS) do-place
-	cd $(RESULTS) && BLIT_PLATFORM=$(PLATFORM_DIR) $(call layout_script,$(abspath flow/export.tcl),$(ORFS_WORK)/export.log)
+	cd $(RESULTS) && BLIT_STAGE=1_synth $(call layout_script,$(abspath flow/export.tcl),$(ORFS_WORK)/export_synth.log)
+	cd $(RESULTS) && BLIT_STAGE=3_place $(call layout_script,$(abspath flow/export.tcl),$(ORFS_WORK)/export_place.log)
 	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen BLIT_PLATFORM=$(PLATFORM_DIR) \
 	    openroad -exit -no_splash $(abspath flow/picture.tcl) > $(ORFS_WORK)/picture.log 2>&1
 	touch $@
@@ -92,7 +93,7 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 
 # Checks
 equivalence: $(PLACE_STAMP)
-	$(call equivalence,$(B)/equivalence,$(RESULTS)/3_place.v,$(B)/synth,$(abspath $(RTL_FILES)))
+	$(call equivalence,$(B)/equivalence,$(RESULTS)/1_synth.v,$(RESULTS)/3_place.v,$(B)/synth,$(abspath $(RTL_FILES)))
 
 early: $(PLACE_STAMP)
 	signoff run signoff/blit_engine.toml --early $(RESULTS)/3_place.def

@@ -1,8 +1,11 @@
-# Placed design as DEF and as netlists, run in the results folder
+# A stage's database as DEF and netlists, run in the results folder
 
-read_db 3_place.odb
-write_def 3_place.def
-write_verilog -remove_cells {TAPCELL*} 3_place_scan.v
+set stage $::env(BLIT_STAGE)
+read_db $stage.odb
+if {$stage ne "1_synth"} {
+    write_def $stage.def
+    write_verilog -remove_cells {TAPCELL*} ${stage}_scan.v
+}
 
 # Functional netlist
 # scan_out is driven only once the chains are stitched, so the copy that is
@@ -13,4 +16,4 @@ foreach bterm [$block getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
-write_verilog -remove_cells {TAPCELL*} 3_place.v
+write_verilog -remove_cells {TAPCELL*} $stage.v
