@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) BLIT_BUILD=$(B) \
     NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_TOOL_ARGS)
 
-.PHONY: all synth floorplan place cts route final gds signoff early check-floorplan equivalence ci clean
+.PHONY: all synth floorplan place cts route final gds signoff early check-floorplan equivalence ir-estimate ci clean
 
 all: place
 
@@ -101,6 +101,12 @@ early: $(PLACE_STAMP)
 check-floorplan: $(PLACE_STAMP)
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
 	    --platform $(PLATFORM_DIR)
+
+# Static drop of the placed grid at an assumed activity, outside CI
+ir-estimate: $(PLACE_STAMP)
+	cd $(RESULTS) && BLIT_PLATFORM=$(PLATFORM_DIR) BLIT_SDC=$(abspath constraints/blit_engine.func.sdc) \
+	    BLIT_ACTIVITY=0.2 $(call layout_script,$(abspath flow/ir_estimate.tcl),$(ORFS_WORK)/ir_estimate.log)
+	grep -A8 'IR report' $(ORFS_WORK)/ir_estimate.log
 
 signoff: $(FINAL_STAMP)
 	signoff run signoff/blit_engine.toml
