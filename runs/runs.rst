@@ -12,12 +12,15 @@ Run                       Stage        WNS (ps)  TNS (ps)   Hold (ps)  Overflow 
 ========================  ===========  ========  =========  =========  ==========  =====  =============
 First synthesis           synthesis    met       0          n/a        n/a         n/a    18,229
 First placement           placement    -317.0    -660.2     -14.3      0.099       n/a    21,542
+Room count from registers placement    18.2      0          -14.0      0.099       n/a    21,503
 ========================  ===========  ========  =========  =========  ==========  =====  =============
 
 Records:
 
 - :doc:`first_synthesis`: cell count and the outline it sets.
 - :doc:`first_placement`: the placed floorplan, its timing and worst paths.
+- :doc:`room_count`: the placement after the output buffer's room count left the span port.
+- :doc:`grid_estimate`: the static drop of the grid on the placed design.
 - :doc:`floorplan_check`: the floorplan and scan check on a good and a bad layout.
 
 .. image:: placed.png
