@@ -105,6 +105,15 @@ port_budget $ring_clock [expr {$shift ? 2000 : 500}] [get_ports {scan_in[16]}] [
 # Register ring, east edge
 port_budget $ring_clock 2000 [get_ports ring_in_*] [get_ports ring_out_*]
 
+# Scan enable in the flow mode
+# scan_en switches between shift and capture at the tester's pace, never
+# within a functional cycle, so while the flow times both kinds of path at
+# once its paths to the scan flops and clock gates of both clocks are
+# bounded by the shift period instead of a core cycle or the crossing bound.
+if {$mode eq "flow"} {
+    set_max_delay 10000 -from [get_ports scan_en]
+}
+
 # Resets
 # rst_n and ring_rst_n are asserted asynchronously and reach only the clear
 # pins of their reset synchronizers, which settle any late release. The bound
