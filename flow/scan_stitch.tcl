@@ -41,16 +41,40 @@ proc stitch {chain flops} {
         set previous [output_net $flop]
     }
 
-    # The scan output was tied low until now, mostly through a port buffer.
+    # Output gate
+    # The last flop of a chain may hold no reset, so scan_out passes it only
+    # while scan_en is high and stays low in functional mode.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect [[$block findBTerm scan_en] getNet]
+    [$gate findITerm B] connect $previous
+    [$gate findITerm Y] connect $gated
+    set last [[lindex $flops end] getBBox]
+    $gate setLocation [$last xMin] [$last yMin]
+    $gate setPlacementStatus PLACED
+
+    # Port buffer
+    # The scan output was tied low until now. Its port buffer, where one is
+    # left, takes the gate; otherwise the port gets a buffer of its own.
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set tied [$bterm getNet]
     set driver [expr {$tied eq "NULL" ? "" : [net_driver $tied]}]
     if {$driver ne "" && [set input [buffer_input [$driver getInst]]] ne ""} {
         $input disconnect
-        $input connect $previous
+        $input connect $gated
     } else {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+        set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm Y] connect $port_net
         $bterm disconnect
-        $bterm connect $previous
+        $bterm connect $port_net
+        $buffer setLocation [$last xMin] [$last yMin]
+        $buffer setPlacementStatus PLACED
+        if {$driver ne "" && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $tied
+        }
     }
     puts "Scan chain $chain: [llength $flops] flops from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
@@ -84,3 +108,6 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 # Ring chain
 set band [lsort -integer -index 1 $ring_flops]
 stitch 16 [lmap entry $band { lindex $entry 0 }]
+
+# New gates join the supplies
+global_connect

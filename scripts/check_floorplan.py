@@ -84,7 +84,9 @@ class Design:
         reached = [net]
         for instance, pin in self.nets.get(net, []):
             master = self.components.get(instance, ("",))[0]
-            if pin == "A" and re.match(r"(BUF|HB|INV)", master) and (instance, "Y") in self.net_of:
+            passes = pin == "A" and re.match(r"(BUF|HB|INV)", master)
+            gates_scan_out = pin == "B" and instance.startswith("scan_out_gate_")
+            if (passes or gates_scan_out) and (instance, "Y") in self.net_of:
                 reached += self.through_buffers(self.net_of[(instance, "Y")])
         return reached
 
