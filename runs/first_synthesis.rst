@@ -6,16 +6,16 @@ The first synthesis of the complete RTL ran at the slow corner (SS, 0.63 V,
 and polarity, enables mapped to ``ICGx1_ASAP7_75t_R`` clock gates, and every
 flop without a scan twin barred.
 
-=============================  ================  ===================
-Figure                         Plan              First synthesis
-=============================  ================  ===================
-Cells                          about 51,000      88,885
-Registers                      n/a               28,983
-Clock gates                    n/a               4,782 (27,583 bits)
-Standard-cell area (um2)       11,000 after scan 15,514
-Register-file area (um2)       2,716             2,715
-SLVT share of cells            32% at most       3.5%
-=============================  ================  ===================
+========================  =================  ===================
+Figure                    Plan               First synthesis
+========================  =================  ===================
+Cells                     about 51,000       88,885
+Registers                 n/a                28,983
+Clock gates               n/a                4,782 (27,583 bits)
+Standard-cell area (um2)  11,000 after scan  15,514
+Register-file area (um2)  2,716              2,715
+SLVT share of cells       32% at most        3.5%
+========================  =================  ===================
 
 Synthesis estimated that the 1,000 ps clock is met with 2 ps to spare. Its own
 timing of the netlist with ideal clocks and wires by fan-out alone showed

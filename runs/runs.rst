@@ -7,19 +7,22 @@ from placement, in the flow's own mode, which leaves ``scan_en`` free so that
 the shift paths are timed too. Hold is repaired only after the clock tree, so
 the hold figures before it are for information.
 
-========================  ===========  ========  =========  =========  ==========  =====  =============
-Run                       Stage        WNS (ps)  TNS (ps)   Hold (ps)  Overflow    DRC    Area (um2)
-========================  ===========  ========  =========  =========  ==========  =====  =============
-First synthesis           synthesis    met       0          n/a        n/a         n/a    18,229
-First placement           placement    -317.0    -660.2     -14.3      0.099       n/a    21,542
-Room count from registers placement    18.2      0          -14.0      0.099       n/a    21,503
-========================  ===========  ========  =========  =========  ==========  =====  =============
+=========================  ==========  ========  ========  =========  ========  ===  =============
+Run                        Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+=========================  ==========  ========  ========  =========  ========  ===  =============
+First synthesis            synthesis   met       0         n/a        n/a       n/a  18,229
+First placement            placement   -317.0    -660.2    -14.3      0.099     n/a  21,542
+Room count from registers  placement   18.2      0         -14.0      0.099     n/a  21,503
+Clock tree trial           clock tree  36.2      0         12.1       0.099     n/a  21,284 + 8.1%
+=========================  ==========  ========  ========  =========  ========  ===  =============
 
 Records:
 
 - :doc:`first_synthesis`: cell count and the outline it sets.
 - :doc:`first_placement`: the placed floorplan, its timing and worst paths.
 - :doc:`room_count`: the placement after the output buffer's room count left the span port.
+- :doc:`clock_tree_trial`: the first tree, the scan enable's bound in the flow mode and the hold buffers of the scan paths.
+- :doc:`scan_out_gate`: scan outputs held low in functional mode.
 - :doc:`grid_estimate`: the static drop of the grid on the placed design.
 - :doc:`floorplan_check`: the floorplan and scan check on a good and a bad layout.
 
