@@ -92,6 +92,36 @@ foreach inst [$block getInsts] {
     }
 }
 
+proc west_to_east {entries} {
+    # Flops in order from west to east, those behind one clock gate kept
+    # together where they lie within a few microns of each other. Each step
+    # between flops of one gate sees no skew, so few shift paths need hold
+    # buffers.
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set reach [expr {10 * $dbu}]
+    set groups {}
+    foreach entry $entries {
+        lassign $entry inst x y
+        set clock_net [[$inst findITerm CLK] getNet]
+        set driver [net_driver $clock_net]
+        set key [expr {$driver eq "" ? [$inst getName] : [[$driver getInst] getName]}]
+        dict lappend groups $key $entry
+    }
+    set ordered {}
+    dict for {key members} $groups {
+        set xs [lmap entry $members { lindex $entry 1 }]
+        set low [tcl::mathfunc::min {*}$xs]
+        set high [tcl::mathfunc::max {*}$xs]
+        if {$high - $low > $reach} {
+            foreach entry $members { lappend ordered [list [lindex $entry 1] [lindex $entry 1] [lindex $entry 0]] }
+        } else {
+            set middle [expr {($low + $high) / 2}]
+            foreach entry $members { lappend ordered [list $middle [lindex $entry 1] [lindex $entry 0]] }
+        }
+    }
+    lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $item 2 }
+}
+
 # Core chains
 # The core flops are cut into 16 bands of equal count from south to north,
 # and each band is one chain that runs from west to east.
@@ -101,13 +131,11 @@ set total [llength $by_height]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $total / $core_chains}]
     set last [expr {($chain + 1) * $total / $core_chains - 1}]
-    set band [lsort -integer -index 1 [lrange $by_height $first $last]]
-    stitch $chain [lmap entry $band { lindex $entry 0 }]
+    stitch $chain [west_to_east [lrange $by_height $first $last]]
 }
 
 # Ring chain
-set band [lsort -integer -index 1 $ring_flops]
-stitch 16 [lmap entry $band { lindex $entry 0 }]
+stitch 16 [west_to_east $ring_flops]
 
 # New gates join the supplies
 global_connect
