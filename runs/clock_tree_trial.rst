@@ -29,14 +29,31 @@ clock gates (``u_passthrough.u_rret_stage1[n].u_gate.u_icg/ENA``, 6 to 14 ps),
 whose compare of the input port with the stage is the one enable that does not
 come from a flop.
 
-Nearly every hold repair is on a scan shift path, from one flop's QN straight
-into the next flop's SI. The chains run west to east by location, so
-neighbours on a chain mostly sit behind different clock gates, and the tree's
-skew between gated branches exceeds the direct path's delay. The repair
-reached its buffer limit (``RSZ-0508``) in both runs, so hold may still fail
-at sign-off. Ordering each chain's flops by clock gate within short stretches
-of the west-to-east order, and bounding the tree's skew, are the next steps
-before routing.
+Nearly every hold repair was on a scan shift path, from one flop's QN
+straight into the next flop's SI. The chains ran west to east by location, so
+neighbours on a chain mostly sat behind different clock gates, and the tree's
+skew between gated branches exceeded the direct path's delay. The repair
+reached its buffer limit (``RSZ-0508``) in both runs, so hold might still have
+failed at sign-off.
+
+The stitching now keeps the flops behind one clock gate next to each other on
+their chain where they lie within 10 um of each other (half of the 4,783 gates
+hold their flops within 1.8 um), and orders those groups from west to east.
+A shift step between two flops of one gate sees no skew.
+
+============================  ==============  ==============
+Figure                        By location     By clock gate
+============================  ==============  ==============
+Hold endpoints to repair      25,074          12,091
+Hold buffers inserted         22,034          11,053
+Area added by hold repair     8.1%            4.0%
+Buffer limit reached          yes             no
+Setup WNS after repair (ps)   +36.2           +33.5
+============================  ==============  ==============
+
+The floorplan check still finds every chain running west to east within its
+10 um allowance for legalization. Bounding the tree's skew between gated
+branches is the next step before routing.
 
 Not checked: routing, extracted timing, the fast corner after the tree in
 sign-off's own sessions, and the clock slew and skew limits.

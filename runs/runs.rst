@@ -14,6 +14,7 @@ First synthesis            synthesis   met       0         n/a        n/a       
 First placement            placement   -317.0    -660.2    -14.3      0.099     n/a  21,542
 Room count from registers  placement   18.2      0         -14.0      0.099     n/a  21,503
 Clock tree trial           clock tree  36.2      0         12.1       0.099     n/a  21,284 + 8.1%
+Chains by clock gate       clock tree  33.5      0         15.0       0.099     n/a  21,284 + 4.0%
 =========================  ==========  ========  ========  =========  ========  ===  =============
 
 Records:
