@@ -17,6 +17,11 @@ Clock tree trial           clock tree  36.2      0         12.1       0.099     
 Chains by clock gate       clock tree  33.5      0         15.0       0.099     n/a  21,284 + 4.0%
 =========================  ==========  ========  ========  =========  ========  ===  =============
 
+The CI run (``.ci/run``) took 6 min 32 s from an empty build folder with 8
+threads: sign-off of the sources and the bench, synthesis, the flow to
+detailed placement, both equivalence proofs, the early sign-off in both modes
+and the floorplan check, all passing.
+
 Records:
 
 - :doc:`first_synthesis`: cell count and the outline it sets.
