@@ -354,3 +354,20 @@ gate enable comes from a flop one cycle ahead, except the first pass-through
 stage's, which compares the input port with the stage in the same cycle. The
 blend operand registers load only on a valid blend slot, so the multipliers
 hold still in raster-op mode and when idle.
+
+Size and outline
+----------------
+
+The plan estimated about 51,000 cells and 11,000 um2 of standard cells. The
+first synthesis of the complete RTL gave 88,885 cells, of which 28,983 are
+registers, and 15,514 um2 of standard cells. Most of the difference is in
+registers: the two 24-word input FIFOs alone hold 6,300 flops, and each codec
+keeps its three columns' windows and loop state in flops. The planned size of
+the block is therefore about 89,000 cells. PIPES stays 2, because 6 pixels per
+cycle needs both pipes.
+
+The outline is sized from that netlist. Counting every flop at the size of the
+scan flop that replaces it, the cells take 17,682 um2 and the ten register
+files 2,715 um2. At 53% utilization the core needs 38,485 um2, and a core 1.2
+times as wide as it is tall is 215.352 by 178.740 um. With a 2.16 um margin
+the die is 219.672 by 183.060 um. :doc:`floorplan` places the units in it.
