@@ -22,7 +22,7 @@ SYNTH_HASH := $(call chain_hash,$(RTL_FILES) $(SYNTH_VT),$(RTL_FILES) $(SDC) too
 FLOORPLAN_HASH := $(call chain_hash,$(SYNTH_HASH),flow/config.mk flow/floorplan.tcl flow/scan_query.tcl \
     flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl)
 PLACE_HASH := $(call chain_hash,$(FLOORPLAN_HASH),flow/pins.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/export.tcl flow/picture.tcl)
-CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/post_cts.tcl)
+CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl)
 ROUTE_HASH := $(call chain_hash,$(CTS_HASH),)
 FINAL_HASH := $(call chain_hash,$(ROUTE_HASH),)
 

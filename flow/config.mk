@@ -60,9 +60,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
-# Clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-
 # Reports
 export SKIP_REPORT_METRICS = 1
+
+# Later stages
+# Each stage after placement keeps its settings in a file of its own, so the
+# build redoes only the stages whose settings changed.
+include $(FLOW_DIR)/cts.mk
