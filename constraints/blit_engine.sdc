@@ -38,7 +38,11 @@ if {$mode eq "shift"} {
 }
 
 # Boundary electricals
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+# A timing view of the block leaves the input drivers to the level above,
+# which would otherwise find the driver's delay in every arc of the view.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Derates
