@@ -23,15 +23,20 @@ FLOORPLAN_HASH := $(call chain_hash,$(SYNTH_HASH),flow/config.mk flow/floorplan.
     flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl)
 PLACE_HASH := $(call chain_hash,$(FLOORPLAN_HASH),flow/pins.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/export.tcl flow/picture.tcl)
 CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl)
-ROUTE_HASH := $(call chain_hash,$(CTS_HASH),)
-FINAL_HASH := $(call chain_hash,$(ROUTE_HASH),)
+GRT_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/pre_global_route.tcl)
+ROUTE_HASH := $(call chain_hash,$(GRT_HASH),flow/pre_detail_route.tcl)
+FINAL_HASH := $(call chain_hash,$(ROUTE_HASH),flow/final.mk flow/pre_final_report.tcl flow/final_timing.tcl)
+VIEWS_HASH := $(call chain_hash,$(FINAL_HASH),flow/views.tcl constraints/blit_engine.func.sdc \
+    constraints/blit_engine.shift.sdc)
 
 SYNTH_STAMP := $(STAMPS)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP := $(STAMPS)/place.$(PLACE_HASH)
 CTS_STAMP := $(STAMPS)/cts.$(CTS_HASH)
+GRT_STAMP := $(STAMPS)/grt.$(GRT_HASH)
 ROUTE_STAMP := $(STAMPS)/route.$(ROUTE_HASH)
 FINAL_STAMP := $(STAMPS)/final.$(FINAL_HASH)
+VIEWS_STAMP := $(STAMPS)/views.$(VIEWS_HASH)
 
 # Layout flow
 ORFS_WORK := $(B)/orfs
@@ -42,7 +47,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) BLIT_BUILD=$(B) \
     NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_TOOL_ARGS)
 
-.PHONY: all synth floorplan place cts route final gds signoff early check-floorplan equivalence ir-estimate ci clean
+.PHONY: all synth floorplan place cts grt route final gds views signoff early check-floorplan equivalence \
+    ir-estimate ci clean
 
 all: place
 
@@ -50,8 +56,10 @@ synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
+grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
 final gds: $(FINAL_STAMP)
+views: $(VIEWS_STAMP)
 
 $(SYNTH_STAMP):
 	@test -n "$(RTL_FILES)" || { echo "design.json names no RTL files"; exit 1; }
@@ -81,14 +89,43 @@ $(CTS_STAMP): $(PLACE_STAMP)
 	$(ORFS) do-cts
 	touch $@
 
-$(ROUTE_STAMP): $(CTS_STAMP)
-	rm -f $(STAMPS)/route.*
-	$(ORFS) do-route
+$(GRT_STAMP): $(CTS_STAMP)
+	rm -f $(STAMPS)/grt.*
+	$(ORFS) do-5_1_grt
 	touch $@
 
+$(ROUTE_STAMP): $(GRT_STAMP)
+	rm -f $(STAMPS)/route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final report, GDS and picture
 $(FINAL_STAMP): $(ROUTE_STAMP)
 	rm -f $(STAMPS)/final.*
 	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen BLIT_PLATFORM=$(PLATFORM_DIR) BLIT_STAGE=6_final \
+	    openroad -exit -no_splash $(abspath flow/picture.tcl) > $(ORFS_WORK)/picture_final.log 2>&1
+	touch $@
+
+# Hand-off views
+# Each timing view is written in a session that holds only its own corner.
+VIEWS := $(B)/views
+# $(call view,CORNER,MODE,KIND)
+view = cd $(RESULTS) && VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_KIND=$(3) BLIT_PLATFORM=$(PLATFORM_DIR) \
+    BLIT_RESULTS=$(RESULTS) BLIT_VIEWS=$(VIEWS) \
+    $(call layout_script,$(abspath flow/views.tcl),$(ORFS_WORK)/views_$(3)_$(1)_$(2).log)
+
+$(VIEWS_STAMP): $(FINAL_STAMP)
+	rm -f $(STAMPS)/views.* && rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/blit_engine.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/blit_engine.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/blit_engine_slow.spef
+	cp $(RESULTS)/6_final.spef $(VIEWS)/blit_engine_fast.spef
+	$(call view,slow,func,liberty)
+	$(call view,fast,func,liberty)
+	$(call view,slow,func,abstract)
+	$(call view,slow,shift,constraints)
 	touch $@
 
 # Checks
@@ -108,8 +145,15 @@ ir-estimate: $(PLACE_STAMP)
 	    BLIT_ACTIVITY=0.2 $(call layout_script,$(abspath flow/ir_estimate.tcl),$(ORFS_WORK)/ir_estimate.log)
 	grep -A8 'IR report' $(ORFS_WORK)/ir_estimate.log
 
-signoff: $(FINAL_STAMP)
-	signoff run signoff/blit_engine.toml
+# Full sign-off from an empty build folder: the layout and its views, the
+# sign-off command in both modes at both corners, then the project's own checks
+signoff:
+	rm -rf $(B)/synth $(ORFS_WORK) $(B)/equivalence $(STAMPS) $(B)/views
+	$(MAKE) views
+	status=0; \
+	signoff run signoff/blit_engine.toml -j 4 -D build=$(BUILD_DIR) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 ci:
 	signoff run signoff/blit_engine.toml --only lock,design,bench
@@ -119,4 +163,6 @@ ci:
 	$(MAKE) check-floorplan
 
 clean:
-	rm -rf $(B)/synth $(ORFS_WORK) $(B)/equivalence $(STAMPS)
+	rm -rf $(B)/synth $(ORFS_WORK) $(B)/equivalence $(STAMPS) $(B)/views
+
+include scripts/checks.mk

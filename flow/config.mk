@@ -67,3 +67,5 @@ export SKIP_REPORT_METRICS = 1
 # Each stage after placement keeps its settings in a file of its own, so the
 # build redoes only the stages whose settings changed.
 include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/final.mk
