@@ -30,6 +30,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["tb/models/fakeregfile_64x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["span_tlast"]
+reason = "the span stream's tlast is not checked, as the interface states; the job's geometry sets the tile rows"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -57,8 +62,8 @@ reason = "the start request and the reset answer of the four-phase handshake cro
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_regs.cfg_*"]
-reason = "the job configuration is held stable while the request is high and is captured on its synchronized rising edge"
+from = ["u_ring_regs.job_*"]
+reason = "the held copy of the job registers loads only on an accepted start, stays stable while the request is high and is captured on its synchronized rising edge"
 
 # Core to ring
 [[crossing]]
