@@ -57,8 +57,6 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
 
 # Reports
 export SKIP_REPORT_METRICS = 1
