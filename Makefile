@@ -151,7 +151,8 @@ signoff:
 	rm -rf $(B)/synth $(ORFS_WORK) $(B)/equivalence $(STAMPS) $(B)/views
 	$(MAKE) views
 	status=0; \
-	signoff run signoff/blit_engine.toml -j 4 -D build=$(BUILD_DIR) --out $(B)/signoff/blit_engine || status=1; \
+	signoff run signoff/blit_engine.toml -j 4 -D build=$(BUILD_DIR) --out $(B)/signoff/blit_engine $(SIGNOFF_ARGS) \
+	    || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
