@@ -371,3 +371,13 @@ scan flop that replaces it, the cells take 17,682 um2 and the ten register
 files 2,715 um2. At 53% utilization the core needs 38,485 um2, and a core 1.2
 times as wide as it is tall is 215.352 by 178.740 um. With a 2.16 um margin
 the die is 219.672 by 183.060 um. :doc:`floorplan` places the units in it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 16ce929, after the first full sign-off run of the
+routed block called for no further change to it. At that commit synthesis
+gives 88,688 cells, and the outline stays 219.672 by 183.060 um (core 215.352
+by 178.740 um), which 1.2:1 and 53% starting utilization give. From the freeze
+on, a change to the RTL needs a reason from a report, a review finding or a
+failing test, and the run records name it.
