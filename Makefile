@@ -133,7 +133,7 @@ equivalence: $(PLACE_STAMP)
 	$(call equivalence,$(B)/equivalence,$(RESULTS)/1_synth.v,$(RESULTS)/3_place.v,$(B)/synth,$(abspath $(RTL_FILES)))
 
 early: $(PLACE_STAMP)
-	signoff run signoff/blit_engine.toml --early $(RESULTS)/3_place.def
+	signoff run signoff/blit_engine.toml --early $(RESULTS)/3_place.def --out $(B)/signoff/early
 
 check-floorplan: $(PLACE_STAMP)
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
