@@ -1,0 +1,266 @@
+Floorplan, power grid and clock tree
+====================================
+
+The blit engine is one flat block of about 89,000 synthesized cells and ten
+register files. Its floorplan follows the data flow of the two slice pipes:
+pipe 0 fills the north half and pipe 1 the south half, and in each half the
+data moves from the west edge (span and compressed inputs) to the east edge
+(compressed output). The read-return bus crosses both halves from north to
+south in a channel of its own. This document gives the sizes as built and
+how each was derived, so that a change of netlist or target can be carried
+through the same steps.
+
+Outline
+-------
+
+The outline is sized from the first synthesis, as the specification
+describes in its size and outline section. Every flop is counted at the size
+of the SDFH scan flop that replaces it, which gives 17,682 um2 of cells, and
+the ten register files add 2,715 um2. At 53% utilization the core needs
+38,485 um2. With an aspect of 1.2 the core height h solves
+1.2 h * h = 38,485 um2 once the 2.16 um margin is taken off the die on each
+side. The die height is then rounded up to a pair of rows (0.540 um) and the
+width to the placement site (0.054 um).
+
+=====================  ====================
+Item                   Size
+=====================  ====================
+Die                    219.672 x 183.060 um
+Core                   215.352 x 178.740 um
+Core margin            2.16 um on each side
+Rows                   662 rows of 0.270 um
+Utilization at start   53.0%
+=====================  ====================
+
+The outline is frozen. ``flow/floorplan.tcl`` repeats the computation from
+the synthesized netlist in every run, and the floorplan check holds the
+result to the figures above.
+
+Register files
+--------------
+
+Each pipe has two 128x64 pairs (8.36 x 33.6 um each) and one 64x64 output
+buffer (8.36 x 28.0 um). The pairs stand on the outer edge of their half,
+flush with the core edge, so that the logic of the pipe lies between them and
+the middle of the die. All pins of a register file lie on one edge (M4), so
+the two macros of a pair are mirrored and face a 10 um channel that opens
+towards the logic. The channel takes the address, data and clock wires of
+both macros, and room for the hold buffers that the register files' 50 ps
+hold time asks for.
+
+=============================  ================  ==================================
+Instance                       Lower left (um)   Reason
+=============================  ================  ==================================
+``u_dec_line_lo``, ``_hi``     45.25, 63.61      over the decoder, a fifth of the
+                                                 core width from the west edge
+read-return channel            71.97 to 83.97    between the two pairs, 12 um wide
+``u_enc_line_lo``, ``_hi``     83.97, 102.33     over the encoder, east of the
+                                                 channel
+``u_out_buf``                  205.15            at the east end, 4 um inside the
+                                                 core so the east pins keep M4
+=============================  ================  ==================================
+
+North macros sit at y = 147.26 um (their top edge on the core edge) and south
+macros at y = 2.18 um. A 2 um keep-out surrounds each macro, which keeps
+cells off its pin edge and corners.
+
+Read-return channel
+-------------------
+
+The 288-bit read-return bus has two register stages and no handshake. Its
+first stage (288 flops behind ``rret_in_``) is held in a region in the north
+half of the channel and its second stage (behind ``rret_out_``) in the south
+half, so the bus runs straight from its north pins to its south pins, between
+the decoder and encoder pairs of each pipe. Each region is 12 x 89 um, and its 288
+scan flops (0.36 um2 each) take about a tenth of it, which leaves room for the
+stage's gates, its leaf buffers and the wires that cross it.
+
+The pipes' own west-to-east wiring crosses this channel in both halves. The
+routing section below shows that this crossing is the one place where the
+router needs more than the average share of horizontal tracks.
+
+Pins
+----
+
+========================  ==========  =======  ===================================
+Ports                     Edge        Layers   Place along the edge
+========================  ==========  =======  ===================================
+``span_`` data, pipe 0    west        M4, M6   0.60 to 0.98 of the height
+``span_`` data, pipe 1    west        M4, M6   0.02 to 0.40
+``cin_``, span handshake  west        M4, M6   0.40 to 0.60
+and ``clk``, ``rst_n``,
+``scan_en``
+``cout_``                 east        M4, M6   0.40 to 0.60
+``ring_``, ``ring_clk``   east        M4, M6   0.60 to 0.72
+``rret_in_``              north       M5, M7   80 um centred on the channel
+``rret_out_``             south       M5, M7   80 um centred on the channel
+``scan_in``, ``scan_out`` west, east  as edge  beside the bits of their pipe
+========================  ==========  =======  ===================================
+
+Power grid
+----------
+
+The grid runs from the cell rails up to an M8 and M9 mesh whose M9 straps are
+the block's supply pins. Every layer is listed below.
+
+=====  ======================  ==========  ===========  ===============================
+Layer  Use                     Width (um)  Pitch (um)   Note
+=====  ======================  ==========  ===========  ===============================
+M1/M2  cell rails              0.018       0.270 rows   both layers, joined by vias
+M5     straps                  0.120       5.400        twenty rows
+M5     over register files     0.120       0.960        reach the macros' M4 supply bars
+M6     straps                  0.288       5.400
+M7     straps                  0.544       10.800       join M6 and M8, which both run
+                                                        east to west
+M8     mesh                    1.600       10.800
+M9     mesh and supply pins    1.600       10.800
+=====  ======================  ==========  ===========  ===============================
+
+The limit is a static drop of 3% (21 mV at the typical 0.70 V) on each rail
+with the workload's power and the register files at their planned 2.0 mW
+(128x64) and 1.2 mW (64x64). The pitches were chosen for the rails and the
+lowest straps, where the drop builds up. A cell row draws about 0.9 uA for
+each micron of its length at the workload's density (about 90 mW over the
+38,500 um2 core at 0.70 V, which is 3.3 uA/um2, on rows 0.27 um high). Fed from straps every 5.4 um, no point of a rail
+is more than 2.7 um from a via, and the two rails of a row together have
+about 28 ohm/um, so the rail adds::
+
+    0.9 uA/um * (2.7 um)^2 / 2 * 28 ohm/um = 0.09 mV
+
+which is negligible. The drop therefore sits in the via stacks and the upper
+straps, which the static analysis measures. The grid estimate of the placed
+design (see the runs) gave 1.9% at the 99.9th percentile and 2.2% outside two
+rows whose figure only came from the missing clock tree. Two details come
+from the kit and not from the drop. The vias between M6 and M7 are given a
+cut pitch of 0.34 by 0.08 um, and those between M8 and M9 a pitch of
+0.114 um, because the default via arrays break the deck's cut spacing there.
+
+Scan chains
+-----------
+
+The 28,973 scan flops form 16 chains on ``clk`` (1,802 or 1,803 flops) and
+one of 135 on ``ring_clk``. The core flops are cut into 16 bands of equal
+count from south to north, and each band runs from west to east. Within a
+band, the flops behind one clock gate are kept next to each other on the
+chain where they lie within 10 um, so that most shift steps need no hold
+buffer. Each chain ends in a gate with ``scan_en``, so ``scan_out`` stays low
+in functional mode.
+
+Clock tree
+----------
+
+``clk`` reaches its registers through two levels of clock gates. Each pipe
+has one gate (``u_pipe_gate``) that stops the whole pipe, and below it the
+stage and register-bank gates that follow the valid bits. The pass-through
+stages and the port logic have their own gates straight from the root. In
+all there are 4,783 gates for 28,842 registers, so a gate drives six flops on
+average, and half of the gates hold their flops within 1.8 um.
+
+The tree is built by the flow's tree builder with the settings in
+``flow/cts.mk``, and the hooks ``flow/pre_cts.tcl`` and ``flow/post_cts.tcl``
+prepare it and finish it.
+
+Wire estimate
+~~~~~~~~~~~~~
+
+The tree's trunks and branches are routed on M4 to M7. The platform estimates
+clock wires at 51 ohm/um, which is close to M2. M5 has 19 ohm/um and
+0.17 fF/um, so the tree is sized with ``set_wire_rc -clock -layer M5``. With
+the platform's figure the builder would see every branch as nearly three
+times as resistive as it will be once routed, and buffer it accordingly.
+
+Buffers
+~~~~~~~
+
+The tree uses LVT buffers only (BUFx4, BUFx8 and BUFx12, with a BUFx16f at
+the root). LVT is the design's main flavour and is outside the 32% SLVT share
+that limits the logic, and buffers keep the clock's polarity without the
+inverter pairs that a tree of inverters would need around every gate. A flop's
+clock pin loads 0.49 fF and a gate's 2.27 fF. A leaf cluster of 20 flops
+within 20 um therefore loads about 10 fF of pins and about 7 fF of wire
+(40 um at 0.17 fF/um), which a BUFx4 drives with a slew of about 33 ps at the
+slow corner (the builder's own aim for the leaves). Larger clusters would save buffers but make the leaf slew and
+its spread across corners grow. The builder aims at a register slew of 50 ps
+at the slow corner, which leaves the typical corner well under the
+specification's 60 ps limit.
+
+Skew bound
+~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the registers, and
+every register on a port path must lie within 30 ps of that mean at every
+corner. The gated branches must therefore be balanced against the free ones.
+The tree is bounded to 20 ps of skew, which leaves 10 ps for routing and the
+difference between the corners. The builder reserves part of the bound for
+what legalization and routing add.
+
+Register files
+~~~~~~~~~~~~~~
+
+A register file's clock pin loads 25 fF, as much as fifty flops. Left on the
+pipe's clock net, the builder would give the ten register files a tree of
+their own and clock them well before the pipe's flops. Their clock pins are
+therefore taken off the net before the tree is built, and afterwards each
+register file gets a BUFx8 of its own, hung on the net that drives the
+nearest leaf buffer of the same gated clock. The register file then sits at
+the depth of the flops around it. With 50 fF of load the buffer is slower
+than a leaf buffer, and the register files are clocked about 40 ps after
+their flops at the slow corner. That is wanted on the write side, where the
+register files need 50 ps of hold, and the read side has several hundred
+picoseconds of setup slack.
+
+Repair after the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+The port delays count from the mean arrival, which exists only once the tree
+is built, so the constraints are read again before repair. Setup is repaired
+first, then hold at both corners with a margin of 10 ps. Sign-off read the
+worst hold 3.5 ps below the flow's own estimate, and a block's hold reads
+4 to 6 ps worse again in the flat timing of the level above, so 10 ps covers
+both.
+
+Most hold repairs are on paths from one flop straight into the next (shift
+paths and short register-to-register paths) whose clocks part high in the
+tree. The 5% derates make the early and late arrivals of such a pair differ
+by up to a tenth of the latency below the common point (about 35 ps), which
+no tree balance removes.
+
+Results
+~~~~~~~
+
+===============================================  =======================
+Figure                                           Value
+===============================================  =======================
+Tree buffers, ``clk``                            8,248 (12 levels at most)
+Tree buffers, ``ring_clk``                       71 (5 levels)
+Register latency, slow, 1st to 99th percentile   344 to 359 ps
+Register latency, fast, 1st to 99th percentile   208 to 219 ps
+===============================================  =======================
+
+The figures measured by sign-off on the routed design are kept with the runs.
+
+Routing
+-------
+
+Signals route on M2 to M7, and the clock on M4 to M7. The global router
+keeps part of each layer's tracks in reserve (``flow/pre_global_route.tcl``),
+set in the hook before global routing so that the placer does not see them.
+
+=====  =========  ====================================================
+Layer  Reserve    Reason
+=====  =========  ====================================================
+M2     50%        cell pins and their vias
+M3     30%        short local wires
+M4     20%        horizontal, crosses the read-return channel
+M5     15%        vertical, straps already drawn as blockages
+M6     10%        horizontal, crosses the read-return channel
+M7     15%        vertical, straps already drawn as blockages
+=====  =========  ====================================================
+
+With 25% on M4 and 15% on M6, the global route ended with 10 edges over their
+reserve, all at the west edge of the read-return channel near the middle of
+the die, where both pipes' horizontal wiring meets the 576 flops of the two
+stages. Lowering the reserve of the two horizontal upper layers cleared them
+without touching the others. Fillers of all three flavours are placed before
+detailed routing, because fillers added after it can break the spacing to
+wires that are already drawn.
