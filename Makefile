@@ -157,7 +157,7 @@ signoff:
 	exit $$status
 
 ci:
-	signoff run signoff/blit_engine.toml --only lock,design,bench
+	signoff run signoff/blit_engine.toml --only lock,design,bench,coverage,mutants -j 4
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
