@@ -1,6 +1,10 @@
 # Sign-off of the blit engine
 include = "signoff/blit_engine.limits.toml"
 design = "design.json"
+# The constraint audit of the routed layout runs single-threaded over 240,000
+# instances and took more than the 60 minutes that a patience of 3 allows
+# (81% of the ports done when it was stopped); 6 allows two hours.
+patience = 6
 
 [vars]
 build = "build"
