@@ -5,7 +5,10 @@ Each row is one build of the committed design from synthesis to the stage it
 reached. Timing is at the slow corner with ideal clocks and wire estimates
 from placement, in the flow's own mode, which leaves ``scan_en`` free so that
 the shift paths are timed too. Hold is repaired only after the clock tree, so
-the hold figures before it are for information.
+the hold figures before it are for information. The sign-off rows are the
+sign-off command's figures on the routed layout, with extracted parasitics:
+setup at SS, hold at the worst corner (FF), and the cell area without the
+register files.
 
 =========================  ==========  ========  ========  =========  ========  ===  =============
 Run                        Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
@@ -15,12 +18,15 @@ First placement            placement   -317.0    -660.2    -14.3      0.099     
 Room count from registers  placement   18.2      0         -14.0      0.099     n/a  21,503
 Clock tree trial           clock tree  36.2      0         12.1       0.099     n/a  21,284 + 8.1%
 Chains by clock gate       clock tree  33.5      0         15.0       0.099     n/a  21,284 + 4.0%
+First full sign-off        sign-off    28.3      0         11.5       0         0    21,339
+Recorded sign-off          sign-off    13.8      0         7.7        0         0    20,924
 =========================  ==========  ========  ========  =========  ========  ===  =============
 
-The CI run (``.ci/run``) took 6 min 32 s from an empty build folder with 8
-threads: sign-off of the sources and the bench, synthesis, the flow to
-detailed placement, both equivalence proofs, the early sign-off in both modes
-and the floorplan check, all passing.
+The CI run (``.ci/run``) took 21 min 25 s from an empty build folder with 4
+threads on commit 1df8828: sign-off of the sources, the bench, coverage and
+the mutants (8 minutes of it), synthesis, the flow to detailed placement,
+both equivalence proofs, the early sign-off in both modes (9 minutes) and the
+floorplan check, all passing.
 
 Records:
 
@@ -31,6 +37,11 @@ Records:
 - :doc:`scan_out_gate`: scan outputs held low in functional mode.
 - :doc:`grid_estimate`: the static drop of the grid on the placed design.
 - :doc:`floorplan_check`: the floorplan and scan check on a good and a bad layout.
+- :doc:`own_checks`: the project's own checks, each on a good and a bad input.
+- :doc:`first_route`: clock tree, global and detailed routing, fillers and the routed picture.
+- :doc:`signoff_first`: the first full sign-off run and its failing items.
+- :doc:`signoff_second`: the recorded full sign-off run (``runs/signoff.csv``) and the own checks.
+- :doc:`partial_load`: why the partial-load power share stays above its limit.
 
-.. image:: placed.png
-   :alt: Placed blit engine, pipe 0 in the north half and pipe 1 in the south half
+.. image:: routed.png
+   :alt: Routed blit engine, pipe 0 in the north half and pipe 1 in the south half

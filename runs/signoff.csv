@@ -1,0 +1,17 @@
+name,figure,value
+blit_engine,bench_idle_end_ns,3175
+blit_engine,bench_idle_start_ns,175
+blit_engine,bench_load_end_ns,12467
+blit_engine,bench_load_start_ns,146
+blit_engine,bench_partial_end_ns,12456
+blit_engine,bench_partial_start_ns,143
+blit_engine,bench_px_per_kcycle,5983
+blit_engine,cell_area_um2,20923.5
+blit_engine,core_area_um2,38492
+blit_engine,die_area_um2,40213.2
+blit_engine,hold_slack_ns,0.007734
+blit_engine,period_ns,1
+blit_engine,power_mw,151.202
+blit_engine,setup_slack_ns,0.013814
+blit_engine,synth_cells,88688
+blit_engine,wire_length_um,716391

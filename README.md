@@ -10,28 +10,44 @@ from north to south through two register stages, and it is configured over the
 chip's register ring. It is hardened in ASAP7 as one flat macro,
 `blit_engine`, with ten two-port register files.
 
-![Placed blit engine](runs/placed.png)
+![Routed blit engine](runs/routed.png)
 
 ## Targets and results
 
-Figures are from the runs named in each row, on the commit given there. The
-block is **not signed off**: routing and the full sign-off run are still open,
-and the items that miss stand in [signoff/pending](signoff/pending).
+Figures are from the recorded sign-off run at commit 1df8828
+([runs/signoff_second.rst](runs/signoff_second.rst)) unless the row names
+another run. The block is **not signed off**. The full run ended in SIGNOFF
+FAIL because the constraint audit of the routed layout outlasted its time-out
+(`sdc`, `exceptions`, `clocks`, `constrained`); the configuration now allows
+it two hours, and the re-run of those four checks is recorded in the same
+run record. The partial-load power share misses its limit and stands in
+[signoff/pending](signoff/pending). Every other check of the sign-off command
+and every other own check passes.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | +33.5 ps setup after the clock tree trial | runs/clock_tree_trial.rst |
-| Throughput | at least 5,970 px per 1,000 cycles | 5,983 | bench run workload |
-| Outline | 1.2:1, 53% starting utilization | 219.672 x 183.060 um, 53.0% | runs/first_synthesis.rst |
-| Cells | 102,000 at most (sign-off allows 1.5 times in synthesis) | 88,885 synthesized, 102,899 placed | runs/room_count.rst |
-| SLVT share | 32% at most | 13.0% placed | runs/room_count.rst |
-| Gated flops | 90% at least | 99.5% placed | runs/own_checks.rst |
-| Idle power | 15% of full load at most | 0.8% placed, before the clock tree | runs/own_checks.rst |
-| Partial load | 45% of full load at most | 51.3% placed, missed | runs/own_checks.rst |
-| Static IR drop | 3% per rail | estimate only, before the clock tree | runs/grid_estimate.rst |
-| Layers | signals M1 to M7, M8 and M9 power | grid to M9, signals not yet routed | runs/first_placement.rst |
-| Sign-off | SIGNOFF PASS | sources, bench, coverage and mutants pass; full run not yet made | doc/verification.rst |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +13.8 ps at SS, hold +7.7 ps at FF | runs/signoff_second.rst |
+| Throughput | at least 5,970 px per 1,000 cycles | 5,983 | bench run workload, runs/signoff_second.rst |
+| Outline | 1.2:1, 53% starting utilization | 219.672 x 183.060 um, 53.0% at the start, 61.9% routed | runs/first_synthesis.rst, runs/signoff_second.rst |
+| Cells | 102,000 at most (sign-off allows 1.5 times in synthesis) | 88,688 synthesized, 120,747 placed | runs/signoff_second.rst |
+| SLVT share | 32% at most | 1.6% | own check vt_share, runs/signoff_second.rst |
+| Gated flops | 90% at least | 99.5% | own check gated_flops, runs/signoff_second.rst |
+| Port register clock | 30 ps from the mean arrival | 21.8 ps slow, 10.9 ps fast | own check port_clock, runs/signoff_second.rst |
+| Idle power | 15% of full load at most | 1.2% (0.97 of 80.5 mW) | own check power_ratio, runs/signoff_second.rst |
+| Partial load | 45% of full load at most | 51.7% (41.6 of 80.5 mW), **missed** | own check power_ratio, runs/partial_load.rst |
+| Power | workload at TT | 151.2 mW (73.0 mW register files, an estimate) | runs/signoff_second.rst |
+| Static IR drop | 3% per rail | 1.64% | runs/signoff_second.rst |
+| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, grid to M9 with pins on M9 | runs/signoff_second.rst |
+| DRC, LVS | clean | 0 router and 0 deck violations, LVS clean | runs/signoff_second.rst |
+| Scan | 16 chains on clk, one on ring_clk | 17 of 17 chains shift, 28,973 flops | own check scan_shift, runs/signoff_second.rst |
+| Coverage | 90% of lines and branches | 99.93% / 99.86% | runs/signoff_second.rst |
+| Mutants | every mutant killed or listed | 28 of 30 and 20 of 20 control; two listed survivors | doc/verification.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the audit's time-out; partial load pending | runs/signoff_second.rst |
 
+The RTL is frozen at commit 16ce929 (88,688 synthesized cells, die 219.672 x
+183.060 um from 1.2:1 and 53% starting utilization), as the specification
+declares; a later RTL change needs a reason from a report, a review finding
+or a failing test.
 
 ## Documents
 
@@ -48,7 +64,7 @@ and the items that miss stand in [signoff/pending](signoff/pending).
 
 ## Building
 
-The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts
+The project needs the installed sign-off command `signoff` (the project's sign-off; only its SIGNOFF PASS signs the block off), OpenROAD-flow-scripts
 in `$FLOW_HOME`, the ASAP7 platform, Verilator, Python 3 with numpy and pytest,
 and the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst).
