@@ -81,3 +81,15 @@ power_ratio, part    41.605 of 80.493 mW = 51.7%            45%, missed
 
 The partial-load share misses as before; :doc:`partial_load` gives the cause.
 It stands in ``signoff/pending``.
+
+Audit re-run
+------------
+
+``signoff run signoff/blit_engine.toml --only sdc,exceptions,clocks,constrained
+-j 4 --out build/signoff/audit`` with ``patience = 6`` on the same layout
+(commit dc70e78) passed all four: ``exceptions`` 3 of 3, ``constrained`` 19
+of 19, ``clocks`` 16 of 16 and ``sdc`` 23 of 23 items, in 4,927 s, with
+127,830 timed endpoints and 8 exceptions covering 180 endpoints. Every check
+of the sign-off command has therefore passed on this layout, in the full run
+or this re-run; only the partial-load share of the own checks misses. A full
+run in one piece, which would give SIGNOFF OPEN, has not been made.

@@ -19,8 +19,8 @@ Figures are from the recorded sign-off run at commit 1df8828
 another run. The block is **not signed off**. The full run ended in SIGNOFF
 FAIL because the constraint audit of the routed layout outlasted its time-out
 (`sdc`, `exceptions`, `clocks`, `constrained`); the configuration now allows
-it two hours, and the re-run of those four checks is recorded in the same
-run record. The partial-load power share misses its limit and stands in
+it two hours, and the re-run of those four checks on the same layout passed
+all four (same run record). A full run in one piece has not been made since. The partial-load power share misses its limit and stands in
 [signoff/pending](signoff/pending). Every other check of the sign-off command
 and every other own check passes.
 
@@ -42,7 +42,7 @@ and every other own check passes.
 | Scan | 16 chains on clk, one on ring_clk | 17 of 17 chains shift, 28,973 flops | own check scan_shift, runs/signoff_second.rst |
 | Coverage | 90% of lines and branches | 99.93% / 99.86% | runs/signoff_second.rst |
 | Mutants | every mutant killed or listed | 28 of 30 and 20 of 20 control; two listed survivors | doc/verification.rst |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the audit's time-out; partial load pending | runs/signoff_second.rst |
+| Sign-off | SIGNOFF PASS | full run FAIL on the audit's time-out; the four audit checks passed on re-run; partial load pending | runs/signoff_second.rst |
 
 The RTL is frozen at commit 16ce929 (88,688 synthesized cells, die 219.672 x
 183.060 um from 1.2:1 and 53% starting utilization), as the specification
