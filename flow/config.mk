@@ -32,8 +32,12 @@ export BLIT_SDC = $(SDC_FILE)
 export BLIT_MODE = flow
 
 # Floorplan
-# flow/floorplan.tcl sets DIE_AREA and CORE_AREA from the cell area before
-# the floorplan is made.
+# The outline is frozen at RTL freeze (16ce929): a 219.672 x 183.060 um die
+# with a 2.16 um core ring. flow/floorplan.tcl sets DIE_AREA and CORE_AREA
+# from these and prints the outline that the utilization and aspect below
+# would derive from the netlist at hand.
+export BLIT_DIE_WIDTH = 219.672
+export BLIT_DIE_HEIGHT = 183.060
 export BLIT_UTILIZATION = 0.53
 export BLIT_ASPECT = 1.2
 export BLIT_CORE_MARGIN = 2.16

@@ -1,4 +1,4 @@
-# Outline from the synthesized cell and macro area
+# Outline: the frozen die and core, and the outline this netlist would derive
 
 # Cells barred from repair
 # The floorplan step repairs timing before any later step reads the list, and
@@ -32,23 +32,30 @@ foreach inst [$block getInsts] {
 }
 
 # Core and die
-# Solve (aspect * h - 2 m) (h - 2 m) = area for the die height h.
+# The outline was frozen at RTL freeze and is a fixed input from here on:
+# BLIT_DIE_WIDTH x BLIT_DIE_HEIGHT with a BLIT_CORE_MARGIN ring. Its
+# derivation (cell and macro area at the 53% starting utilization and the
+# 1.2:1 aspect, heights on whole row pairs, widths on the placement grid) is
+# in the floorplan document; the same derivation is printed below for the
+# netlist at hand, so a netlist that has outgrown the frozen outline shows.
 set utilization $::env(BLIT_UTILIZATION)
 set aspect $::env(BLIT_ASPECT)
 set margin $::env(BLIT_CORE_MARGIN)
+set die_width $::env(BLIT_DIE_WIDTH)
+set die_height $::env(BLIT_DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+
+# Derived outline of this netlist, for comparison only
+# Solve (aspect * h - 2 m) (h - 2 m) = area for the die height h.
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set b [expr {-2.0 * $margin * ($aspect + 1)}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-# Heights snap to whole rows pairs and widths to the placement grid, so rails
-# and macros land on the same tracks in every run.
+set derived_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 set row_pair 0.540
 set site 0.054
-set die_height [expr {ceil($die_height / $row_pair) * $row_pair}]
-set die_width [expr {ceil($aspect * $die_height / $site) * $site}]
-set core_width [expr {$die_width - 2 * $margin}]
-set core_height [expr {$die_height - 2 * $margin}]
+set derived_height [expr {ceil($derived_height / $row_pair) * $row_pair}]
+set derived_width [expr {ceil($aspect * $derived_height / $site) * $site}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
@@ -56,6 +63,8 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 
 puts [format "Outline: cells %.1f um2, macros %.1f um2, core target %.1f um2" \
     $cell_area $macro_area $core_target]
+puts [format "Outline: derived from this netlist %.3f x %.3f um, frozen %.3f x %.3f um" \
+    $derived_width $derived_height $die_width $die_height]
 puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
     $die_width $die_height $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

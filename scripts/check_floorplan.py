@@ -10,6 +10,9 @@ from pathlib import Path
 UTILIZATION_TARGET = 0.53
 UTILIZATION_CEILING = 0.70
 ASPECT = 1.2
+# Outline frozen at RTL freeze (floorplan document, Outline)
+FROZEN_DIE = (219.672, 183.060)
+CORE_MARGIN = 2.16
 HALO_UM = 2.0
 PAIR_CHANNEL_MIN_UM = 6.0
 RRET_CHANNEL_UM = (10.0, 14.0)
@@ -129,6 +132,12 @@ def check_outline(design, report):
     die_width, die_height = design.die[2] - design.die[0], design.die[3] - design.die[1]
     report.check("die is 1.2 times as wide as tall", abs(die_width / die_height - ASPECT) < 0.005,
                  f"{die_width:.3f} x {die_height:.3f} um")
+    report.check("die is the frozen outline", abs(die_width - FROZEN_DIE[0]) < 0.0005
+                 and abs(die_height - FROZEN_DIE[1]) < 0.0005,
+                 f"{die_width:.3f} x {die_height:.3f} um against {FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um")
+    margins = (core[0] - design.die[0], core[1] - design.die[1], design.die[2] - core[2], design.die[3] - core[3])
+    report.check("core ring is the frozen margin", all(abs(m - CORE_MARGIN) < 0.0005 for m in margins),
+                 " ".join(f"{m:.3f}" for m in margins) + " um")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(design.sizes[m][0] * design.sizes[m][1] for m, *_ in design.components.values())
     utilization = used / core_area
@@ -282,7 +291,10 @@ def check_settings(config, report):
                  set(config.get("IO_PLACER_H", "").split()) == {"M4", "M6"}
                  and set(config.get("IO_PLACER_V", "").split()) == {"M5", "M7"})
     report.check("outline settings", config.get("BLIT_UTILIZATION") == str(UTILIZATION_TARGET)
-                 and config.get("BLIT_ASPECT") == str(ASPECT))
+                 and config.get("BLIT_ASPECT") == str(ASPECT)
+                 and config.get("BLIT_DIE_WIDTH") == f"{FROZEN_DIE[0]:.3f}"
+                 and config.get("BLIT_DIE_HEIGHT") == f"{FROZEN_DIE[1]:.3f}"
+                 and config.get("BLIT_CORE_MARGIN") == str(CORE_MARGIN))
 
 
 def main():

@@ -1,4 +1,4 @@
-# Limits of the blit engine, from its specification. The outline joins them at RTL freeze.
+# Limits of the blit engine, from its specification. The outline joined them at RTL freeze.
 kind = "block"
 kit = "asap7"
 cells = 102000                 # twice the planned 51,000 standard cells
@@ -109,3 +109,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_px_per_kcycle"
 min = 5970
+
+# Outline frozen at RTL freeze: a 219.672 x 183.060 um die (1.2:1, 53% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 40213
+max = 40214
