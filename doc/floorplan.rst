@@ -101,20 +101,37 @@ Power grid
 ----------
 
 The grid runs from the cell rails up to an M8 and M9 mesh whose M9 straps are
-the block's supply pins. Every layer is listed below.
+the block's supply pins. Every layer is listed below as built by
+``flow/pdn.tcl``. Each strap pitch holds one VDD and one VSS strap.
 
 =====  ======================  ==========  ===========  ===============================
-Layer  Use                     Width (um)  Pitch (um)   Note
+Layer  Use                     Width (um)  Pitch (um)   Reason for the pitch
 =====  ======================  ==========  ===========  ===============================
-M1/M2  cell rails              0.018       0.270 rows   both layers, joined by vias
-M5     straps                  0.120       5.400        twenty rows
-M5     over register files     0.120       0.960        reach the macros' M4 supply bars
-M6     straps                  0.288       5.400
-M7     straps                  0.544       10.800       join M6 and M8, which both run
-                                                        east to west
-M8     mesh                    1.600       10.800
-M9     mesh and supply pins    1.600       10.800
+M1/M2  cell rails              0.018       0.270 rows   one rail pair a row
+M5     straps                  0.120       5.400        twenty rows, so no point of a
+                                                        rail is more than 2.7 um from
+                                                        a via
+M5     over register files     0.120       0.960        one strap over each of the
+                                                        macros' M4 supply bars
+M6     straps                  0.288       5.400        the M5 pitch, which gives a
+                                                        via stack of each net every
+                                                        5.4 um both ways
+M7     straps                  0.544       10.800       one pair under each M8 pair,
+                                                        only to join M6 to M8
+M8     mesh                    1.600       10.800       carries the rails' current
+                                                        east to west to the pins
+M9     mesh and supply pins    1.600       10.800       the M8 pitch, one pin pair
+                                                        over each M8 pair
 =====  ======================  ==========  ===========  ===============================
+
+The plan named no M7 straps: it had M5 and M6 straps under the M8 and M9
+mesh. In the kit M6 and M8 both run east to west, so they never cross and no
+via can join them. M7 is also the top signal layer, so we keep its straps as
+sparse as the joint allows. One pair sits under each M8 and M9 pair, every
+10.8 um, which takes 10% of M7's width and leaves the rest to the pins on the
+north and south edges and to long signal routes. A denser M7 would lower the
+drop in the upper stack only, and the recorded sign-off of the routed block
+measured 1.64% in all (run record of the second sign-off).
 
 The limit is a static drop of 3% (21 mV at the typical 0.70 V) on each rail
 with the workload's power and the register files at their planned 2.0 mW
