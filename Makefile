@@ -27,7 +27,7 @@ GRT_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/pre_global_route.tc
 ROUTE_HASH := $(call chain_hash,$(GRT_HASH),flow/pre_detail_route.tcl)
 FINAL_HASH := $(call chain_hash,$(ROUTE_HASH),flow/final.mk flow/pre_final_report.tcl flow/final_timing.tcl)
 VIEWS_HASH := $(call chain_hash,$(FINAL_HASH),flow/views.tcl constraints/blit_engine.func.sdc \
-    constraints/blit_engine.shift.sdc)
+    constraints/blit_engine.shift.sdc scripts/views_manifest.sh)
 
 SYNTH_STAMP := $(STAMPS)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -110,8 +110,9 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 
 # Hand-off views
 # Each timing view is written in a session that holds only its own corner.
+# The platform has one set of extraction rules, so one SPEF serves every corner.
 VIEWS := $(B)/views
-# $(call view,CORNER,MODE,KIND)
+# $(call view,CORNER or all,MODE,KIND)
 view = cd $(RESULTS) && VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_KIND=$(3) BLIT_PLATFORM=$(PLATFORM_DIR) \
     BLIT_RESULTS=$(RESULTS) BLIT_VIEWS=$(VIEWS) \
     $(call layout_script,$(abspath flow/views.tcl),$(ORFS_WORK)/views_$(3)_$(1)_$(2).log)
@@ -120,12 +121,16 @@ $(VIEWS_STAMP): $(FINAL_STAMP)
 	rm -f $(STAMPS)/views.* && rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/blit_engine.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/blit_engine.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/blit_engine_slow.spef
-	cp $(RESULTS)/6_final.spef $(VIEWS)/blit_engine_fast.spef
+	cp $(RESULTS)/6_final.spef $(VIEWS)/blit_engine.spef
 	$(call view,slow,func,liberty)
+	$(call view,typical,func,liberty)
 	$(call view,fast,func,liberty)
-	$(call view,slow,func,abstract)
-	$(call view,slow,shift,constraints)
+	$(call view,slow,shift,liberty)
+	$(call view,fast,shift,liberty)
+	$(call view,slow,func,layout)
+	$(call view,all,func,constraints)
+	$(call view,all,shift,constraints)
+	scripts/views_manifest.sh $(VIEWS) $(B) $(FINAL_STAMP) $@ > $(VIEWS)/MANIFEST
 	touch $@
 
 # Checks

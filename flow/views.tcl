@@ -1,44 +1,72 @@
-# Hand-off views of the final layout, one corner and mode a session
+# Hand-off views of the final layout, one kind of view a session
 
 set platform $::env(BLIT_PLATFORM)
-set corner $::env(VIEW_CORNER)
+set corners [string map {all {slow typical fast}} $::env(VIEW_CORNER)]
 set mode $::env(VIEW_MODE)
+set kind $::env(VIEW_KIND)
 set views $::env(BLIT_VIEWS)
 
-# Libraries of this corner alone
-# With several corners loaded, the fast view took the slow clock-to-output.
+# Libraries
+# A timing view is written with its own corner alone. With several corners
+# loaded, the fast view took the slow clock-to-output.
 set libraries $platform/lib/NLDM
-set kit [dict get {slow SS fast FF} $corner]
-foreach flavour {LVT SLVT} {
-    foreach library [list AO_${flavour}_${kit}_nldm_211120.lib.gz INVBUF_${flavour}_${kit}_nldm_220122.lib.gz \
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set kit [dict get {slow SS typical TT fast FF} $corner]
+    set files {}
+    foreach flavour {LVT SLVT} {
+        lappend files AO_${flavour}_${kit}_nldm_211120.lib.gz INVBUF_${flavour}_${kit}_nldm_220122.lib.gz \
             OA_${flavour}_${kit}_nldm_211120.lib.gz SEQ_${flavour}_${kit}_nldm_220123.lib \
-            SIMPLE_${flavour}_${kit}_nldm_211120.lib.gz] {
-        read_liberty $libraries/asap7sc7p5t_$library
+            SIMPLE_${flavour}_${kit}_nldm_211120.lib.gz
+    }
+    lappend files SEQ_RVT_${kit}_nldm_220123.lib
+    set paths [lmap file $files { string cat $libraries/asap7sc7p5t_ $file }]
+    lappend paths $libraries/fakeregfile_128x64.lib $libraries/fakeregfile_64x64.lib
+    foreach path $paths {
+        if {[llength $corners] > 1} {
+            read_liberty -corner $corner $path
+        } else {
+            read_liberty $path
+        }
     }
 }
-read_liberty $libraries/asap7sc7p5t_SEQ_RVT_${kit}_nldm_220123.lib
-read_liberty $libraries/fakeregfile_128x64.lib
-read_liberty $libraries/fakeregfile_64x64.lib
 
 read_db $::env(BLIT_RESULTS)/6_final.odb
-read_spef $::env(BLIT_RESULTS)/6_final.spef
+
+# Parasitics
+# The platform has one set of extraction rules, so every corner reads the same SPEF.
+foreach corner $corners {
+    if {[llength $corners] > 1} {
+        read_spef -corner $corner $::env(BLIT_RESULTS)/6_final.spef
+    } else {
+        read_spef $::env(BLIT_RESULTS)/6_final.spef
+    }
+}
 
 # Constraints of the mode, with the tree built
+# A timing view leaves the input drivers to the level above, because the
+# model would otherwise count the clock port's driver into every arc.
 set ::clock_tree_built 1
-set ::timing_view [expr {$::env(VIEW_KIND) eq "liberty"}]
+set ::timing_view [expr {$kind eq "liberty"}]
 source [file join [file dirname [info script]] .. constraints blit_engine.$mode.sdc]
 
-switch $::env(VIEW_KIND) {
+switch $kind {
     liberty {
         # The clock ports' source latency belongs to the level above.
         set_clock_latency -source 0 [all_clocks]
-        write_timing_model -library_name blit_engine_$corner $views/blit_engine_$corner.lib
+        write_timing_model -library_name blit_engine_${mode}_$corner -cell_name blit_engine \
+            $views/blit_engine_${mode}_$corner.lib
     }
-    abstract {
+    layout {
         write_abstract_lef -bloat_occupied_layers $views/blit_engine.lef
-        write_sdc -no_timestamp $views/blit_engine.$mode.sdc
+        write_verilog -include_pwr_gnd $views/blit_engine_pg.v
     }
     constraints {
         write_sdc -no_timestamp $views/blit_engine.$mode.sdc
+    }
+    default {
+        error "views: unknown kind of view $kind"
     }
 }
