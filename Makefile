@@ -172,3 +172,4 @@ clean:
 	rm -rf $(B)/synth $(ORFS_WORK) $(B)/equivalence $(STAMPS) $(B)/views
 
 include scripts/checks.mk
+include scripts/handoff.mk

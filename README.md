@@ -74,6 +74,7 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make ci` | the test command: sources, bench, coverage and mutants, flow through placement, equivalence, early sign-off, floorplan check |
 | `make` | synthesis, floorplan and placement |
 | `make gds views` | the routed block and its hand-off views in `build/views/` |
+| `make reports` | timing by clock and interface in both modes at SS, TT and FF, and power of the three activity runs, in `build/reports/` |
 | `make signoff` | every level from a clean checkout to GDS, the full sign-off run and the project's own checks |
 | `python3 -m pytest tests/model` | the reference model's tests |
 | `python3 -m model.gen_cases tests/cases` | the generated test cases |
