@@ -1,0 +1,122 @@
+Hand-off reports
+================
+
+``make views THREADS=3`` and then ``make -j3 reports THREADS=1`` at commit
+bfe157d, with a clean tree, on a copy of the main build (build folder
+``/var/cache/blit_handoff``, layout stage ``final.45c240c06e3a0763``). Only
+the views, the activity and the reports ran; every layout stage was taken
+from the copy. The views took 2 minutes and the reports under one, with the
+activity simulation (three runs of the final netlist) 1.5 minutes before it.
+
+The timing reports read the routed DEF and the flow's SPEF, one session for
+each mode and corner, with the project's constraints of that mode and the
+tree built, so the port budgets count from the mean clock arrival as in
+sign-off. Each clock is reported by the paths that it captures, each
+interface by the paths that start or end at its ports. The reports and the
+summary lie in ``build/reports/`` (``timing_MODE_CORNER.rpt``,
+``power_CORNER/``, ``summary.txt``).
+
+Timing
+------
+
+Worst slack in ps. "none" means that the group has no timed path of that
+kind: the reset inputs have no hold check by their exception, and
+``scan_out`` is held low while ``scan_en`` is low.
+
+=============  ======  ======  ======  ======  ======  ======
+Group, func    Setup                   Hold
+-------------  ----------------------  ----------------------
+               SS      TT      FF      SS      TT      FF
+=============  ======  ======  ======  ======  ======  ======
+clk            7.6     147.5   220.1   23.9    13.9    8.1
+ring_clk       914.1   942.1   957.3   29.0    16.5    10.6
+span_in        78.0    222.0   291.7   45.6    28.0    19.1
+span_out       384.3   433.9   469.2   66.5    51.9    33.2
+cin_in         101.9   230.9   295.1   62.9    40.1    28.7
+cin_out        285.6   348.2   389.0   111.3   86.2    59.4
+cout_in        112.9   241.7   307.0   127.3   83.7    61.8
+cout_out       336.7   386.3   421.3   27.2    22.4    9.2
+rret_in        7.6     147.5   220.1   51.5    32.5    26.4
+rret_out       152.8   250.5   313.4   84.7    63.6    41.5
+ring_in        2285.2  2454.4  2548.8  36.3    25.0    15.3
+ring_out       2700.8  2747.1  2774.8  73.5    48.1    32.4
+reset          913.6   936.0   948.3   none    none    none
+scan_in        147.1   251.3   301.0   45.1    23.9    18.9
+scan_out       none    none    none    none    none    none
+=============  ======  ======  ======  ======  ======  ======
+
+In shift mode every port group has 7.28 ns or more of setup slack, and the
+worst setup paths are the crossing bounds of 1.0 ns between the clocks
+(``clk`` 763.2 ps and ``ring_clk`` 914.1 ps at SS). Hold is the same as in
+the functional mode for every group, with ``scan_out`` at 39.1, 29.6 and
+15.6 ps at SS, TT and FF.
+
+The closest setup path is the read-return compare into a clock gate of the
+first stage, as in the recorded sign-off (+13.8 ps there, from the sign-off
+command's own extraction)::
+
+    Startpoint: rret_in_data[218] (input port clocked by clk)
+    Endpoint: u_passthrough.u_rret_stage1[6].u_gate.u_icg
+                          403.6  403.6   clock network delay (propagated)
+                          500.0  903.6 ^ input external delay
+                                1150.1   data arrival time
+                          254.5 1254.5   clock network delay (propagated)
+                          -66.8 1157.7   library setup time
+                                   7.6   slack (MET)
+
+The closest hold path is a shift step inside the decoder's bit aligner at FF,
+which the functional mode times too because the scan input's hold check does
+not depend on ``scan_en``::
+
+    Startpoint: u_pipe[0].u_slice.u_dec.u_aligner.fullness[1][3]$_DFFE_PP_
+    Endpoint: u_pipe[0].u_slice.u_dec.u_aligner.fullness[0][7]$_DFFE_PP_
+                            8.0  238.8   clock uncertainty
+                          -27.6  211.3   clock reconvergence pessimism
+                                   8.1   slack (MET)
+
+The SPEF leaves 4,969 drivers unannotated. They are tie cells of the clock
+gates' test inputs, unused carry outputs and unused register-file read bits,
+and none of the 4,951 of them that were looked up in the DEF drives a load.
+
+Power
+-----
+
+The power-ratio check ran at each corner on the same activity: the workload,
+partial and idle runs of the bench, simulated without delays on the final
+netlist from a random start (seed 1), with their windows of 146 to
+12,467 ns, 143 to 12,456 ns and 175 to 3,175 ns. Every pin of the layout got
+its activity. Standard cells exclude the register files. The register files
+have one typical view, which serves every corner, so their figures are
+estimates.
+
+======  =======  =======  =====  =====  =======  ===========  ===========
+Corner  Full     Partial  Idle   Idle   Partial  Files, full  Files, part
+======  =======  =======  =====  =====  =======  ===========  ===========
+SS      67.499   35.915   2.929  4.3%   53.2%    55.286       28.283
+TT      80.493   41.605   0.973  1.2%   51.7%    55.288       28.284
+FF      106.164  54.694   1.098  1.0%   51.5%    55.291       28.286
+======  =======  =======  =====  =====  =======  ===========  ===========
+
+The first three columns are the standard cells in mW, the next two their
+idle and partial-load shares of full load, and the last two the register
+files in mW (estimates).
+
+The register files draw 1.29 mW in the idle run at every corner. SS draws
+less than TT in the full load because of its lower supply (0.63 V against
+0.70 V), and more when idle because of its leakage at 100 C. The TT figures
+equal those of the own check in the recorded sign-off. The partial-load share
+misses the specification's 45% at every corner, for the reason given in
+:doc:`partial_load`, and the idle share meets its 15% at every corner.
+
+The register files' 55.3 mW at full load is three times the 18.4 mW that the
+grid was planned and checked for (2.0 mW for each 128x64 and 1.2 mW for each
+64x64). The sign-off command recorded 73.0 mW for them at TT from its own
+simulation of the workload, which was not repeated here.
+
+Not run
+-------
+
+The reports use the flow's extraction, not the sign-off command's, so the
+setup figures at SS can differ from sign-off by a few picoseconds (7.6
+against 13.8 ps on the closest path). The power of the shift mode was not
+reported.
