@@ -16,6 +16,45 @@ interface by the paths that start or end at its ports. The reports and the
 summary lie in ``build/reports/`` (``timing_MODE_CORNER.rpt``,
 ``power_CORNER/``, ``summary.txt``).
 
+Views
+-----
+
+``make views`` wrote the files that ``build/views/MANIFEST`` lists with
+their checksums. The Liberty views give the clock tree's latency from the
+clock port at zero input slew, early on the first register and late on the
+last, with the 5% derates:
+
+==========  ==============  ==============  ==============
+Clock       SS (ps)         TT (ps)         FF (ps)
+==========  ==============  ==============  ==============
+clk         327 to 415      241 to 303      191 to 241
+ring_clk    121 to 133      89 to 98        71 to 79
+==========  ==============  ==============  ==============
+
+The abstract blocks M1 to M9 over the whole die and leaves the pins open:
+21 VDD and 21 VSS straps on M9, 1.6 um wide, running north to south from
+y = 2.15 to 181.36 um. The signal pins lie as follows (x and y in um, from
+the routed DEF):
+
+=======================================  =====  =========  ================
+Pins                                     Edge   Layers     Place
+=======================================  =====  =========  ================
+span data and strobes, pipe 0            west   M4, M6     y 160.8 to 179.3
+span data and strobes, pipe 1            west   M4, M6     y 3.7 to 18.5
+``cin_``, span handshake                 west   M4, M6     y 73.3 to 109.8
+``clk``, ``rst_n``, ``scan_en``          west   M4, M6     y 73.4 to 102.5
+``scan_in[0:7]``                         west   M4, M6     y 4.4 to 73.2
+``scan_in[8:15]``                        west   M4, M6     y 109.9 to 110.3
+``scan_in[16]``                          west   M4         y 73.4
+``cout_``                                east   M4, M6     y 73.2 to 109.8
+``ring_``, ``ring_clk``, ``ring_rst_n``  east   M4, M6     y 109.8 to 131.7
+``scan_out[0:7]``                        east   M4, M6     y 3.7 to 4.0
+``scan_out[8:15]``                       east   M4, M6     y 131.8 to 132.2
+``scan_out[16]``                         east   M6         y 111.4
+``rret_in_``                             north  M5, M7     x 68.6 to 86.7
+``rret_out_``                            south  M5, M7     x 41.7 to 63.9
+=======================================  =====  =========  ================
+
 Timing
 ------
 
