@@ -31,9 +31,10 @@ clk         327 to 415      241 to 303      191 to 241
 ring_clk    121 to 133      89 to 98        71 to 79
 ==========  ==============  ==============  ==============
 
-The abstract blocks M1 to M9 over the whole die and leaves the pins open:
-21 VDD and 21 VSS straps on M9, 1.6 um wide, running north to south from
-y = 2.15 to 181.36 um. The signal pins lie as follows (x and y in um, from
+The abstract blocks M1 to M9 over the whole die and leaves the pins open.
+The supply pins are 20 VDD and 20 VSS straps on M9, 1.6 um wide at a pitch of
+10.8 um, running north to south from y = 2.15 to 181.36 um. The first VSS
+strap starts at x = 3.76 um and the first VDD strap at x = 6.96 um. The signal pins lie as follows (x and y in um, from
 the routed DEF):
 
 =======================================  =====  =========  ================
@@ -116,6 +117,26 @@ not depend on ``scan_en``::
 The SPEF leaves 4,969 drivers unannotated. They are tie cells of the clock
 gates' test inputs, unused carry outputs and unused register-file read bits,
 and none of the 4,951 of them that were looked up in the DEF drives a load.
+
+Scan chains
+-----------
+
+``make scan-shift CHECKS_DIR=build/checks CHECK_THREADS=3`` on the same
+final netlist passed all 17 chains. Every scan flop drives the next from its
+inverting output, so a chain of odd length returns its pattern inverted::
+
+    SCAN chain 0 length 1802 PASS 130 bits
+    SCAN chain 2 length 1803 PASS 129 bits inverted
+    SCAN chain 16 length 135 PASS 1797 bits inverted
+    CHECK scan_shift PASS 17/17
+
+================================  =======  =============
+Chains                            Length   Returns
+================================  =======  =============
+0, 1, 3, 4, 6, 8, 9, 11, 12, 14   1,802    as shifted in
+2, 5, 7, 10, 13, 15               1,803    inverted
+16 (``ring_clk``)                 135      inverted
+================================  =======  =============
 
 Power
 -----
