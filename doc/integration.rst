@@ -2,48 +2,371 @@ Integration notes
 =================
 
 The chip carries two ``blit_engine`` instances, one per eye. Each is a flat
-hard macro with its own views, built by ``make views`` into ``build/views/``:
-GDS, an abstract LEF, Liberty at the slow, typical and fast corners, the final
-netlist, SPEF at each corner and the SDC of each mode.
+hard macro of 219.672 x 183.060 um in ASAP7 with its own clock tree, power
+grid and scan chains. It runs its core at 1.0 GHz on ``clk`` and its register
+ring at 200 MHz on ``ring_clk``, and it passes the fabric's 288-bit
+read-return bus from its north edge to its south edge. These notes give what
+the chip needs to place, connect and time the macro. The ports themselves
+and their protocols are specified in :doc:`interface`.
 
-Placement
----------
+The block is not signed off. Its open items are listed at the end, each with
+its figure. Figures come from two run records, *Recorded sign-off* (the last
+full run of the sign-off command) and *Hand-off reports* (the views and
+reports of the current layout), and each table names its source. Both will
+be refreshed after the final sign-off run.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed layout into
+``build/views/``. ``MANIFEST`` beside them lists every file with its
+checksum, the commit it was built from and whether the tree was clean, and
+the build stages that made it.
+
+================================  ==================================================
+File                              Contents
+================================  ==================================================
+``blit_engine.gds``               the layout, as sign-off's DRC and LVS read it
+``blit_engine.lef``               abstract with outline, pins and supply straps, and
+                                  every layer from M1 to M9 blocked over the die
+``blit_engine_func_slow.lib``     timing model of the functional mode at SS (0.63 V,
+                                  100 C)
+``blit_engine_func_typical.lib``  the same at TT (0.70 V, 25 C)
+``blit_engine_func_fast.lib``     the same at FF (0.77 V, 0 C)
+``blit_engine_shift_slow.lib``    timing model of the scan shift mode at SS
+``blit_engine_shift_fast.lib``    the same at FF
+``blit_engine.v``                 netlist for timing and simulation, without
+                                  physical cells or supplies
+``blit_engine_pg.v``              netlist for LVS, with fillers, taps, decaps and
+                                  every cell's VDD and VSS
+``blit_engine.spef``              parasitics of the routed nets
+``blit_engine.func.sdc``          constraints of the functional mode
+``blit_engine.shift.sdc``         constraints of the scan shift mode
+================================  ==================================================
+
+Each Liberty view is written in a session that loads only its own corner.
+With several corners loaded, the fast view would take the slow
+clock-to-output and hide hold misses at the level above. The views are
+written from the constraints without their input drivers, since the model
+would otherwise count the driver of the clock port into every arc. The clock
+ports' source latency is left to the chip, and the block's own tree latency
+is in the model (see below). The model leaves out the bounds between ``clk``
+and ``ring_clk``, which lie inside the block and form no arc at its pins.
+
+The platform has one set of extraction rules, so there is exactly one SPEF,
+and it serves the slow, typical and fast corners alike. The register files
+are the platform's stand-in macros and have no layout of their own, so they
+are empty cells in the GDS (``fakeregfile_128x64`` and
+``fakeregfile_64x64``). The SDC files are
+written from the project's constraints on the final netlist with the tree
+built. Their port delays name a register's clock pin as reference, the one
+nearest the mean clock arrival at all three corners.
+
+Placement and pins
+------------------
 
 The macro is placed in its own orientation (R0), so that its pins keep their
-edges: the span and compressed inputs, ``clk``, ``rst_n``, ``scan_en`` and
-``scan_in`` on the west edge, the compressed output, the ring, ``ring_clk``,
-``ring_rst_n`` and ``scan_out`` on the east edge, ``rret_in_*`` on the north
-edge and ``rret_out_*`` on the south edge. West and east pins are on M4 and
-M6, north and south pins on M5 and M7. The span bits of pipe 0 sit on the upper
-half of the west edge and those of pipe 1 on the lower half. The read-return
-pins sit above and below the macro's vertical channel between the line-store
-macros, so the bus crosses the block in a straight line.
+edges. Inside the block signals use M2 to M7 and the supply mesh M8 and M9.
+The abstract blocks every layer from M1 to M9 over the whole die, so the
+chip routes no wire across the macro and reaches it only at its pins.
 
-Signals inside the block use M1 to M7. M8 and M9 carry the supply mesh, and
-the M9 straps are the block's supply pins (VDD and VSS). The chip's grid joins
-them from above and must feed them at the pitch of its bumps; the block's own
-static drop is in the run records and is part of the chip's 3% budget.
+The table gives the pins of the routed layout, from *Hand-off reports*. West
+and east pins are on M4 and M6, north and south pins on M5 and M7. Positions
+are in um from the macro's lower left corner.
 
-Clocks and timing
------------------
+=======================================  =====  =========  ================
+Pins                                     Edge   Layers     Place
+=======================================  =====  =========  ================
+span data and strobes, pipe 0            west   M4, M6     y 160.8 to 179.3
+span data and strobes, pipe 1            west   M4, M6     y 3.7 to 18.5
+``cin_``, span handshake                 west   M4, M6     y 73.3 to 109.8
+``clk``, ``rst_n``, ``scan_en``          west   M4, M6     y 73.4 to 102.5
+``scan_in[0:7]``                         west   M4, M6     y 4.4 to 73.2
+``scan_in[8:15]``                        west   M4, M6     y 109.9 to 110.3
+``scan_in[16]``                          west   M4         y 73.4
+``cout_``                                east   M4, M6     y 73.2 to 109.8
+``ring_``, ``ring_clk``, ``ring_rst_n``  east   M4, M6     y 109.8 to 131.7
+``scan_out[0:7]``                        east   M4, M6     y 3.7 to 4.0
+``scan_out[8:15]``                       east   M4, M6     y 131.8 to 132.2
+``scan_out[16]``                         east   M6         y 111.4
+``rret_in_``                             north  M5, M7     x 68.6 to 86.7
+``rret_out_``                            south  M5, M7     x 41.7 to 63.9
+=======================================  =====  =========  ================
 
-``clk`` is the 1.0 GHz core clock and ``ring_clk`` the 200 MHz ring clock,
-asynchronous to it. Port budgets count from the mean arrival of the clock at
-the block's registers and are those of the constraints in ``constraints/``:
-400 ps for the span inputs, 450 ps for the compressed ports, 500 ps for the
-read-return bus and 2.0 ns for the ring, each way. The Liberty views carry the
-block's own clock insertion delay, so the chip's tree sees the latency it must
-balance against. ``rret_out`` follows ``rret_in`` by exactly two ``clk``
-cycles.
+The span bits of pipe 0 (``span_tdata[95:0]``, ``span_tstrb[11:0]``) enter
+in the upper part of the west edge and those of pipe 1 in the lower part,
+next to the pipe that uses them. The read-return pins sit over the block's
+north-south channel between the line-store macros. The north pins are
+centred at x = 77.6 um and the south pins at x = 52.8 um, so the bus leaves
+the block about 25 um west of where it enters.
 
-Resets and test
+Supply
+------
+
+VDD and VSS are the block's only supply pins. Each is 20 straps on M9,
+1.6 um wide at a pitch of 10.8 um, running north to south over the full
+height of the core (y = 2.15 to 181.36 um). The first VSS strap starts at
+x = 3.76 um and the first VDD strap at x = 6.96 um, so the two nets
+alternate every 5.4 um. The chip connects them from above, through V9, and
+must feed every strap. Below M9 the block's own grid runs as follows:
+
+=====  ======================  ==========  ===========
+Layer  Use                     Width (um)  Pitch (um)
+=====  ======================  ==========  ===========
+M1/M2  cell rails              0.018       0.270 rows
+M5     straps                  0.120       5.400
+M6     straps                  0.288       5.400
+M7     straps                  0.544       10.800
+M8     mesh                    1.600       10.800
+M9     mesh and supply pins    1.600       10.800
+=====  ======================  ==========  ===========
+
+We take the specification's 3% of static drop on each rail as the budget
+from the chip's bumps to the block's cells. The drops of the levels add, so
+the block's own drop is part of that 3% and the chip's grid gets what is
+left.
+The sign-off command measured the block fed at all its M9 straps, at the
+workload's power at TT (151.2 mW, of which 73.0 mW is the register files'
+estimate):
+
+======================  ======================  =====================
+Share                   Drop                    Source
+======================  ======================  =====================
+whole chip, limit       3% (21 mV at 0.70 V)    specification
+block, measured         1.64% (11.5 mV)         *Recorded sign-off*
+chip above the M9 pins  1.36% (9.5 mV)          what is left
+======================  ======================  =====================
+
+The chip's grid must therefore hold the drop from its bumps to the block's
+M9 straps to 1.36% at the same load.
+
+Clocks
+------
+
+Both clocks enter on the block's own pins and have their own trees. They are
+asynchronous to each other, and the chip must treat them so.
+Every port is timed on one of the two clocks. No port is on the 500 MHz
+display-pipe clock, so the block needs no divided clock or phase at its
+boundary.
+
+==============  =====  ======  =================  ================
+Clock           Mode   Period  Setup uncertainty  Hold uncertainty
+==============  =====  ======  =================  ================
+``clk``         func   1.0 ns  30 ps              8 ps
+``ring_clk``    func   5.0 ns  150 ps             8 ps
+``clk``         shift  10 ns   30 ps              8 ps
+``ring_clk``    shift  10 ns   150 ps             8 ps
+==============  =====  ======  =================  ================
+
+The ring ports, ``scan_in[16]`` and ``scan_out[16]`` are on ``ring_clk``,
+every other port on ``clk``.
+
+The Liberty views carry the tree's latency from the clock pin to the
+registers, so the chip's tree can balance its own sinks against it. From
+*Hand-off reports*, at zero input slew, first register to last, with the 5%
+derates:
+
+==========  ==============  ==============  ==============
+Clock       SS (ps)         TT (ps)         FF (ps)
+==========  ==============  ==============  ==============
+clk         327 to 415      241 to 303      191 to 241
+ring_clk    121 to 133      89 to 98        71 to 79
+==========  ==============  ==============  ==============
+
+Port budgets
+------------
+
+A port's budget is the time that the chip may spend outside the block, as an
+input or output delay in the constraints. It counts from the mean clock
+arrival at the block's registers, so the block's own insertion delay is not
+part of it. Every register behind a port lies within 30 ps of that mean at
+every corner (21.8 ps at SS and 10.9 ps at FF in *Recorded sign-off*). The
+minimum delay is 0 on every port, so an input must hold its value until the
+mean clock arrival, and an output changes no earlier than that.
+
+==========================================  ============  ======  ======
+Ports                                       Clock         func    shift
+==========================================  ============  ======  ======
+span inputs, ``span_tready``                ``clk``       400 ps  2.0 ns
+``cin_`` inputs, ``cin_tready``             ``clk``       450 ps  2.0 ns
+``cout_`` outputs, ``cout_tready``          ``clk``       450 ps  2.0 ns
+``rret_in_``, ``rret_out_``                 ``clk``       500 ps  2.0 ns
+``ring_in_``, ``ring_out_``                 ``ring_clk``  2.0 ns  2.0 ns
+``scan_en``, ``scan_in``, ``scan_out``      either        500 ps  2.0 ns
+==========================================  ============  ======  ======
+
+The chip drives each input with a buffer no weaker than ``BUFx2`` and loads
+each output with at most 5 fF, as the constraints assume.
+
+Exceptions
+----------
+
+=======================================  ======  ==================================
+Exception                                Modes   Reason
+=======================================  ======  ==================================
+``scan_en`` held at 0                    func    every scan flop captures and every
+                                                 clock gate follows its enable
+``scan_en`` held at 1                    shift   every chain shifts and every clock
+                                                 gate is open
+1.0 ns bound from ``rst_n`` and          both    each reset is asserted
+``ring_rst_n``, no hold check                    asynchronously and reaches only the
+                                                 clear pins of its synchronizer
+1.0 ns bound between ``clk`` and         both    asynchronous clocks, and every path
+``ring_clk`` each way, no hold check             ends in a two-flop synchronizer or
+                                                 in configuration held stable by the
+                                                 four-phase handshake
+=======================================  ======  ==================================
+
+All of these lie inside the block. The chip needs none of them for the
+block, except that it must treat ``clk`` and ``ring_clk`` as asynchronous.
+Cells and nets carry 5% derates early and late, and the register files 10%,
+because their view is typical only. Capture runs with ``scan_en`` low and is
+timed by the functional mode.
+
+Timing results
+--------------
+
+From *Recorded sign-off*, with the sign-off command's own extraction:
+
+=======================  =========  =========  =========
+Check                    SS         TT         FF
+=======================  =========  =========  =========
+setup, func              +13.8 ps   +148.7 ps  +224.7 ps
+hold, func               +23.5 ps   +13.7 ps   +7.7 ps
+setup, shift             +764.2 ps
+=======================  =========  =========  =========
+
+*Hand-off reports* times the current layout with the flow's extraction, by
+clock and by interface. Its closest setup path is the same read-return
+compare at SS (+7.6 ps), and its closest hold path is a shift step in the
+decoder's bit aligner at FF (+8.1 ps). Every interface has at least 78 ps of
+setup slack at SS except ``rret_in``, and at least 9.2 ps of hold at FF.
+
+Read-return bus
 ---------------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous active-low resets, each
-synchronized inside the block. Either can be asserted alone. The ports close
-while their logic is in reset, the read-return bus keeps flowing through a
-core reset, and a ring node in reset still forwards words for other nodes
-(:doc:`interface`). In scan shift mode ``scan_en`` is high and both clocks run
-at 100 MHz. The 17 chains run from ``scan_in[i]`` to ``scan_out[i]``: 16 on
-``clk`` and chain 16 on ``ring_clk``. ``scan_out`` is low while ``scan_en`` is
-low.
+``rret_out_data`` and ``rret_out_side`` equal ``rret_in_data`` and
+``rret_in_side`` exactly two ``clk`` cycles earlier. All 288 bits pass with
+no handshake and no reset, and the bus keeps flowing through a core reset and
+a ring reset.
+Because the two stages have no reset, ``rret_out`` is unknown until the
+second ``clk`` edge after ``rret_in`` first carries known values, and the
+mixer must not use it before then.
+
+Both ends are clocked by ``clk`` at the ports. The fabric launches
+``rret_in`` on a ``clk`` edge with a 500 ps budget, and the mixer captures
+``rret_out`` on the next ``clk`` edge with the same budget. The first stage
+gates its clock in 32-bit slices by comparing ``rret_in`` with the value it
+holds, in the same cycle, so the input side has no slack to give: its worst
+path has +13.8 ps at SS (*Recorded sign-off*). The output side leaves 152.8 ps
+of its budget unused at SS (*Hand-off reports*).
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and asserted
+asynchronously, each into its own synchronizer, which releases it on its own
+clock. Either can be asserted alone, in any order, and with the clocks
+running. No port accepts a transfer while the logic behind it is in reset.
+
+==================  ====================================================
+Reset               What the block does
+==================  ====================================================
+``rst_n`` alone     The pipes stop, every FIFO and queue is emptied and
+                    any job is aborted. ``span_tready``, ``cin_tready``
+                    and ``cout_tvalid`` fall on the third ``clk`` edge
+                    after ``rst_n`` falls. The ring reports the core in
+                    reset (STATUS bit 2), withdraws a pending start and
+                    sets the start-during-reset error. The read-return
+                    bus and the ring keep running.
+``ring_rst_n``      The ring registers return to 0. Words addressed to
+alone               this node are dropped and every other word is
+                    forwarded with its hop count decremented. A running
+                    job completes on the configuration that the core
+                    captured at its start, and its completion is not
+                    reported.
+==================  ====================================================
+
+After ``rst_n`` rises, the core's ports open again on the fourth ``clk``
+edge. A beat offered earlier simply waits with its valid high. The core
+ignores the start request until it has seen it low, so a start written before
+the reset never starts a job. Software starts the next job once STATUS bit 2
+reads 0 and ERROR is cleared, since a start with an error bit set is
+ignored. After ``ring_rst_n`` rises, a read or write addressed to this node
+can still be dropped for up to two ``ring_clk`` cycles while the
+synchronizer lets go, and is served after that. The core is not affected. :doc:`interface` gives the details of both.
+
+Scan
+----
+
+The block has 17 scan chains, from ``scan_in[i]`` on the west edge to
+``scan_out[i]`` on the east edge. Chains 0 to 15 shift on ``clk`` and chain
+16 on ``ring_clk``. In the scan shift mode ``scan_en`` is high, every clock
+gate is open and both clocks run at 100 MHz. Both resets are held inactive
+while the chains shift.
+
+Each scan flop drives the next from its inverting output, so a chain of odd
+length returns its pattern inverted. The lengths come from the shift check in
+*Hand-off reports*, which passed all 17 chains:
+
+================================  =======  =============
+Chains                            Length   Returns
+================================  =======  =============
+0, 1, 3, 4, 6, 8, 9, 11, 12, 14   1,802    as shifted in
+2, 5, 7, 10, 13, 15               1,803    inverted
+16 (``ring_clk``)                 135      inverted
+================================  =======  =============
+
+Chain 0 takes the southernmost band of core flops and chain 15 the
+northernmost. In the functional mode every chain ends in a gate with
+``scan_en``, so ``scan_out`` is held low while ``scan_en`` is low.
+
+Power and the register files
+----------------------------
+
+*Hand-off reports* ran the power of the three activity runs of the testbench
+(full load, one pipe on a raster op with the other idle, and idle with the
+clocks running) on the final netlist at each corner:
+
+======  ====================  ====================  ===============  ==================
+Corner  Standard cells, full  Standard cells,       Standard cells,  Register files,
+                              partial               idle             full (estimate)
+======  ====================  ====================  ===============  ==================
+SS      67.5 mW               35.9 mW (53.2%)       2.9 mW (4.3%)    55.3 mW
+TT      80.5 mW               41.6 mW (51.7%)       0.97 mW (1.2%)   55.3 mW
+FF      106.2 mW              54.7 mW (51.5%)       1.10 mW (1.0%)   55.3 mW
+======  ====================  ====================  ===============  ==================
+
+The ten register files are the platform's stand-in macros. They have one
+typical view, which serves every corner, so every figure that rests on them
+is an estimate. That holds for their power above, for their share of the
+load in the drop analysis and for the timing of their pins, which carries a
+10% derate. Their 55.3 mW at full load is three times
+the 18.4 mW that the plan allowed them (2.0 mW for each 128x64 and 1.2 mW for
+each 64x64). The sign-off command's own run of the workload gave them
+73.0 mW at TT (*Recorded sign-off*). The chip's power budget should take the
+higher figure until real macros are characterized.
+
+Open items
+----------
+
+==========================================  ==========================================  ======================
+Item                                        Figure                                      Source
+==========================================  ==========================================  ======================
+Partial-load share of standard-cell power   51.7% at TT (51.5% to 53.2% over the        *Recorded sign-off*,
+                                            corners), limit 45%                         *Hand-off reports*
+Full sign-off run in one piece              not made; the recorded run failed only on   *Recorded sign-off*
+                                            the constraint audit's time-out, which
+                                            passed when run again
+Read-return input setup                     +13.8 ps at SS, no margin for the chip      *Recorded sign-off*
+Hold in the chip's flat timing              +7.7 ps at FF in the block; flat timing     *Recorded sign-off*
+                                            with the chip has not been run
+Register-file power                         55.3 mW from a typical-only view, planned   *Hand-off reports*
+                                            18.4 mW, 73.0 mW in sign-off's own run
+Static drop at the register files' power    1.64% at sign-off's estimate, not measured  *Recorded sign-off*
+                                            with characterized macros
+Extraction corners                          one set of rules, so one SPEF for every     *Hand-off reports*
+                                            corner
+Register-file layout                        all ten instances empty cells in the GDS    *Hand-off reports*
+Surviving mutants                           28 of 30 killed, two listed                 *Recorded sign-off*
+==========================================  ==========================================  ======================

@@ -31,7 +31,10 @@ clk         327 to 415      241 to 303      191 to 241
 ring_clk    121 to 133      89 to 98        71 to 79
 ==========  ==============  ==============  ==============
 
-The abstract blocks M1 to M9 over the whole die and leaves the pins open.
+The GDS holds the register files as empty cells (``fakeregfile_128x64`` and
+``fakeregfile_64x64``, no shapes), since the platform's stand-in macros
+have no layout. The abstract blocks M1 to M9 over the whole die and leaves
+the pins open.
 The supply pins are 20 VDD and 20 VSS straps on M9, 1.6 um wide at a pitch of
 10.8 um, running north to south from y = 2.15 to 181.36 um. The first VSS
 strap starts at x = 3.76 um and the first VDD strap at x = 6.96 um. The signal pins lie as follows (x and y in um, from

@@ -57,6 +57,7 @@ or a failing test.
 | [doc/interface.rst](doc/interface.rst) | ports, stream rules, ring protocol, registers, outcomes of colliding requests |
 | [doc/microarchitecture.rst](doc/microarchitecture.rst) | RTL units and the signals between them |
 | [doc/floorplan.rst](doc/floorplan.rst) | floorplan, power grid and clock tree |
+| [doc/integration.rst](doc/integration.rst) | hand-off views, pins, supply, clocks and budgets by mode, resets and scan, for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/verification.rst](doc/verification.rst) | model, testbench, coverage and mutants |
 | [runs/runs.rst](runs/runs.rst) | every run that decided something, with its record |
