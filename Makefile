@@ -169,7 +169,7 @@ ci:
 	$(MAKE) check-floorplan
 
 clean:
-	rm -rf $(B)/synth $(ORFS_WORK) $(B)/equivalence $(STAMPS) $(B)/views
+	rm -rf $(B)/synth $(ORFS_WORK) $(B)/equivalence $(STAMPS) $(B)/views $(B)/activity $(B)/reports
 
 include scripts/checks.mk
 include scripts/handoff.mk

@@ -179,6 +179,12 @@ simulation of the workload, which was not repeated here.
 Not run
 -------
 
+Both steps were seen to fail on a bad input. The timing session with a
+missing SPEF ended with ``CHECK handoff_timing FAIL no-run`` and exit status
+1, and the power step with an empty activity folder ended with
+``CHECK power_ratio FAIL no-run``, which the reports target does not accept
+(``make`` stopped with Error 1 and kept no ``power_SS.log``).
+
 The reports use the flow's extraction, not the sign-off command's, so the
 setup figures at SS can differ from sign-off by a few picoseconds (7.6
 against 13.8 ps on the closest path). The power of the shift mode was not
