@@ -32,13 +32,13 @@ ring_clk    121 to 133      89 to 98        71 to 79
 ==========  ==============  ==============  ==============
 
 The GDS holds the register files as empty cells (``fakeregfile_128x64`` and
-``fakeregfile_64x64``, no shapes), since the platform's stand-in macros
-have no layout. The abstract blocks M1 to M9 over the whole die and leaves
-the pins open.
-The supply pins are 20 VDD and 20 VSS straps on M9, 1.6 um wide at a pitch of
-10.8 um, running north to south from y = 2.15 to 181.36 um. The first VSS
-strap starts at x = 3.76 um and the first VDD strap at x = 6.96 um. The signal pins lie as follows (x and y in um, from
-the routed DEF):
+``fakeregfile_64x64``, no shapes), since the platform's stand-in macros have
+no layout. The abstract blocks M1 to M9 over the whole die and leaves the
+pins open. The supply pins are 20 VDD and 20 VSS straps on M9, 1.6 um wide
+at a pitch of 10.8 um, running north to south from y = 2.15 to 181.36 um. The
+first VSS strap starts at x = 3.76 um and the first VDD strap at
+x = 6.96 um. The signal pins lie as follows (x and y in um, from the routed
+DEF):
 
 =======================================  =====  =========  ================
 Pins                                     Edge   Layers     Place
@@ -91,8 +91,8 @@ scan_out       none    none    none    none    none    none
 In shift mode every port group has 7.28 ns or more of setup slack, and the
 worst setup paths are the crossing bounds of 1.0 ns between the clocks
 (``clk`` 763.2 ps and ``ring_clk`` 914.1 ps at SS). Hold is the same as in
-the functional mode for every group, with ``scan_out`` at 39.1, 29.6 and
-15.6 ps at SS, TT and FF.
+the functional mode for every group except ``scan_out``, which is timed only
+in shift, at 39.1, 29.6 and 15.6 ps at SS, TT and FF.
 
 The closest setup path is the read-return compare into a clock gate of the
 first stage, as in the recorded sign-off (+13.8 ps there, from the sign-off
@@ -172,18 +172,21 @@ misses the specification's 45% at every corner, for the reason given in
 :doc:`partial_load`, and the idle share meets its 15% at every corner.
 
 The register files' 55.3 mW at full load is three times the 18.4 mW that the
-grid was planned and checked for (2.0 mW for each 128x64 and 1.2 mW for each
+grid was planned for (2.0 mW for each 128x64 and 1.2 mW for each
 64x64). The sign-off command recorded 73.0 mW for them at TT from its own
 simulation of the workload, which was not repeated here.
 
-Not run
--------
+Bad inputs
+----------
 
 Both steps were seen to fail on a bad input. The timing session with a
 missing SPEF ended with ``CHECK handoff_timing FAIL no-run`` and exit status
 1, and the power step with an empty activity folder ended with
 ``CHECK power_ratio FAIL no-run``, which the reports target does not accept
 (``make`` stopped with Error 1 and kept no ``power_SS.log``).
+
+Not run
+-------
 
 The reports use the flow's extraction, not the sign-off command's, so the
 setup figures at SS can differ from sign-off by a few picoseconds (7.6
