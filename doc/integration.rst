@@ -53,6 +53,9 @@ ports' source latency is left to the chip, and the block's own tree latency
 is in the model (see below). The model leaves out the bounds between ``clk``
 and ``ring_clk``, which lie inside the block and form no arc at its pins.
 
+The functional views have no arc at ``scan_out``, which is held low in that
+mode, so the chip times the chains with the shift views.
+
 The platform has one set of extraction rules, so there is exactly one SPEF,
 and it serves the slow, typical and fast corners alike. The register files
 are the platform's stand-in macros and have no layout of their own, so they
@@ -259,7 +262,11 @@ Both ends are clocked by ``clk`` at the ports. The fabric launches
 gates its clock in 32-bit slices by comparing ``rret_in`` with the value it
 holds, in the same cycle, so the input side has no slack to give: its worst
 path has +13.8 ps at SS (*Recorded sign-off*). The output side leaves 152.8 ps
-of its budget unused at SS (*Hand-off reports*).
+of its budget unused at SS (*Hand-off reports*). In the slow view, for
+example, ``rret_in_data[218]`` must arrive 20.7 ps before the rising edge at
+the ``clk`` pin and hold for 242.5 ps after it, and ``rret_out_data[0]``
+changes 533.3 ps after that edge at a light load (*Hand-off reports*, zero
+input slew).
 
 Resets
 ------

@@ -31,6 +31,14 @@ clk         327 to 415      241 to 303      191 to 241
 ring_clk    121 to 133      89 to 98        71 to 79
 ==========  ==============  ==============  ==============
 
+At the pins the budgets become the model's checks and arcs. For
+``rret_in_data[218]`` the slow view asks for a setup of 20.7 ps and a hold of
+242.5 ps against the rising edge at ``clk`` (136.7 ps of hold in the fast
+view), and ``rret_out_data[0]`` follows the edge by 533.3 ps at the lightest
+load of the table, all at zero input slew. The functional views have no arc
+at ``scan_out``, which is held low there, and the shift views have one from
+the clock of each chain.
+
 The GDS holds the register files as empty cells (``fakeregfile_128x64`` and
 ``fakeregfile_64x64``, no shapes), since the platform's stand-in macros have
 no layout. The abstract blocks M1 to M9 over the whole die and leaves the
