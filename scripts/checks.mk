@@ -15,7 +15,7 @@ layout_check = mkdir -p $(CHECKS_DIR) && cd $(CURDIR) && env $(2) CHECK_RESULTS=
     $(call layout_script,$(abspath scripts/$(1).tcl),$(CHECKS_DIR)/$(or $(3),$(1)).log) \
     && grep '^CHECK' $(CHECKS_DIR)/$(or $(3),$(1)).log
 
-.PHONY: own-checks four-state gated-flops vt-share scan-shift power-activity power-ratio port-clock
+.PHONY: own-checks four-state gated-flops vt-share scan-shift power-activity power-ratio power-by-unit port-clock
 
 four-state:
 	THREADS=$(CHECK_THREADS) scripts/four_state.sh --out $(CHECKS_DIR)/four_state \
@@ -39,6 +39,12 @@ power-activity:
 
 power-ratio: power-activity
 	@$(call layout_check,power_ratio,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_ACTIVITY=$(POWER_DIR))
+
+# Power of the three runs by unit and class, outside the own checks
+power-by-unit: power-activity
+	@$(call layout_check,power_by_unit,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_ACTIVITY=$(POWER_DIR))
+	$(PYTHON) scripts/power_by_unit.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --work $(POWER_DIR) \
+	    --platform $(FLOW_HOME)/platforms/asap7 --out $(POWER_DIR)/power_by_unit.csv
 
 # Clock arrival at the port registers, at the slow and the fast corner
 port-clock:
