@@ -117,7 +117,7 @@ def read_directions(lef_files):
 
 
 STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]*)\s*\)")
 ASSIGN = re.compile(r"^assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)$")
 DECLARATION = re.compile(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(.*)$", re.S)
 
@@ -148,9 +148,15 @@ def read_netlist(path):
         master, name, connections = match.groups()
         pins = {}
         for pin, net in CONNECTION.findall(connections):
-            net = unescape(net)
-            if net:
-                pins[pin] = net
+            if net.startswith("{"):
+                # A bus lists its bits from the highest down.
+                bits = net[1:-1].split(",")
+                for index, bit in enumerate(bits):
+                    pins[f"{pin}[{len(bits) - 1 - index}]"] = unescape(bit)
+            elif unescape(net):
+                pins[pin] = unescape(net)
+        if CONNECTION.sub("", connections).replace(",", "").strip():
+            raise SystemExit(f"power_by_unit: unread connections of {name}")
         cells[unescape(name)] = (master, pins)
     return cells, ports, aliases
 
@@ -234,6 +240,7 @@ class Attribution:
         self.unit = {}
         self.forward_memo = {}
         self.source_memo = {}
+        self.rule = {}
 
     def outputs(self, name):
         master, pins = self.cells[name]
@@ -251,6 +258,7 @@ class Attribution:
             unit = unit_of_name(name)
             if unit:
                 self.unit[name] = {unit: 1.0}
+                self.rule[name] = "name"
 
     def clock_trees(self):
         # Walk down each clock from its port, through buffers and gates.
@@ -288,11 +296,13 @@ class Attribution:
             if is_clock_gate(master):
                 continue
             self.unit[name] = {tree: 1.0}
+            self.rule[name] = "clock tree"
         # A gate goes with what it clocks; the registers' own units decide.
         for name in self.clock_cells:
             master, _ = self.cells[name]
             if is_clock_gate(master) and name not in self.unit:
                 self.unit[name] = self.gate_units(name)
+                self.rule[name] = "gated registers"
 
     def gate_units(self, gate):
         weights = defaultdict(float)
@@ -364,10 +374,13 @@ class Attribution:
         sources = self.sources(name)
         if len(sources) == 1:
             result = {next(iter(sources)): 1.0}
+            self.rule[name] = "inputs"
         else:
             result = self.forward(name)
+            self.rule[name] = "loads"
         if not result:
             result = {("unmatched", ""): 1.0}
+            self.rule[name] = "none"
         self.unit[name] = result
         return result
 
@@ -433,6 +446,7 @@ def main():
                 raise SystemExit(f"power_by_unit: {name} ({master}) of the layout is not in the netlist")
             cells[name] = (master, {})
             attribution.unit[name] = {("fill and taps", ""): 1.0}
+            attribution.rule[name] = "name"
 
     rows = []
     failed = False
@@ -443,6 +457,7 @@ def main():
         if missing:
             raise SystemExit(f"power_by_unit: {len(missing)} cells without power in the {run} run")
         sums = defaultdict(lambda: [0.0] * 4)
+        by_rule = defaultdict(float)
         macro = [0.0] * 4
         for name, values in power.items():
             if name not in cells:
@@ -452,6 +467,7 @@ def main():
                 macro = [a + b for a, b in zip(macro, values)]
                 continue
             cell_class = class_of(name, master)
+            by_rule[attribution.rule.get(name, "name")] += values[3]
             for (unit, pipe), share in attribution.unit[name].items():
                 key = (unit, pipe, cell_class)
                 sums[key] = [a + share * b for a, b in zip(sums[key], values)]
@@ -460,6 +476,8 @@ def main():
         print(f"power_by_unit: {run} run, standard cells {1000 * cells_total:.3f} mW by unit, "
               f"{1000 * expected:.3f} mW in the report; register files {1000 * macro[3]:.3f} mW "
               f"by cell, {1000 * groups['Macro'][3]:.3f} mW in the report")
+        print(f"power_by_unit: {run} run, charged by " + ", ".join(
+            f"{rule} {1000 * value:.3f} mW" for rule, value in sorted(by_rule.items())))
         if abs(cells_total - expected) > 1e-4 * expected or abs(macro[3] - groups["Macro"][3]) > 1e-4 * groups["Macro"][3]:
             print(f"power_by_unit: the rows of the {run} run do not add up to the report")
             failed = True
