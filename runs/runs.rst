@@ -43,6 +43,7 @@ Records:
 - :doc:`signoff_second`: the recorded full sign-off run (``runs/signoff.csv``) and the own checks.
 - :doc:`partial_load`: why the partial-load power share stays above its limit.
 - :doc:`handoff_reports`: timing by clock and interface in both modes at SS, TT and FF, and power of the three activity runs at each corner, for the hand-off.
+- :doc:`power_by_unit`: standard-cell power of the three power runs by unit and class, and what a change could gain.
 
 .. image:: routed.png
    :alt: Routed blit engine, pipe 0 in the north half and pipe 1 in the south half
