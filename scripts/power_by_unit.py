@@ -259,6 +259,10 @@ class Attribution:
             if unit:
                 self.unit[name] = {unit: 1.0}
                 self.rule[name] = "name"
+            elif is_register(master) or "." in name:
+                # A named cell of no known unit is shown, not guessed.
+                self.unit[name] = {("unmatched", ""): 1.0}
+                self.rule[name] = "none"
 
     def clock_trees(self):
         # Walk down each clock from its port, through buffers and gates.
