@@ -246,8 +246,9 @@ savings below are estimates from the tables above and need a run to confirm.
    removes the 0.17 mW of pipe 1's entry flops in the partial load. A full
    split of the bus per pipe would also save about 0.16 mW per pipe at full
    load, and then the share would stay at 51.7%.
-6. All five together reach about 50.1%, still above 50%, so any saving in
-   the common part still raises the share.
+6. All five together reach about 50.1% by estimate, still above 50%, so any
+   saving in the common part still raises the share. The trial below of 1,
+   3, 4 and 5 measured 51.1%.
 7. The 2,307 fine gates of a pipe serve 5.8 flops each, and the 3,496
    buffers below them draw 6.7 mW. In the stages whose gates are open on
    every slot (residual decoder and encoder, converters, mix and division)
@@ -269,11 +270,55 @@ have to do less of the codec's work per slot than a blending pipe, while in
 the specification's data path every raster-op slot decodes, combines and
 encodes a group exactly as a blend slot does.
 
+Trial of changes 1, 3, 4 and 5
+------------------------------
+
+To see how far the estimates hold, changes 1, 3, 4 and 5 were made together
+in a copy of the RTL outside the repository: the pass-through stages clocked
+every cycle without gates, the span queue's alpha bytes written only when
+``blend`` is set, the mix stage's high byte loaded only on a blend slot, and
+the FIFO write bus of each pipe ANDed with ``cfg_pipes``. The copy was built
+from synthesis to the routed layout (``make final``, 3 min 52 s with 4
+threads) and measured with ``make power-by-unit`` in the same way. All three
+power runs passed the bench on its netlist. Its timing was not checked.
+
+==================================  ======  ======  ======  ======  ======  ======
+Units                               Full load       Partial load    Idle
+----------------------------------  --------------  --------------  --------------
+\                                   before  after   before  after   before  after
+==================================  ======  ======  ======  ======  ======  ======
+pass-through and clock trunk        4.903   4.706   4.799   4.605   0.584   1.583
+span queue (pipe 0)                 1.076   1.082   1.083   1.030   0.007   0.007
+mix and division stages (pipe 0)    0.937   0.893   0.744   0.657   0.002   0.001
+input FIFOs and ports               3.799   3.803   1.998   1.779   0.104   0.104
+pipe clock trees                    23.153  23.526  11.478  11.576  0.038   0.039
+hold buffers, all units             3.144   3.326   1.790   2.073   0.023   0.023
+**standard cells**                  80.493  80.820  41.605  41.323  0.973   1.972
+**share of full load**                              51.7%   51.1%   1.2%    2.4%
+==================================  ======  ======  ======  ======  ======  ======
+
+The rows overlap (hold buffers also stand in their units). The pass-through
+without gates moves its clock buffers into the trunk, so the two are counted
+together. The ANDed write bus moves the buffers of ``fifo_data`` from the
+ports into the FIFOs, so those are counted together too.
+
+The changes saved 0.55 mW in the partial load and 0.20 mW at full load, about
+half of the estimate: the pass-through saved 0.19 mW of the 0.74 estimated,
+because its flops now take the clock every cycle, the span queue 0.05 mW of
+0.15, because most of the alpha flops' power was their data pins following
+the span port, and the mix and division stages 0.09 mW of 0.30, because the
+high byte's load enable adds logic. The write bus saved the 0.22 mW of the
+estimate. The new layout also moved the pipe clock trees and the hold
+buffers by 0.2 to 0.4 mW, so that full load came out 0.33 mW higher. A
+re-layout therefore moves the share by about as much as each of these
+changes. The share went from 51.7% to 51.1%, and idle from 1.2% to 2.4%
+because the pass-through now takes its clock without traffic.
+
 What was not checked
 --------------------
 
-The savings are estimates from this breakdown, not measured on a changed
-design. The charging of logic between two units follows the rules above, so
+The savings other than the trial's are estimates from this breakdown, not
+measured on a changed design. The charging of logic between two units follows the rules above, so
 a multiplier that reads only the operand registers is counted in the operand
 stage, and a cell that feeds several units is split by the number of loads,
 not by their activity. The breakdown is for the bench's traffic in these
