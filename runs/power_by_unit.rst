@@ -116,7 +116,8 @@ other          0.000     0.000      0.000    0.000   0.000     0.000      0.000 
 =============  ========  =========  =======  ======  ========  =========  =======  ======  ======
 
 The clock class equals the report's clock group and the register class its
-sequential group. Logic and hold buffers together are its combinational group.
+sequential group. The combinational class and the hold buffers together are
+its combinational group.
 
 What a blending pipe draws that a raster-op pipe does not
 ----------------------------------------------------------
@@ -172,7 +173,8 @@ own slot only (a third of the cycles), and the queue entries on their write.
 The pipeline stages are clocked on every slot, and both runs admit a slot in
 nearly every cycle, so their gates stay open. The token queue of the output
 order logic has no gate of its own and is clocked every cycle, although it
-never changes in the run.
+never changes in the run. The specification gates every FIFO entry on its
+write, so this queue falls outside that rule in the netlist.
 
 The fixed part in each load
 ---------------------------
