@@ -25,4 +25,27 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Write clock on the read clock's rising edge
+  // Both pins take the core clock in every use, and a write on another edge
+  // stores the same entry as the rising edge in a simulation without delays.
+  // The edge times are compared half a cycle later, at the falling edge of
+  // the read clock, so that the order of the two edges within one time step
+  // does not matter.
+  realtime read_rise;
+  realtime write_rise;
+
+  initial begin
+    read_rise  = -1.0;
+    write_rise = -1.0;
+  end
+
+  always @(posedge rclk) read_rise = $realtime;
+  always @(posedge wclk) write_rise = $realtime;
+
+  always @(negedge rclk) begin
+    if (write_rise != read_rise) begin
+      $error("write clock rose at %0t, read clock at %0t", write_rise, read_rise);
+    end
+  end
+
 endmodule
