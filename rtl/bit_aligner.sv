@@ -97,6 +97,10 @@ module bit_aligner (
 
   assign pop = valid_s1 && held_start < 8'd112 && words_start != '0;
 
+  // Column 3 has no state, so a valid stage carries column 0, 1 or 2
+  column_in_range_s1: assert property (@(posedge clk) disable iff (rst)
+      !(valid_s1 && col_s1 == 2'd3));
+
   assign inserted     = {{(WINDOW - 128){1'b0}}, head_data} << held_start[6:0];
   assign low_inserted = (held_start < 8'd8) ? head_data[7:0] << held_start[2:0] : 8'd0;
   assign code_y       = window_start[7:0] | (pop ? low_inserted : 8'd0);
@@ -212,6 +216,9 @@ module bit_aligner (
   assign fullness_effective = 9'(fullness_start) + 9'(bias_s2);
   assign drain_left         = 10'(drain_s2) - 10'(fullness_start);
   assign pad_start          = drain_left - 10'(start_co_s2);
+
+  column_in_range_s2: assert property (@(posedge clk) disable iff (rst)
+      !(valid_s2 && col_s2 == 2'd3));
 
   always_comb begin
     if (forced_s2)                        qp = 3'd7;

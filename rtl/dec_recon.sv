@@ -57,6 +57,9 @@ module dec_recon (
 
   assign left_now = left[col_s6];
 
+  column_in_range_s6: assert property (@(posedge clk)
+      !(valid_s6 && col_s6 == 2'd3));
+
   // Stage 1: prediction
   logic [8:0] predicted_s7 [3][3];
 

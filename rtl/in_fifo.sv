@@ -34,6 +34,10 @@ module in_fifo (
 
   assign {head_last, head_col, head_data} = entry[read_pointer];
 
+  // The pointers wrap at 23, short of their 5-bit range
+  pointers_in_range: assert property (@(posedge clk) disable iff (rst)
+      read_pointer < 5'(DEPTH) && write_pointer < 5'(DEPTH));
+
   // Pointers and count
   assign count_next = count + 5'(write) - 5'(pop);
 

@@ -52,6 +52,9 @@ module line_window (
 
   assign recent_now = recent[col_s4];
 
+  column_in_range_s4: assert property (@(posedge clk) disable iff (rst)
+      !(valid_s4 && col_s4 == 2'd3));
+
   always_ff @(posedge clk) begin
     if (valid_s4) above_s5 <= recent_now[26 * offset_s4 +: 104];
   end
@@ -85,6 +88,9 @@ module line_window (
   logic [77:0]  partial_next;
 
   assign partial_now = partial[col_s9];
+
+  column_in_range_s9: assert property (@(posedge clk) disable iff (rst)
+      !(valid_s9 && col_s9 == 2'd3));
 
   always_comb begin
     case (phase_s9)

@@ -429,6 +429,9 @@ module slice_decoder (
   assign slot_possible = dec_col_ready[rotation_now];
   assign fifo_enough   = 6'(count_next) > 6'(slot_valid) + 6'(slot_possible);
 
+  rotation_in_range: assert property (@(posedge clk) disable iff (rst)
+      rotation_now != 2'd3);
+
   always_ff @(posedge clk) begin
     if (rst || job_start) begin
       next_first    <= 3'b111;
