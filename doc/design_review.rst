@@ -149,3 +149,40 @@ Cases of the second review
      - Two register stages without reset follow each reset synchronizer, and
        only their output drives synchronous resets and gate enables.
      - timing of the reset pipeline; bench run ``resets``
+
+Findings on the RTL
+-------------------
+
+A reading of the RTL for array indexes that can leave their range gave one
+more finding, answered in the RTL rather than the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RT-1
+     - Array reads whose index can leave the array. The decoder reads its
+       three-entry column state by a 2-bit column (``window``, ``held``,
+       ``words_left``, the sizes and ``fullness`` in ``bit_aligner``,
+       ``recent`` and ``partial`` in ``line_window``, ``left`` in
+       ``dec_recon``), ``dec_col_ready`` by the 2-bit rotation, and the
+       24-entry input FIFO by a 5-bit pointer. In ``residual_decoder`` the
+       sign bit of a residual of size 0 is read at bit 31 of a 30-bit field.
+       Synthesis takes such a read as don't-care and simulation gives X, so
+       a column 3 would differ between the two.
+     - minor
+     - No change to the logic. The column comes from the slot sequencer,
+       which counts 0 to 2 from reset, and is carried with each stage's valid
+       bit, the rotation follows the same count, and the FIFO pointers wrap
+       at 23. Concurrent assertions at each read hold the index in range
+       whenever the stage is valid; synthesis passes over them. The size-0
+       sign read is masked by ``size != 0`` in the same expression, so it
+       is 0 in both.
+     - assertions ``column_in_range_s1``, ``_s2``, ``_s4``, ``_s6``,
+       ``_s9``, ``pointers_in_range`` and ``rotation_in_range`` in every
+       bench run; each fails on a forced index

@@ -67,34 +67,88 @@ single      pipe 1 alone
 The sign-off command runs them in Verilator on the RTL and on the netlists,
 measures line and branch coverage and draws mutants.
 
+Register-file models
+--------------------
+
+The models of the two register files in ``tb/models`` check how the design
+drives them, using the macro's own pins alone, so the checks also run on the
+synthesized and placed netlists, where the macro instances keep their names.
+They catch two mutants that change nothing at the ports in a simulation
+without delays.
+
+Both models record the time of every rising edge of ``rclk`` and ``wclk``,
+and fail at the falling edge of ``rclk`` unless the two times are equal.
+Every macro takes the core clock through its pipe's gate on both pins. A
+write on the falling edge would store the same entry half a cycle later,
+because the write data and address are held from one rising edge to the
+next. Comparing half a cycle after the edge does not depend on the order of
+the two edges within one time step.
+
+The 64 x 64 file holds only the output buffer's column queues, which advance
+their write address on every half written, so the design never writes one
+entry on two successive edges. The model fails when it does: a stuck write
+enable rewrites the entry last written with the same data, since the address
+and data registers load only on a real write. This check runs only in the
+functional runs, those given ``+test=``, because in scan shift the flops hold
+random bits. It leaves the first four edges unjudged, since the reset
+pipeline clears ``ob_wen`` on the third.
+
+Each check was seen to fail on a hand-edited copy of the RTL: ``ob_wen``
+tied to 1 in ``out_buffer`` failed the workload run at 8 ns, and ``wclk``
+inverted in ``regfile_128x64`` failed it at 4 ns. With both checks in, every
+gate-level run passes (24 of 24 items of ``signoff run
+signoff/blit_engine.toml --only gatesim -D build=/var/cache/blit_build -j 4``,
+on the synthesized and routed netlists of the main build).
+
+Assertions
+----------
+
+The RTL carries concurrent assertions, which synthesis passes over and the
+simulator checks in every bench run. Those below hold every array read whose
+index could leave its array in range whenever the result is used (design
+review finding RT-1):
+
+========================  ===============  ==============================================
+Assertion                 Module           Holds
+========================  ===============  ==============================================
+column_in_range_s1        bit_aligner      a valid first stage has column 0 to 2
+column_in_range_s2        bit_aligner      a valid second stage has column 0 to 2
+column_in_range_s4        line_window      a valid window read has column 0 to 2
+column_in_range_s6        dec_recon        a valid prediction has column 0 to 2
+column_in_range_s9        line_window      a valid line-store write has column 0 to 2
+pointers_in_range         in_fifo          both pointers below 24
+rotation_in_range         slice_decoder    the admission rotation is 0 to 2
+========================  ===============  ==============================================
+
+Each was seen to fail once, in the workload run with the index forced out of
+range at 3,000 ns (column 3, pointer 24 or rotation 3), through a copy of
+the testbench that is not kept, since the bench itself may not reach into the
+design. The sign bit of a size-0 residual in ``residual_decoder`` is read
+past the field's end, but the same expression masks it with ``size != 0``,
+so it needs no assertion.
+
 Results
 -------
 
-These figures come from ``signoff run signoff/blit_engine.toml --only
-lock,design,bench,coverage,mutants`` on the RTL of the freeze.
+The bench and coverage figures come from ``signoff run
+signoff/blit_engine.toml --only lock,design,bench,coverage -j 4`` at d5391a1,
+and the mutant figures from ``signoff run signoff/blit_engine.toml --only
+mutants -j 4`` at d5391a1.
 
 =========================  ==================================
 Figure                     Result
 =========================  ==================================
 bench                      12 of 12 runs pass
 px_per_kcycle              5,983 (goal at least 5,970)
-line coverage              99.9%
-branch coverage            99.9%
-mutants                    28 of 30 caught, 20 of 20 in control
+line coverage              99.9% (1,439 of 1,440 lines)
+branch coverage            99.9% (712 of 713 branches)
+mutants                    30 of 30 caught, 20 of 20 in control
 =========================  ==================================
 
-Two mutants survive, and no test at the ports can catch either of them in a
-simulation without delays:
+Mutants 7 (``ob_wen`` of pipe 1's output buffer stuck at 1) and 23 (the
+write clock of pipe 1's encoder line-store macro ``u_enc_line_hi`` inverted)
+survived every test at the ports. The register-file models now catch both,
+in the first run (``idle``) within its first 5 ns.
 
-- ``ob_wen`` of pipe 1's output buffer stuck at 1. The write address and data
-  registers load only on a real write, so the stuck enable rewrites the entry
-  last written with the same data, and a freed entry with data that is never
-  read again.
-- The write clock of an encoder line-store macro inverted. The write data and
-  address are held from one rising edge to the next, so the falling-edge write
-  stores the same entry half a cycle later, and no read of that entry comes
-  between.
-
-Both are listed here as weaknesses of the mutant draw, not answered by a test.
 The throughput figure leaves 0.2% of margin: 10 bubbles in 12,312 slots, where
 the decoder's admission readiness is conservative across a tile's start.
