@@ -125,7 +125,15 @@ range at 3,000 ns (column 3, pointer 24 or rotation 3), through a copy of
 the testbench that is not kept, since the bench itself may not reach into the
 design. The sign bit of a size-0 residual in ``residual_decoder`` is read
 past the field's end, but the same expression masks it with ``size != 0``,
-so it needs no assertion.
+so it needs no assertion. With the assertions in, synthesis gives the same
+cell counts as before, and both equivalence proofs pass (``make equivalence
+BUILD_DIR=build THREADS=4`` at d5391a1).
+
+The four-state check (``scripts/four_state.sh``) on the RTL and the scan
+shift check (``scripts/scan_shift.sh``) on the routed netlist of the main
+build pass with the new model checks and assertions in. The four-state run
+reports failures of every assertion, old and new, before the reset has acted,
+which that check does not judge.
 
 Results
 -------
