@@ -15,7 +15,7 @@ layout_check = mkdir -p $(CHECKS_DIR) && cd $(CURDIR) && env $(2) CHECK_RESULTS=
     $(call layout_script,$(abspath scripts/$(1).tcl),$(CHECKS_DIR)/$(or $(3),$(1)).log) \
     && grep '^CHECK' $(CHECKS_DIR)/$(or $(3),$(1)).log
 
-.PHONY: own-checks four-state gated-flops vt-share scan-shift power-activity power-ratio power-by-unit port-clock
+.PHONY: own-checks four-state gated-flops vt-share scan-shift power-activity power-ratio power-by-unit port-clock hold-buffers
 
 four-state:
 	THREADS=$(CHECK_THREADS) scripts/four_state.sh --out $(CHECKS_DIR)/four_state \
@@ -45,6 +45,15 @@ power-by-unit: power-activity
 	@$(call layout_check,power_by_unit,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_ACTIVITY=$(POWER_DIR))
 	$(PYTHON) scripts/power_by_unit.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --work $(POWER_DIR) \
 	    --platform $(FLOW_HOME)/platforms/asap7 --out $(POWER_DIR)/power_by_unit.csv
+
+# Hold buffers by the path they delay, with their power where
+# HOLD_ACTIVITY names a workload SAIF from power-activity; a report, not a check
+HOLD_ACTIVITY ?=
+hold-buffers:
+	mkdir -p $(CHECKS_DIR) && CHECK_RESULTS=$(RESULTS) CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
+	    CHECK_ACTIVITY=$(HOLD_ACTIVITY) CHECK_WORK=$(CHECKS_DIR) \
+	    $(call layout_script,$(abspath scripts/hold_buffers.tcl),$(CHECKS_DIR)/hold_buffers.log)
+	sed -n '/^class/,$$p' $(CHECKS_DIR)/hold_buffers.log | grep -v '^wrote'
 
 # Clock arrival at the port registers, at the slow and the fast corner
 port-clock:
