@@ -22,7 +22,8 @@ SYNTH_HASH := $(call chain_hash,$(RTL_FILES) $(SYNTH_VT),$(RTL_FILES) $(SDC) too
 FLOORPLAN_HASH := $(call chain_hash,$(SYNTH_HASH),flow/config.mk flow/floorplan.tcl flow/scan_query.tcl \
     flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl)
 PLACE_HASH := $(call chain_hash,$(FLOORPLAN_HASH),flow/pins.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/export.tcl flow/picture.tcl)
-CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl)
+CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl \
+    flow/scan_restitch.tcl)
 GRT_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/pre_global_route.tcl)
 ROUTE_HASH := $(call chain_hash,$(GRT_HASH),flow/pre_detail_route.tcl)
 FINAL_HASH := $(call chain_hash,$(ROUTE_HASH),flow/final.mk flow/pre_final_report.tcl flow/final_timing.tcl)

@@ -88,7 +88,11 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1
 
 # Setup, then hold
+# The chains are stitched again between the two, once the setup repair has
+# moved its registers for the last time, so that the hold repair sees the
+# chains that the layout keeps.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+source [file join [file dirname [info script]] scan_restitch.tcl]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
