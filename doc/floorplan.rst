@@ -156,12 +156,37 @@ Scan chains
 -----------
 
 The 28,973 scan flops form 16 chains on ``clk`` (1,802 or 1,803 flops) and
-one of 135 on ``ring_clk``. The core flops are cut into 16 bands of equal
-count from south to north, and each band runs from west to east. Within a
-band, the flops behind one clock gate are kept next to each other on the
-chain where they lie within 10 um, so that most shift steps need no hold
-buffer. Each chain ends in a gate with ``scan_en``, so ``scan_out`` stays low
-in functional mode.
+one of 135 on ``ring_clk``. Each chain runs from west to east and ends in a
+gate with ``scan_en``, so ``scan_out`` stays low in functional mode.
+
+The chains are stitched twice. After global placement the core flops are cut
+into 16 bands of equal count from south to north, each band runs from west
+to east, and the flops behind one clock gate are kept together where they
+lie within 10 um. The placed netlist, its equivalence proof and the
+floorplan check use these chains.
+
+The layout keeps the second stitch, made in the clock tree step once the
+setup repair has moved its registers and before the hold repair. A shift
+step runs from one flop's QN straight into the next flop's SI, so its hold
+rests on the clocks of the two flops. Two flops on one leaf buffer need no
+hold buffer, but two whose clocks part above their clock gates usually need
+one or more, because the 5% early and late derates act on all the latency
+below the point where they part. The second stitch therefore follows the
+tree:
+
+- The bands are cut as before, but by the mean height of each leaf's flops,
+  so a leaf is split only where a band ends.
+- Each band is cut into windows of 9 um from west to east, and each window is
+  walked depth first through the clock tree, the branches of every buffer
+  and gate from west to east. Neighbours then share a leaf or part low in
+  the tree.
+- Every other window is walked backwards, so that a window ends near where
+  the next one starts in the tree.
+
+No step goes west by 9 um or more, within the floorplan check's 10 um
+allowance. The scan shift check reads the chain lengths from the clock tree
+step. The effect on the hold buffers is in the run record of the hold
+buffers.
 
 Clock tree
 ----------
@@ -222,9 +247,10 @@ register file gets a BUFx8 of its own, hung on the net that drives the
 nearest leaf buffer of the same gated clock. The register file then sits at
 the depth of the flops around it. With 50 fF of load the buffer is slower
 than a leaf buffer, and the register files are clocked about 40 ps after
-their flops at the slow corner. That is wanted on the write side, where the
-register files need 50 ps of hold, and the read side has several hundred
-picoseconds of setup slack.
+their flops at the slow corner. The read side has several hundred
+picoseconds of setup slack. On the write side the late clock adds to the
+register files' 50 ps hold time, so their inputs take about a third of the
+hold buffers.
 
 Repair after the tree
 ~~~~~~~~~~~~~~~~~~~~~
@@ -236,11 +262,12 @@ worst hold 3.5 ps below the flow's own estimate, and a block's hold reads
 4 to 6 ps worse again in the flat timing of the level above, so 10 ps covers
 both.
 
-Most hold repairs are on paths from one flop straight into the next (shift
-paths and short register-to-register paths) whose clocks part high in the
-tree. The 5% derates make the early and late arrivals of such a pair differ
-by up to a tenth of the latency below the common point (about 35 ps), which
-no tree balance removes.
+Hold repairs go to paths from one flop straight into the next whose clocks
+part high in the tree, to the register files' inputs and to the ports. The
+5% derates make the early and late arrivals of a pair of flops differ by up
+to a tenth of the latency below the common point (about 35 ps), which no tree
+balance removes. The scan chains are therefore stitched again along the tree
+(see the scan chains above).
 
 Results
 ~~~~~~~

@@ -8,7 +8,8 @@ the shift paths are timed too. Hold is repaired only after the clock tree, so
 the hold figures before it are for information. The sign-off rows are the
 sign-off command's figures on the routed layout, with extracted parasitics:
 setup at SS, hold at the worst corner (FF), and the cell area without the
-register files.
+register files. A final row is the flow's own report on the routed layout,
+with its extracted parasitics, setup at SS and hold at FF.
 
 =========================  ==========  ========  ========  =========  ========  ===  =============
 Run                        Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
@@ -20,6 +21,7 @@ Clock tree trial           clock tree  36.2      0         12.1       0.099     
 Chains by clock gate       clock tree  33.5      0         15.0       0.099     n/a  21,284 + 4.0%
 First full sign-off        sign-off    28.3      0         11.5       0         0    21,339
 Recorded sign-off          sign-off    13.8      0         7.7        0         0    20,924
+Scan chains in tree order  final       5.5       0         8.2        0         0    20,784
 =========================  ==========  ========  ========  =========  ========  ===  =============
 
 The CI run (``.ci/run``) took 21 min 25 s from an empty build folder with 4
@@ -44,6 +46,7 @@ Records:
 - :doc:`partial_load`: why the partial-load power share stays above its limit.
 - :doc:`handoff_reports`: timing by clock and interface in both modes at SS, TT and FF, and power of the three activity runs at each corner, for the hand-off.
 - :doc:`power_by_unit`: standard-cell power of the three power runs by unit and class, and what a change could gain.
+- :doc:`hold_buffers`: the hold buffers by class, and the scan chains stitched again along the clock tree (flow's final report, not sign-off).
 
 .. image:: routed.png
    :alt: Routed blit engine, pipe 0 in the north half and pipe 1 in the south half
