@@ -323,8 +323,6 @@ module blit_engine #(
   // Read-return pass-through
   passthrough u_passthrough (
     .clk      (clk),
-    .rst      (core_rst),
-    .scan_en  (scan_en),
     .in_data  (rret_in_data),
     .in_side  (rret_in_side),
     .out_data (rret_out_data),

@@ -1,12 +1,9 @@
-// Read-return pass-through unit testbench: two-cycle latency through idle, traffic and a core reset
+// Read-return pass-through unit testbench: two-cycle latency through idle and traffic
 `timescale 1ns / 1ps
 
 module top_passthrough_tb;
 
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         rst_early;
-  logic         rst;
   logic [255:0] in_data = '0;
   logic [31:0]  in_side = '0;
   logic [255:0] out_data;
@@ -14,17 +11,8 @@ module top_passthrough_tb;
 
   always #0.5 clk = ~clk;
 
-  reset_sync u_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .rst_early (rst_early),
-    .rst       (rst)
-  );
-
   passthrough u_dut (
     .clk      (clk),
-    .rst      (rst),
-    .scan_en  (1'b0),
     .in_data  (in_data),
     .in_side  (in_side),
     .out_data (out_data),
@@ -60,23 +48,12 @@ module top_passthrough_tb;
 
   initial begin
     traffic(20, 50);
-    @(negedge clk);
-    rst_n = 1'b1;
-    repeat (8) @(posedge clk);
     armed = 1'b1;
 
     traffic(500, 100);
     traffic(500, 10);
     traffic(200, 0);
     traffic(500, 50);
-
-    // Core reset in mid-traffic
-    @(negedge clk);
-    rst_n = 1'b0;
-    traffic(100, 60);
-    rst_n = 1'b1;
-    traffic(100, 60);
-    traffic(100, 0);
     traffic(100, 3);
 
     if (errors == 0 && checked > 2000) $display("BENCH PASS");
