@@ -54,6 +54,8 @@ module top_passthrough_tb;
     traffic(500, 10);
     traffic(200, 0);
     traffic(500, 50);
+    traffic(300, 60);
+    traffic(100, 0);
     traffic(100, 3);
 
     if (errors == 0 && checked > 2000) $display("BENCH PASS");
