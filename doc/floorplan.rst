@@ -73,7 +73,7 @@ half of the channel and its second stage (behind ``rret_out_``) in the south
 half, so the bus runs straight from its north pins to its south pins, between
 the decoder and encoder pairs of each pipe. Each region is 12 x 89 um, and its 288
 scan flops (0.36 um2 each) take about a tenth of it, which leaves room for the
-stage's gates, its leaf buffers and the wires that cross it.
+stage's leaf buffers and the wires that cross it.
 
 The pipes' own west-to-east wiring crosses this channel in both halves. The
 routing section below shows that this crossing is the one place where the
@@ -193,10 +193,11 @@ Clock tree
 
 ``clk`` reaches its registers through two levels of clock gates. Each pipe
 has one gate (``u_pipe_gate``) that stops the whole pipe, and below it the
-stage and register-bank gates that follow the valid bits. The pass-through
-stages and the port logic have their own gates straight from the root. In
-all there are 4,783 gates for 28,842 registers, so a gate drives six flops on
-average, and half of the gates hold their flops within 1.8 um.
+stage and register-bank gates that follow the valid bits. The port logic has
+its own gates straight from the root. The 576 flops of the two pass-through
+stages hang on the root without a gate. In all there are 4,765 gates for
+28,833 registers, so a gate drives six flops on average, and half of the
+gates hold their flops within 1.8 um.
 
 The tree is built by the flow's tree builder with the settings in
 ``flow/cts.mk``, and the hooks ``flow/pre_cts.tcl`` and ``flow/post_cts.tcl``

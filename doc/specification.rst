@@ -348,11 +348,13 @@ Test and clock gating
 
 Scan uses 16 chains on ``clk`` and one on ``ring_clk``, stitched by location
 from west to east. Clock gates stop each pipe when it has no job, each
-pipeline stage on its valid bit, each FIFO entry on its write, and each 32-bit
-slice of the pass-through when its next value equals its present one. Every
-gate enable comes from a flop one cycle ahead, except the first pass-through
-stage's, which compares the input port with the stage in the same cycle. The
-blend operand registers load only on a valid blend slot, so the multipliers
+pipeline stage on its valid bit and each FIFO entry on its write. Every gate
+enable comes from a flop one cycle ahead. The two pass-through stages have no
+gate and load on every edge of ``clk``. Read-return traffic brings a new word
+in nearly every cycle, and a gate that compares each 32-bit slice with the
+port would stay open and cost more than it saves. A stage that loads the value
+it already holds does not change, so an idle bus costs only the clock of its
+576 flops. The blend operand registers load only on a valid blend slot, so the multipliers
 hold still in raster-op mode and when idle.
 
 Size and outline
@@ -381,3 +383,9 @@ gives 88,688 cells, and the outline stays 219.672 by 183.060 um (core 215.352
 by 178.740 um), which 1.2:1 and 53% starting utilization give. From the freeze
 on, a change to the RTL needs a reason from a report, a review finding or a
 failing test, and the run records name it.
+
+One change has been made since the freeze. The slice gates of the pass-through
+and their comparators were removed, because the routed block missed the
+partial-load limit and the compare into the first stage's gate enables was its
+slowest setup path. The run record "Partial load: pass-through without
+gating" gives the figures.
