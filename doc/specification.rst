@@ -354,8 +354,8 @@ gate and load on every edge of ``clk``. Read-return traffic brings a new word
 in nearly every cycle, and a gate that compares each 32-bit slice with the
 port would stay open and cost more than it saves. A stage that loads the value
 it already holds does not change, so an idle bus costs only the clock of its
-576 flops. The blend operand registers load only on a valid blend slot, so the multipliers
-hold still in raster-op mode and when idle.
+576 flops. The blend operand registers load only on a valid blend slot, so
+the multipliers hold still in raster-op mode and when idle.
 
 Size and outline
 ----------------
