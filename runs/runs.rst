@@ -47,6 +47,7 @@ Records:
 - :doc:`handoff_reports`: timing by clock and interface in both modes at SS, TT and FF, and power of the three activity runs at each corner, for the hand-off.
 - :doc:`power_by_unit`: standard-cell power of the three power runs by unit and class, and what a change could gain.
 - :doc:`hold_buffers`: the hold buffers by class, and the scan chains stitched again along the clock tree (flow's final report, not sign-off).
+- :doc:`partial_attempt_passthrough`: the pass-through clocked without its slice gates, 51.7% to 51.5%.
 
 .. image:: routed.png
    :alt: Routed blit engine, pipe 0 in the north half and pipe 1 in the south half
