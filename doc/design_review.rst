@@ -97,7 +97,9 @@ Findings of the first review
      - The first pass-through enable does not come from a flop.
      - minor
      - The one written exception, with about 350 ps for a 32-bit compare.
-     - placed and routed timing of the pass-through gates
+       Superseded by PC-2: the pass-through has no gates since the
+       partial-load change.
+     - placed and routed timing of the pass-through gates, while they existed
 
 Cases of the second review
 --------------------------
@@ -186,3 +188,61 @@ more finding, answered in the RTL rather than the specification.
      - assertions ``column_in_range_s1``, ``_s2``, ``_s4``, ``_s6``,
        ``_s9``, ``pointers_in_range`` and ``rotation_in_range`` in every
        bench run; each fails on a forced index
+
+Review of the partial-load changes
+----------------------------------
+
+Two changes aimed at the partial-load miss were reviewed before they were
+carried into the design, by working cases cycle by cycle through the RTL and
+the specification. Change A (span queue alpha bytes written only in a blend
+job, a raster result register of its own in the mix stage, a write bus per
+pipe from the input router) showed no functional fault. It is not carried into
+the design because its routed full-load power came out higher
+(run record "Partial load: blend-only state"), so only its record remains.
+Change B (pass-through stages clocked without gates) is in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PC-1
+     - Change A: a blend job right after a raster-op job could read alpha
+       bytes left unwritten by the raster-op job.
+     - none found
+     - The span queue is empty between jobs and the first span of a job is
+       written at least three cycles after ``cfg_op`` changes, so every
+       entry a job reads was written in that job. Ring writes during a job
+       are ignored.
+     - combiner unit testbench; bench runs on the change's branch
+   * - PC-2
+     - Change B: without a gate or reset, the two pass-through stages must
+       still give exactly two cycles in every cycle, after power-up, through
+       core and ring resets and after scan.
+     - none found
+     - Latency is exactly two cycles from the second clock edge on in every
+       case. The old gated stages could hold a stale second stage after
+       power-up or scan until the first core reset, which the change removes.
+     - bench ``read_return_checker`` in every run; pass-through unit
+       testbench
+   * - PC-3
+     - Change B left the specification saying that every gate enable comes
+       from a flop. The span-queue entry gates take theirs from
+       ``span_tvalid`` in the same cycle (587 gates), and some output and
+       ring gates from ``cout_tready`` and the ring inputs (23 and 13).
+     - minor
+     - The specification's gating section names these enables, and they are
+       timed from the ports by sign-off like any other input path.
+     - sign-off timing of the port groups
+   * - PC-4
+     - Change A: removing its new enable terms (``blend`` on the alpha
+       write, ``target`` on the write bus) changes no port value, so bench
+       mutants of them would survive.
+     - minor
+     - Not carried into the design. Had it been, the unit testbenches' hold
+       checks would have to run as assertions in the top bench.
+     - not applicable

@@ -348,8 +348,12 @@ Test and clock gating
 
 Scan uses 16 chains on ``clk`` and one on ``ring_clk``, stitched by location
 from west to east. Clock gates stop each pipe when it has no job, each
-pipeline stage on its valid bit and each FIFO entry on its write. Every gate
-enable comes from a flop one cycle ahead. The two pass-through stages have no
+pipeline stage on its valid bit and each FIFO entry on its write. Most gate
+enables come from a flop one cycle ahead. The entry gates of the span queues
+take their enable from ``span_tvalid`` in the same cycle, and a few gates of
+the compressed output and the ring ports from ``cout_tready`` and the ring
+inputs, so these enables are timed from the ports like any other input path
+(587, 23 and 13 gates in the synthesized netlist). The two pass-through stages have no
 gate and load on every edge of ``clk``. Read-return traffic brings a new word
 in nearly every cycle, and a gate that compares each 32-bit slice with the
 port would stay open and cost more than it saves. A stage that loads the value
