@@ -198,7 +198,7 @@ the specification. Change A (span queue alpha bytes written only in a blend
 job, a raster result register of its own in the mix stage, a write bus per
 pipe from the input router) showed no functional fault. It is not carried into
 the design because its routed full-load power came out higher
-(run record "Partial load: blend-only state"), so only its record remains.
+(run record "Partial load: blend-only state held in raster-op mode"), so only its record remains.
 Change B (pass-through stages clocked without gates) is in the design.
 
 .. list-table::

@@ -48,6 +48,7 @@ Records:
 - :doc:`power_by_unit`: standard-cell power of the three power runs by unit and class, and what a change could gain.
 - :doc:`hold_buffers`: the hold buffers by class, and the scan chains stitched again along the clock tree (flow's final report, not sign-off).
 - :doc:`partial_attempt_passthrough`: the pass-through clocked without its slice gates, 51.7% to 51.5%.
+- :doc:`partial_attempt_blend`: blend-only state held in raster-op mode, 51.7% to 51.4% with a larger clock tree; not carried into the design.
 
 .. image:: routed.png
    :alt: Routed blit engine, pipe 0 in the north half and pipe 1 in the south half
