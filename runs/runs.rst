@@ -22,13 +22,15 @@ Chains by clock gate       clock tree  33.5      0         15.0       0.099     
 First full sign-off        sign-off    28.3      0         11.5       0         0    21,339
 Recorded sign-off          sign-off    13.8      0         7.7        0         0    20,924
 Scan chains in tree order  final       5.5       0         8.2        0         0    20,784
+Final sign-off             sign-off    44.0      0         4.9        0         0    20,664
 =========================  ==========  ========  ========  =========  ========  ===  =============
 
-The CI run (``.ci/run``) took 21 min 25 s from an empty build folder with 4
-threads on commit 1df8828: sign-off of the sources, the bench, coverage and
-the mutants (8 minutes of it), synthesis, the flow to detailed placement,
-both equivalence proofs, the early sign-off in both modes (9 minutes) and the
-floorplan check, all passing.
+The CI run (``.ci/run``) took 9 min 56 s from an empty build folder with 4
+threads on commit f620011, all passing: sign-off of the sources, the bench,
+coverage and the mutants, synthesis, the flow to detailed placement, both
+equivalence proofs, the early sign-off in both modes and the floorplan
+check. The same run took 21 min 25 s at 1df8828 on the slower machine of
+that time.
 
 Records:
 
@@ -49,6 +51,7 @@ Records:
 - :doc:`hold_buffers`: the hold buffers by class, and the scan chains stitched again along the clock tree (flow's final report, not sign-off).
 - :doc:`partial_attempt_passthrough`: the pass-through clocked without its slice gates, 51.7% to 51.5%.
 - :doc:`partial_attempt_blend`: blend-only state held in raster-op mode, 51.7% to 51.4% with a larger clock tree; not carried into the design.
+- :doc:`signoff_final`: the final sign-off run in one piece, its own checks and the release run, on the design as released.
 
 .. image:: routed.png
    :alt: Routed blit engine, pipe 0 in the north half and pipe 1 in the south half
