@@ -153,6 +153,12 @@ branch coverage            99.9% (712 of 713 branches)
 mutants                    30 of 30 caught, 20 of 20 in control
 =========================  ==================================
 
+The final sign-off run at f620011 (run record *Final sign-off*) gave the
+same figures on the design as released: 12 of 12 bench runs and the
+gate-level runs (24 of 24 items) passed, 5,983 px per 1,000 cycles, 99.93% of
+lines and 99.86% of branches, and 30 of 30 mutants caught with 20 of 20 in
+control.
+
 Mutants 7 (``ob_wen`` of pipe 1's output buffer stuck at 1) and 23 (the
 write clock of pipe 1's encoder line-store macro ``u_enc_line_hi`` inverted)
 survived every test at the ports. The register-file models now catch both,
