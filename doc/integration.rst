@@ -10,10 +10,10 @@ the chip needs to place, connect and time the macro. The ports themselves
 and their protocols are specified in :doc:`interface`.
 
 The block is not signed off. Its open items are listed at the end, each with
-its figure. Figures come from two run records, *Recorded sign-off* (the last
-full run of the sign-off command) and *Hand-off reports* (the views and
-reports of the current layout), and each table names its source. Both will
-be refreshed after the final sign-off run.
+its figure. Figures come from two run records of commit f620011, *Final
+sign-off* (the final full run of the sign-off command and the project's own
+checks) and *Hand-off reports* (the views and reports of the same layout),
+and each table names its source.
 
 Views
 -----
@@ -80,37 +80,37 @@ are in um from the macro's lower left corner.
 =======================================  =====  =========  ================
 Pins                                     Edge   Layers     Place
 =======================================  =====  =========  ================
-span data and strobes, pipe 0            west   M4, M6     y 160.8 to 179.3
-span data and strobes, pipe 1            west   M4, M6     y 3.7 to 18.5
+span data and strobes, pipe 0            west   M4, M6     y 137.6 to 179.3
+span data and strobes, pipe 1            west   M4, M6     y 3.7 to 26.3
 ``cin_``, span handshake                 west   M4, M6     y 73.3 to 109.8
-``clk``, ``rst_n``, ``scan_en``          west   M4, M6     y 73.4 to 102.5
+``clk``, ``rst_n``, ``scan_en``          west   M4, M6     y 91.8 to 103.7
 ``scan_in[0:7]``                         west   M4, M6     y 4.4 to 73.2
 ``scan_in[8:15]``                        west   M4, M6     y 109.9 to 110.3
 ``scan_in[16]``                          west   M4         y 73.4
-``cout_``                                east   M4, M6     y 73.2 to 109.8
-``ring_``, ``ring_clk``, ``ring_rst_n``  east   M4, M6     y 109.8 to 131.7
-``scan_out[0:7]``                        east   M4, M6     y 3.7 to 4.0
-``scan_out[8:15]``                       east   M4, M6     y 131.8 to 132.2
-``scan_out[16]``                         east   M6         y 111.4
-``rret_in_``                             north  M5, M7     x 68.6 to 86.7
-``rret_out_``                            south  M5, M7     x 41.7 to 63.9
+``cout_``                                east   M4, M6     y 74.8 to 109.8
+``ring_``, ``ring_clk``, ``ring_rst_n``  east   M4, M6     y 113.0 to 131.7
+``scan_out[0:7]``                        east   M4, M6     y 3.7 to 73.2
+``scan_out[8:15]``                       east   M4, M6     y 131.8 to 179.3
+``scan_out[16]``                         east   M6         y 109.8
+``rret_in_``                             north  M5, M7     x 67.2 to 83.0
+``rret_out_``                            south  M5, M7     x 48.5 to 64.3
 =======================================  =====  =========  ================
 
 The span bits of pipe 0 (``span_tdata[95:0]``, ``span_tstrb[11:0]``) enter
 in the upper part of the west edge and those of pipe 1 in the lower part,
 next to the pipe that uses them. The read-return pins sit over the block's
 north-south channel between the line-store macros. The north pins are
-centred at x = 77.6 um and the south pins at x = 52.8 um, so the bus leaves
-the block about 25 um west of where it enters.
+centred at x = 75.1 um and the south pins at x = 56.4 um, so the bus leaves
+the block about 19 um west of where it enters.
 
 Supply
 ------
 
 VDD and VSS are the block's only supply pins. Each is 20 straps on M9,
 1.6 um wide at a pitch of 10.8 um, running north to south over the full
-height of the core (y = 2.15 to 181.36 um). The first VSS strap starts at
-x = 3.76 um and the first VDD strap at x = 6.96 um, so the two nets
-alternate every 5.4 um. The chip connects them from above, through V9, and
+height of the core (from y = 2.15 um to 181.36 um for VDD and 180.91 um for
+VSS). The first VSS strap starts at x = 3.76 um and the first VDD strap at
+x = 6.96 um, so the two nets alternate every 5.4 um. The chip connects them from above, through V9, and
 must feed every strap. Below M9 the block's own grid runs as follows:
 
 =====  ======================  ==========  ===========
@@ -129,19 +129,20 @@ from the chip's bumps to the block's cells. The drops of the levels add, so
 the block's own drop is part of that 3% and the chip's grid gets what is
 left.
 The sign-off command measured the block fed at all its M9 straps, at the
-workload's power at TT (151.2 mW, of which 73.0 mW is the register files'
-estimate):
+workload's power at TT (150.9 mW, of which 73.0 mW is the register files'
+estimate). VDD is the worse rail:
 
 ======================  ======================  =====================
 Share                   Drop                    Source
 ======================  ======================  =====================
 whole chip, limit       3% (21 mV at 0.70 V)    specification
-block, measured         1.64% (11.5 mV)         *Recorded sign-off*
-chip above the M9 pins  1.36% (9.5 mV)          what is left
+block, measured         1.60% (11.2 mV)         *Final sign-off*
+chip above the M9 pins  1.40% (9.8 mV)          what is left
 ======================  ======================  =====================
 
 The chip's grid must therefore hold the drop from its bumps to the block's
-M9 straps to 1.36% at the same load.
+M9 straps to 1.40% at the same load. On VSS the block drops 1.40% (9.8 mV),
+which leaves the chip 1.60%.
 
 Clocks
 ------
@@ -172,8 +173,8 @@ derates:
 ==========  ==============  ==============  ==============
 Clock       SS (ps)         TT (ps)         FF (ps)
 ==========  ==============  ==============  ==============
-clk         327 to 415      241 to 303      191 to 241
-ring_clk    121 to 133      89 to 98        71 to 79
+clk         314 to 393      232 to 287      183 to 228
+ring_clk    121 to 130      89 to 97        71 to 78
 ==========  ==============  ==============  ==============
 
 Port budgets
@@ -183,7 +184,7 @@ A port's budget is the time that the chip may spend outside the block, as an
 input or output delay in the constraints. It counts from the mean clock
 arrival at the block's registers, so the block's own insertion delay is not
 part of it. Every register behind a port lies within 30 ps of that mean at
-every corner (21.8 ps at SS and 10.9 ps at FF in *Recorded sign-off*). The
+every corner (17.5 ps at SS and 18.6 ps at FF in *Final sign-off*). The
 minimum delay is 0 on every port, so an input must hold its value until the
 mean clock arrival, and an output changes no earlier than that.
 
@@ -229,21 +230,25 @@ timed by the functional mode.
 Timing results
 --------------
 
-From *Recorded sign-off*, with the sign-off command's own extraction:
+From *Final sign-off*, with the sign-off command's own extraction:
 
 =======================  =========  =========  =========
 Check                    SS         TT         FF
 =======================  =========  =========  =========
-setup, func              +13.8 ps   +148.7 ps  +224.7 ps
-hold, func               +23.5 ps   +13.7 ps   +7.7 ps
-setup, shift             +764.2 ps
+setup, func              +44.0 ps   +231.2 ps  +302.5 ps
+hold, func               +16.3 ps   +9.8 ps    +4.9 ps
+setup, shift             +792.2 ps  +855.2 ps  +889.0 ps
 =======================  =========  =========  =========
 
-*Hand-off reports* times the current layout with the flow's extraction, by
-clock and by interface. Its closest setup path is the same read-return
-compare at SS (+7.6 ps), and its closest hold path is a shift step in the
-decoder's bit aligner at FF (+8.1 ps). Every interface has at least 78 ps of
-setup slack at SS except ``rret_in``, and at least 9.2 ps of hold at FF.
+Its closest setup path is the encoder's prediction in pipe 1 at SS, and its
+closest hold path the read-return input ``rret_in_data[53]`` into the first
+stage at FF. Shift-mode hold equals the functional figures.
+
+*Hand-off reports* times the same layout with the flow's extraction, by
+clock and by interface. Its closest setup path is the same encoder path at
+SS (+39.5 ps), and its closest hold path is the read-return input
+``rret_in_data[232]`` at FF (+4.3 ps). Every interface has at least 87.6 ps
+of setup slack at SS, and at least 7.4 ps of hold at FF except ``rret_in``.
 
 Read-return bus
 ---------------
@@ -258,14 +263,17 @@ mixer must not use it before then.
 
 Both ends are clocked by ``clk`` at the ports. The fabric launches
 ``rret_in`` on a ``clk`` edge with a 500 ps budget, and the mixer captures
-``rret_out`` on the next ``clk`` edge with the same budget. The first stage
-gates its clock in 32-bit slices by comparing ``rret_in`` with the value it
-holds, in the same cycle, so the input side has no slack to give: its worst
-path has +13.8 ps at SS (*Recorded sign-off*). The output side leaves 152.8 ps
-of its budget unused at SS (*Hand-off reports*). In the slow view, for
-example, ``rret_in_data[218]`` must arrive 20.7 ps before the rising edge at
-the ``clk`` pin and hold for 242.5 ps after it, and ``rret_out_data[0]``
-changes 533.3 ps after that edge at a light load (*Hand-off reports*, zero
+``rret_out`` on the next ``clk`` edge with the same budget. Both stages are
+plain flops on the ungated clock. The input side keeps +171.9 ps of setup at
+SS (*Hand-off reports*), but its hold is the closest of the block: +4.9 ps
+at FF (*Final sign-off*, ``rret_in_data[53]``) and +4.3 ps in *Hand-off
+reports*. The fabric must therefore hold ``rret_in`` until the mean clock
+arrival, as the budget's minimum delay of 0 says. The output side leaves
+141.0 ps of its budget unused at SS (*Hand-off reports*, 205.7 ps in *Final
+sign-off*). In the slow view, for example, ``rret_in_data[232]`` may arrive
+up to 207.6 ps after the rising edge at the ``clk`` pin, since its setup is
+negative, and must hold for 288.3 ps after it. ``rret_out_data[0]`` changes
+519.9 to 539.3 ps after that edge at a light load (*Hand-off reports*, zero
 input slew).
 
 Resets
@@ -314,15 +322,15 @@ while the chains shift.
 
 Each scan flop drives the next from its inverting output, so a chain of odd
 length returns its pattern inverted. The lengths come from the shift check in
-*Hand-off reports*, which passed all 17 chains:
+*Final sign-off*, which passed all 17 chains:
 
-================================  =======  =============
-Chains                            Length   Returns
-================================  =======  =============
-0, 1, 3, 4, 6, 8, 9, 11, 12, 14   1,802    as shifted in
-2, 5, 7, 10, 13, 15               1,803    inverted
-16 (``ring_clk``)                 135      inverted
-================================  =======  =============
+=======================================  =======  =============
+Chains                                   Length   Returns
+=======================================  =======  =============
+1 to 4, 6 to 9, 11 to 15                 1,802    as shifted in
+0, 5, 10                                 1,801    inverted
+16 (``ring_clk``)                        135      inverted
+=======================================  =======  =============
 
 Chain 0 takes the southernmost band of core flops and chain 15 the
 northernmost. In the functional mode every chain ends in a gate with
@@ -339,9 +347,9 @@ clocks running) on the final netlist at each corner:
 Corner  Standard cells, full  Standard cells,       Standard cells,  Register files,
                               partial               idle             full (estimate)
 ======  ====================  ====================  ===============  ==================
-SS      67.5 mW               35.9 mW (53.2%)       2.9 mW (4.3%)    55.3 mW
-TT      80.5 mW               41.6 mW (51.7%)       0.97 mW (1.2%)   55.3 mW
-FF      106.2 mW              54.7 mW (51.5%)       1.10 mW (1.0%)   55.3 mW
+SS      67.3 mW               35.7 mW (53.0%)       3.8 mW (5.7%)    55.3 mW
+TT      80.2 mW               41.3 mW (51.5%)       2.1 mW (2.6%)    55.3 mW
+FF      105.8 mW              54.3 mW (51.3%)       2.5 mW (2.4%)    55.3 mW
 ======  ====================  ====================  ===============  ==================
 
 The ten register files are the platform's stand-in macros. They have one
@@ -351,7 +359,7 @@ load in the drop analysis and for the timing of their pins, which carries a
 10% derate. Their 55.3 mW at full load is three times
 the 18.4 mW that the plan allowed them (2.0 mW for each 128x64 and 1.2 mW for
 each 64x64). The sign-off command's own run of the workload gave them
-73.0 mW at TT (*Recorded sign-off*). The chip's power budget should take the
+73.0 mW at TT (*Final sign-off*). The chip's power budget should take the
 higher figure until real macros are characterized.
 
 Open items
@@ -360,20 +368,28 @@ Open items
 ==========================================  ==========================================  ======================
 Item                                        Figure                                      Source
 ==========================================  ==========================================  ======================
-Partial-load share of standard-cell power   51.7% at TT (51.5% to 53.2% over the        *Recorded sign-off*,
-                                            corners), limit 45%                         *Hand-off reports*
-Full sign-off run in one piece              not made; the recorded run failed only on   *Recorded sign-off*
-                                            the constraint audit's time-out, which
-                                            passed when run again
-Read-return input setup                     +13.8 ps at SS, no margin for the chip      *Recorded sign-off*
-Hold in the chip's flat timing              +7.7 ps at FF in the block; flat timing     *Recorded sign-off*
+Partial-load share of standard-cell power   51.5% at TT in the own check (51.3% to      *Final sign-off*,
+                                            53.0% over the corners), limit 45%.         *Hand-off reports*
+                                            Three attempts at the cause missed: 51.7%
+                                            as built, 51.4% with blend-only gating
+                                            (not carried), 51.5% with the
+                                            pass-through ungated (carried)
+Full sign-off run in one piece              made: SIGNOFF PASS with 28 checks           *Final sign-off*
+                                            passed, and every own check passed
+                                            except the partial-load share
+Read-return input timing                    hold +4.9 ps at FF, the closest of the      *Final sign-off*,
+                                            block; setup +171.9 ps at SS in the         *Hand-off reports*
+                                            hand-off reports
+Hold in the chip's flat timing              +4.9 ps at FF in the block; flat timing     *Final sign-off*
                                             with the chip has not been run
-Register-file power                         55.3 mW from a typical-only view, planned   *Hand-off reports*
-                                            18.4 mW, 73.0 mW in sign-off's own run
-Static drop at the register files' power    1.64% at sign-off's estimate, not measured  *Recorded sign-off*
+Register-file power                         55.3 mW from a typical-only view, planned   *Hand-off reports*,
+                                            18.4 mW, 73.0 mW in sign-off's own run      *Final sign-off*
+Static drop at the register files' power    1.60% at sign-off's estimate, not measured  *Final sign-off*
                                             with characterized macros
 Extraction corners                          one set of rules, so one SPEF for every     *Hand-off reports*
                                             corner
 Register-file layout                        all ten instances empty cells in the GDS    *Hand-off reports*
-Surviving mutants                           28 of 30 killed, two listed                 *Recorded sign-off*
+Surviving mutants                           none, 30 of 30 caught; the two former       *Final sign-off*
+                                            survivors are caught by the testbench's
+                                            register-file models
 ==========================================  ==========================================  ======================
