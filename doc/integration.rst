@@ -374,9 +374,6 @@ Partial-load share of standard-cell power   51.5% at TT in the own check (51.3% 
                                             as built, 51.4% with blend-only gating
                                             (not carried), 51.5% with the
                                             pass-through ungated (carried)
-Full sign-off run in one piece              made: SIGNOFF PASS with 28 checks           *Final sign-off*
-                                            passed, and every own check passed
-                                            except the partial-load share
 Read-return input timing                    hold +4.9 ps at FF, the closest of the      *Final sign-off*,
                                             block; setup +171.9 ps at SS in the         *Hand-off reports*
                                             hand-off reports
@@ -389,7 +386,4 @@ Static drop at the register files' power    1.60% at sign-off's estimate, not me
 Extraction corners                          one set of rules, so one SPEF for every     *Hand-off reports*
                                             corner
 Register-file layout                        all ten instances empty cells in the GDS    *Hand-off reports*
-Surviving mutants                           none, 30 of 30 caught; the two former       *Final sign-off*
-                                            survivors are caught by the testbench's
-                                            register-file models
 ==========================================  ==========================================  ======================

@@ -10,44 +10,51 @@ from north to south through two register stages, and it is configured over the
 chip's register ring. It is hardened in ASAP7 as one flat macro,
 `blit_engine`, with ten two-port register files.
 
-![Routed blit engine](runs/routed.png)
+<img src="runs/routed.png" alt="Routed blit engine" width="420">
 
-## Targets and results
+## Status
 
-Figures are from the recorded sign-off run at commit 1df8828
-([runs/signoff_second.rst](runs/signoff_second.rst)) unless the row names
-another run. The block is **not signed off**. The full run ended in SIGNOFF
-FAIL because the constraint audit of the routed layout outlasted its time-out
-(`sdc`, `exceptions`, `clocks`, `constrained`); the configuration now allows
-it two hours, and the re-run of those four checks on the same layout passed
-all four (same run record). A full run in one piece has not been made since. The partial-load power share misses its limit and stands in
-[signoff/pending](signoff/pending). Every other check of the sign-off command
-and every other own check passes.
+Release 1.0 (tag `v1.0`). Its figures come from the final sign-off run, a
+`make signoff` from a clean checkout of commit f620011 into an empty build
+folder ([runs/signoff_final.rst](runs/signoff_final.rst)); later commits
+change only records and documents. The sign-off command passed every check
+in that run (SIGNOFF PASS, 28 checks) and in the release run on the same
+build (SIGNOFF PASS, 29 checks).
+
+The block is **not signed off**: the project's own check of the
+partial-load power share gives 51.5% of full load against the
+specification's 45%. Three attempts at its cause missed, and the item stands
+in [signoff/pending](signoff/pending) with that figure and what limits it
+(a pipe on a raster op draws 96% of what a blending pipe draws). Every other
+target is met. The register files are the platform's stand-in macros with
+typical views only, so every figure that rests on them is an estimate.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +13.8 ps at SS, hold +7.7 ps at FF | runs/signoff_second.rst |
-| Throughput | at least 5,970 px per 1,000 cycles | 5,983 | bench run workload, runs/signoff_second.rst |
-| Outline | 1.2:1, 53% starting utilization | 219.672 x 183.060 um, 53.0% at the start, 61.9% routed | runs/first_synthesis.rst, runs/signoff_second.rst |
-| Cells | 102,000 at most (sign-off allows 1.5 times in synthesis) | 88,688 synthesized, 120,747 placed | runs/signoff_second.rst |
-| SLVT share | 32% at most | 1.6% | own check vt_share, runs/signoff_second.rst |
-| Gated flops | 90% at least | 99.5% | own check gated_flops, runs/signoff_second.rst |
-| Port register clock | 30 ps from the mean arrival | 21.8 ps slow, 10.9 ps fast | own check port_clock, runs/signoff_second.rst |
-| Idle power | 15% of full load at most | 1.2% (0.97 of 80.5 mW) | own check power_ratio, runs/signoff_second.rst |
-| Partial load | 45% of full load at most | 51.7% (41.6 of 80.5 mW), **missed** | own check power_ratio, runs/partial_load.rst |
-| Power | workload at TT | 151.2 mW (73.0 mW register files, an estimate) | runs/signoff_second.rst |
-| Static IR drop | 3% per rail | 1.64% | runs/signoff_second.rst |
-| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, grid to M9 with pins on M9 | runs/signoff_second.rst |
-| DRC, LVS | clean | 0 router and 0 deck violations, LVS clean | runs/signoff_second.rst |
-| Scan | 16 chains on clk, one on ring_clk | 17 of 17 chains shift, 28,973 flops | own check scan_shift, runs/signoff_second.rst |
-| Coverage | 90% of lines and branches | 99.93% / 99.86% | runs/signoff_second.rst |
-| Mutants | every mutant killed or listed | 28 of 30 and 20 of 20 control; two listed survivors | doc/verification.rst |
-| Sign-off | SIGNOFF PASS | full run FAIL on the audit's time-out; the four audit checks passed on re-run; partial load pending | runs/signoff_second.rst |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +44.0 ps at SS; hold +16.3 / +9.8 / +4.9 ps at SS / TT / FF | final sign-off |
+| Throughput | at least 5,970 px per 1,000 cycles | 5,983 | final sign-off, bench run workload |
+| Outline | 219.672 x 183.060 um (frozen) | 40,213 um2, 61.2% utilization routed | final sign-off |
+| Cells | 102,000 at most (sign-off allows 1.5 times in synthesis) | 88,295 synthesized, 117,933 placed | final sign-off |
+| SLVT share | 32% at most | 2.0% | final sign-off, own check vt_share |
+| Gated flops | 90% at least | 97.6% | final sign-off, own check gated_flops |
+| Port register clock | 30 ps from the mean arrival | 17.5 ps slow, 18.6 ps fast | final sign-off, own check port_clock |
+| Idle power | 15% of full load at most | 2.6% (2.07 of 80.2 mW) | final sign-off, own check power_ratio |
+| Partial load | 45% of full load at most | 51.5% (41.3 of 80.2 mW), **missed** | final sign-off, own check power_ratio |
+| Power | workload at TT | 150.9 mW (73.0 mW register files, an estimate) | final sign-off |
+| Static IR drop | 3% per rail | 1.60% VDD, 1.40% VSS | final sign-off |
+| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, grid to M9 with pins on M9 | final sign-off |
+| DRC, LVS | clean | 0 router and 0 deck violations (deck on a fifth of the windows a draw), LVS clean | final sign-off |
+| Scan | 16 chains on clk, one on ring_clk | 17 of 17 chains shift | final sign-off, own check scan_shift |
+| Coverage | 90% of lines and branches | 99.93% / 99.86% | final sign-off |
+| Mutants | every mutant killed or listed | 30 of 30, 20 of 20 in control | final sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release run SIGNOFF PASS; partial load pending in the project's own list | final sign-off |
 
-The RTL is frozen at commit 16ce929 (88,688 synthesized cells, die 219.672 x
-183.060 um from 1.2:1 and 53% starting utilization), as the specification
-declares; a later RTL change needs a reason from a report, a review finding
-or a failing test.
+The RTL is frozen at commit 16ce929, as the specification declares. One
+change has been made since, for the partial-load miss: the read-return
+pass-through is clocked without its slice gates (specification, section
+"RTL freeze"). Attempts, their figures and the runs behind every row are in
+[runs/runs.rst](runs/runs.rst), and the release notes in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ## Documents
 
@@ -60,6 +67,7 @@ or a failing test.
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pins, supply, clocks and budgets by mode, resets and scan, for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/verification.rst](doc/verification.rst) | model, testbench, coverage and mutants |
+| [doc/release_notes.rst](doc/release_notes.rst) | what release 1.0 contains, what is signed off and what is missed |
 | [runs/runs.rst](runs/runs.rst) | every run that decided something, with its record |
 | [tools/README.rst](tools/README.rst) | the tools of each step and their versions |
 
