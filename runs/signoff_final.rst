@@ -89,8 +89,8 @@ What the command notes
 The notes of the run that limit what it shows, as printed:
 
 - ``drc``: the deck ran on 84 of the die's 418 windows. Two further draws
-  (``--seed 2`` and ``--seed 3``) ran on the same build afterwards; their
-  result is below.
+  (``--seed 2`` and ``--seed 3``) ran on the same build afterwards and
+  passed (below).
 - ``rtl``: not a full proof, 275 of 88,850 compare points rest on 20,000
   random cycles (the job control's tile area bits and their cones).
 - ``equiv`` and ``rtl``: compared with ``scan_en`` at 0 only, and the
@@ -116,7 +116,19 @@ not signed off on that item.
 DRC on further windows
 ----------------------
 
-Filled in from the two extra draws of the DRC windows.
+``signoff run signoff/blit_engine.toml --only drc --seed N -j 4`` with N of
+2 and 3, each with its own output folder, on the same build after the main
+run. Both passed, in 876 s and 857 s::
+
+    PASS  drc          3 of 3 items passed, 876 s
+            note: the deck ran on 84 of the die's 418 windows; --seed draws others
+            note: 61979 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  drc          3 of 3 items passed, 857 s
+            note: 62220 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The three draws judged at most 252 of the 418 windows. How far they overlap
+was not worked out, so the part of the die that no draw checked is not
+known. The router reported no violation on the whole die.
 
 Earlier run in one piece
 ------------------------
