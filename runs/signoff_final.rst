@@ -116,8 +116,8 @@ not signed off on that item.
 DRC on further windows
 ----------------------
 
-``signoff run signoff/blit_engine.toml --only drc --seed N -j 4`` with N of
-2 and 3, each with its own output folder, on the same build after the main
+``signoff run signoff/blit_engine.toml --only drc --seed N -j 4`` for N =
+2 and N = 3, each with its own output folder, on the same build after the main
 run. Both passed, in 876 s and 857 s::
 
     PASS  drc          3 of 3 items passed, 876 s
