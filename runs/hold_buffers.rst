@@ -170,3 +170,29 @@ does not trade the read-return enables' setup for the stage flops' hold, or a
 repair after detailed routing. The sign-off command has not been run on the
 new layout. Equivalence of the routed netlist, the four-state check, the
 clock limits and the views were not run.
+
+On the release layout
+---------------------
+
+The release layout (commit f620011, the final sign-off run) keeps the
+restitch and drops the pass-through's slice gates. ``make hold-buffers
+THREADS=2 CHECKS_DIR=/var/cache/blit_final_hb
+HOLD_ACTIVITY=/var/cache/blit_final/activity/workload.pins.saif`` on that
+build, with the workload activity of the hand-off reports::
+
+    class          count  area (um2)  power (uW)
+    shift           2942      224.97      241.94
+    regfile         4242      344.61     1162.30
+    port            2883      242.10     1128.34
+    functional      1565      124.24      301.11
+    enable             0        0.00
+    other             17        1.44        1.88
+    total          11649      937.36     2835.58
+
+Against the first layout, the hold buffers fell from 13,785 to 11,649, their
+area from 1,124.3 to 937.4 um2 and their power at TT from 3.144 to
+2.836 mW. The sign-off run settles the two questions left open above. Setup
+at SS is +44.0 ps, since the read-return enables that the repair traded
+against are gone with the slice gates. Hold at FF is +4.9 ps, on a
+read-return input. The register file and port classes draw 2.29 of the
+2.84 mW, so the register files' late clock stays the next place to look.
