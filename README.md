@@ -14,9 +14,9 @@ chip's register ring. It is hardened in ASAP7 as one flat macro,
 
 ## Status
 
-Release 1.0 (tag `v1.0`). Its figures come from the final sign-off run, a
-`make signoff` from a clean checkout of commit f620011 into an empty build
-folder ([runs/signoff_final.rst](runs/signoff_final.rst)); later commits
+Release 1.0 is commit f620011, tagged `v1.0`. Its figures come from the
+final sign-off run, a `make signoff` from a clean checkout of that commit
+into an empty build folder ([runs/signoff_final.rst](runs/signoff_final.rst)); later commits
 change only records and documents. The sign-off command passed every check
 in that run (SIGNOFF PASS, 28 checks) and in the release run on the same
 build (SIGNOFF PASS, 29 checks).
