@@ -18,6 +18,19 @@ module top_ports_tb;
     end
   endfunction
 
+  // Reset edges
+  // The port flops clear on an edge that sees rst or rst_early, so the ports
+  // are judged closed from the edge after it. Before the first such edge every
+  // output is unknown in a four-state run, or random from a random start, so
+  // the monitors count from that edge too.
+  bit reset_at_last_edge = 1'b0;
+  bit reset_acted = 1'b0;
+
+  always @(posedge clk) begin
+    reset_at_last_edge <= rst || rst_early;
+    if (rst || rst_early) reset_acted <= 1'b1;
+  end
+
   // Router
   logic         busy = 1'b0;
   logic         job_setup = 1'b0;
@@ -72,7 +85,7 @@ module top_ports_tb;
 
   always @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (fifo_wr[p]) begin
+      if (reset_acted && fifo_wr[p]) begin
         check(fifo[p].size() < DEPTH, $sformatf("FIFO %0d overflow", p));
         fifo[p].push_back({fifo_last, 1'(p), fifo_col, fifo_data});
       end
@@ -83,16 +96,16 @@ module top_ports_tb;
     fifo_free[4:0] <= 5'(DEPTH - fifo[0].size());
     fifo_free[9:5] <= free_late;
     free_late      <= 5'(DEPTH - fifo[1].size());
-    if (err_tag) tag_errors++;
-    if (err_tile_end) tile_end_errors++;
+    if (reset_acted && err_tag) tag_errors++;
+    if (reset_acted && err_tile_end) tile_end_errors++;
   end
 
   // Expected words
   logic [131:0] sent [2][$];
 
   always @(posedge clk) begin
-    if (rst) check(!cin_tready, "cin_tready low in reset");
-    if (!busy) check(!cin_tready, "cin_tready low with no job");
+    if (reset_at_last_edge) check(!cin_tready, "cin_tready low in reset");
+    if (reset_acted && !busy) check(!cin_tready, "cin_tready low with no job");
     if (cin_tvalid && cin_tready) begin
       if (cfg_pipes[cin_tdest[2]]) sent[cin_tdest[2]].push_back({cin_tlast, cin_tdest, cin_tdata});
     end
@@ -102,7 +115,7 @@ module top_ports_tb;
 
   always @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (fifo_wr[p]) delivered[p].push_back({fifo_last, 1'(p), fifo_col, fifo_data});
+      if (reset_acted && fifo_wr[p]) delivered[p].push_back({fifo_last, 1'(p), fifo_col, fifo_data});
     end
   end
 
@@ -149,9 +162,9 @@ module top_ports_tb;
         offered[p].push_back({ob_last[p], ob_col[2*p +: 2], ob_data[128*p +: 128]});
       end
     end
-    if (rst) check(!cout_tvalid, "cout_tvalid low in reset");
+    if (reset_at_last_edge) check(!cout_tvalid && !cout_tlast && cout_tdest == 3'd0, "cout_tvalid, tlast and tdest low in reset");
     if (held_valid) check(cout_tvalid && {cout_tlast, cout_tdest, cout_tdata} == held_word, "cout payload held");
-    held_valid = cout_tvalid && !cout_tready;
+    held_valid = cout_tvalid && !cout_tready && !(rst || rst_early);
     held_word  = {cout_tlast, cout_tdest, cout_tdata};
     if (cout_tvalid && cout_tready) begin
       logic [130:0] expected;
@@ -302,7 +315,7 @@ module top_ports_tb;
     repeat (5) @(negedge clk);
 
     if (errors == 0) $display("BENCH PASS");
-    else             $display("BENCH FAIL (%0d errors)", errors);
+    else             $error("BENCH FAIL (%0d errors)", errors);
     $finish;
   end
 
