@@ -6,6 +6,7 @@ module four_state_tb;
   localparam real RING_HALF_PERIOD_NS = 2.5;
   localparam int  RESET_CORE_CYCLES   = 40;
   localparam int  RESET_ACTED_EDGES   = 3;
+  localparam int  CORE_CLOSED_EDGE    = 2;
   localparam int  CHECKED_CORE_CYCLES = 400;
 
   logic         clk;
@@ -122,7 +123,10 @@ module four_state_tb;
 
   // Reset has acted
   // The synchronizer and the release pipeline delay the assertion by two
-  // edges of each clock, so outputs are judged from the third edge on.
+  // edges of each clock, so the design is in reset from the third edge on.
+  // The core's port flops take the early stage of the pipeline and clear on
+  // the second edge, which is where the interface says they close, so the
+  // core outputs are judged from there.
   int core_edges_in_reset;
   int ring_edges_in_reset;
   bit core_judged;
@@ -149,7 +153,7 @@ module four_state_tb;
 
   always @(posedge clk) begin
     if (!rst_n) core_edges_in_reset = core_edges_in_reset + 1;
-    if (core_edges_in_reset >= RESET_ACTED_EDGES) core_judged = 1'b1;
+    if (core_edges_in_reset >= CORE_CLOSED_EDGE) core_judged = 1'b1;
   end
 
   always @(posedge ring_clk) begin
