@@ -6,7 +6,7 @@ CHECK_DEF ?= $(RESULTS)/6_final.def
 CHECK_NETLIST ?= $(RESULTS)/6_final.v
 CHECK_STITCH_REPORT ?= $(ORFS_WORK)/logs/asap7/blit_engine/base/4_1_cts.log
 CHECK_SPEF ?= $(RESULTS)/6_final.spef
-FOUR_STATE_NETLIST ?=
+FOUR_STATE_NETLIST ?= $(CHECK_NETLIST)
 POWER_DIR := $(CHECKS_DIR)/power
 
 # Run a check script of OpenROAD commands, then show its verdict line
@@ -15,11 +15,14 @@ layout_check = mkdir -p $(CHECKS_DIR) && cd $(CURDIR) && env $(2) CHECK_RESULTS=
     $(call layout_script,$(abspath scripts/$(1).tcl),$(CHECKS_DIR)/$(or $(3),$(1)).log) \
     && grep '^CHECK' $(CHECKS_DIR)/$(or $(3),$(1)).log
 
-.PHONY: own-checks four-state gated-flops vt-share scan-shift power-activity power-ratio power-by-unit port-clock hold-buffers
+.PHONY: own-checks four-state four-state-netlist gated-flops vt-share scan-shift power-activity power-ratio power-by-unit port-clock hold-buffers
 
+# Four-state reset check on the RTL and on the final netlist, with the same harness
 four-state:
-	THREADS=$(CHECK_THREADS) scripts/four_state.sh --out $(CHECKS_DIR)/four_state \
-	    $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST))
+	THREADS=$(CHECK_THREADS) scripts/four_state.sh --out $(CHECKS_DIR)/four_state
+
+four-state-netlist:
+	THREADS=$(CHECK_THREADS) scripts/four_state.sh --netlist $(FOUR_STATE_NETLIST) --out $(CHECKS_DIR)/four_state
 
 gated-flops:
 	@$(call layout_check,gated_flops,CHECK_DEF=$(CHECK_DEF))
@@ -63,7 +66,7 @@ port-clock:
 	exit $$status
 
 # Every check runs, and the target fails after the last one if any failed.
-OWN_CHECKS := four-state gated-flops vt-share scan-shift power-ratio port-clock
+OWN_CHECKS := four-state four-state-netlist gated-flops vt-share scan-shift power-ratio port-clock
 
 own-checks:
 	@failed=""; \

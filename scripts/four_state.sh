@@ -1,5 +1,6 @@
 #!/bin/sh
 # Four-state reset check: four_state.sh [--netlist FILE] [--out DIR] [--seed N]
+# A netlist run reports as four_state_netlist.
 # Record of a failing run: see the section on the four-state check in the run record of the own checks.
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -18,9 +19,12 @@ while [ $# -gt 0 ]; do
     esac
 done
 
+check=four_state
+[ -n "$netlist" ] && check=four_state_netlist
+
 fail() {
-    echo "four_state: $1"
-    echo "CHECK four_state FAIL $2"
+    echo "$check: $1"
+    echo "CHECK $check FAIL $2"
     exit 1
 }
 
@@ -51,20 +55,20 @@ tools/simulate.sh "$log" four_state_tb "$seed" "$threads" \
 # Verdict
 # Errors before the reset has acted are noted and not judged, since every
 # assertion of the design sees an unknown reset there.
-python3 - "$log" "$view" <<'PYTHON'
+python3 - "$log" "$view" "$check" <<'PYTHON'
 import re
 import sys
 
-log, view = sys.argv[1], sys.argv[2]
+log, view, check = sys.argv[1], sys.argv[2], sys.argv[3]
 text = open(log).read()
 
 judged = re.search(r"^FOUR_STATE judged from (\d+) ps", text, re.M)
 counts = re.search(r"^FOUR_STATE core (\d+) unknown of (\d+) samples, ring (\d+) unknown of (\d+) samples", text, re.M)
 verdict = re.search(r"^FOUR_STATE (PASS|FAIL)$", text, re.M)
 if not (judged and counts and verdict):
-    print("four_state: the run ended before its verdict; last lines:")
+    print(f"{check}: the run ended before its verdict; last lines:")
     print("\n".join(text.splitlines()[-10:]))
-    print("CHECK four_state FAIL no-run")
+    print(f"CHECK {check} FAIL no-run")
     sys.exit(1)
 
 start = int(judged.group(1))
@@ -76,12 +80,12 @@ unknown = int(counts.group(1)) + int(counts.group(3))
 samples = int(counts.group(2)) + int(counts.group(4))
 
 if early:
-    print(f"four_state: {len(early)} errors before the reset acted at {start} ps are not judged")
+    print(f"{check}: {len(early)} errors before the reset acted at {start} ps are not judged")
 for message in late[:5]:
-    print(f"four_state: {message}")
-print(f"four_state: {view}, {unknown} of {samples} samples with an unknown control output, "
+    print(f"{check}: {message}")
+print(f"{check}: {view}, {unknown} of {samples} samples with an unknown control output, "
       f"{len(late)} errors after reset")
 passed = verdict.group(1) == "PASS" and not late and unknown == 0
-print(f"CHECK four_state {'PASS' if passed else 'FAIL'} {unknown}/{samples}")
+print(f"CHECK {check} {'PASS' if passed else 'FAIL'} {unknown}/{samples}")
 sys.exit(0 if passed else 1)
 PYTHON
