@@ -289,7 +289,7 @@ Reset               What the block does
 ==================  ====================================================
 ``rst_n`` alone     The pipes stop, every FIFO and queue is emptied and
                     any job is aborted. ``span_tready``, ``cin_tready``
-                    and ``cout_tvalid`` fall on the third ``clk`` edge
+                    and ``cout_tvalid`` fall on the second ``clk`` edge
                     after ``rst_n`` falls. The ring reports the core in
                     reset (STATUS bit 2), withdraws a pending start and
                     sets the start-during-reset error. The read-return
@@ -302,14 +302,14 @@ alone               this node are dropped and every other word is
                     reported.
 ==================  ====================================================
 
-After ``rst_n`` rises, the core's ports open again on the fourth ``clk``
+After ``rst_n`` rises, the core's ports can open again from the fifth ``clk``
 edge. A beat offered earlier simply waits with its valid high. The core
 ignores the start request until it has seen it low, so a start written before
 the reset never starts a job. Software starts the next job once STATUS bit 2
 reads 0 and ERROR is cleared, since a start with an error bit set is
 ignored. After ``ring_rst_n`` rises, a read or write addressed to this node
-can still be dropped for up to two ``ring_clk`` cycles while the
-synchronizer lets go, and is served after that. The core is not affected. :doc:`interface` gives the details of both.
+is still dropped on the first four ``ring_clk`` edges while the
+synchronizer and its pipeline let go, and is served from the fifth. The core is not affected. :doc:`interface` gives the details of both.
 
 Scan
 ----

@@ -15,7 +15,7 @@ Port                   Dir    Bits   Edge      Use
 clk                    in     1      west      core clock, 1.0 GHz
 rst_n                  in     1      west      core reset, active low, asynchronous assertion
 scan_en                in     1      west      scan shift enable, also the clock gates' test enable
-scan_in                in     17    west      scan chain inputs, bit 16 is the ring chain
+scan_in                in     17     west      scan chain inputs, bit 16 is the ring chain
 span_tvalid            in     1      west      span beat valid
 span_tready            out    1      west      span beat accepted
 span_tdata             in     192    west      six RGBA8888 pixels
@@ -116,12 +116,10 @@ cmd    Meaning         Node with hop = 0
 =====  ==============  ==========================================================
 
 A word with hop other than 0 is forwarded with hop decremented, whatever its
-command. A served word leaves with hop 15 and its address unchanged. While
-``ring_rst_n`` is asserted, and for up to two ``ring_clk`` cycles after its
-release while the reset synchronizer lets go, a write or read with hop = 0 is
-dropped (``ring_out_valid`` low in its cycle), and every other word is
-forwarded as usual. A write or read with hop = 0 is served from the second
-``ring_clk`` edge after the assertion of ``ring_rst_n`` at the latest.
+command. A served word leaves with hop 15 and its address unchanged. In a
+ring reset a write or read with hop = 0 is dropped (``ring_out_valid`` low in
+its cycle), and every other word is forwarded as usual. The edges on which
+this starts and ends are given under `Reset at the ports`_.
 
 Registers
 ---------
@@ -176,5 +174,44 @@ captures the configuration on the request's rising edge, runs the job and
 raises its acknowledge when the job is complete. The ring then lowers the
 request and the core lowers the acknowledge. Both sides reset to idle. The
 core also raises a core-reset indication from its reset until the ring has
-seen it. The core's ports close on the third ``clk`` edge after ``rst_n``
-falls and open again on the fourth edge after it rises.
+seen it.
+
+Reset at the ports
+------------------
+
+Each reset passes through its own synchronizer and a two-stage pipeline on
+its clock. The first rising edge after the reset input falls raises the
+pipeline's early stage, and the port flops, which take that stage, clear on
+the second edge. The rest of the domain is in reset from the third edge. Edges
+below are counted on the port's own clock from the fall of its reset input.
+
+======================================  ==============  ========  ====================================
+Output                                  Reset           In reset  At its reset value from
+======================================  ==============  ========  ====================================
+``span_tready``                         ``rst_n``       0         second ``clk`` edge
+``cin_tready``                          ``rst_n``       0         second ``clk`` edge
+``cout_tvalid``, ``cout_tlast``,        ``rst_n``       0         second ``clk`` edge
+``cout_tdest``
+``ring_out_valid`` of a write or read   ``ring_rst_n``  0         second ``ring_clk`` edge
+with hop = 0
+``cout_tdata``                          none            held      not reset, the last word stays
+``rret_out_data``, ``rret_out_side``    none            flowing   not reset, two cycles behind
+                                                                  ``rret_in``
+``ring_out_valid`` of other words,      none            flowing   not reset, one cycle behind
+``ring_out_cmd``, ``ring_out_hop``,                               ``ring_in``
+``ring_out_addr``, ``ring_out_data``
+``scan_out``                            none            0         always while ``scan_en`` is low
+======================================  ==============  ========  ====================================
+
+A beat can therefore still move on the second edge, and none moves from the
+third. For example, with ``rst_n`` falling at 10.3 ns and ``clk`` rising on
+every whole nanosecond, the early stage rises at 11 ns, the last beat can
+move and ``span_tready``, ``cin_tready`` and ``cout_tvalid`` fall at 12 ns,
+and the core is in reset from 13 ns.
+
+After the reset input rises, the domain leaves reset on the fifth edge of
+its clock: the core's ports can open from that edge, and a write or read with
+hop = 0 on the ring is dropped on the first four edges and served from the
+fifth. ``cout_tdest`` and ``cout_tlast`` are 0 whenever ``cout_tvalid`` has
+been low since the reset, and ``scan_out`` is low whenever ``scan_en`` is low,
+whatever the resets.
