@@ -135,6 +135,23 @@ build pass with the new model checks and assertions in. The four-state run
 reports failures of every assertion, old and new, before the reset has acted,
 which that check does not judge.
 
+Four-state runs
+---------------
+
+The four-state check runs on the RTL and on the final netlist with the same
+harness, and ``make signoff`` runs both. Every input is held idle from an
+unknown start, and the check fails on any unknown control output from the
+second ``clk`` edge in reset, where the interface document (*Reset at the
+ports*) says the core's ports close, and from the third ``ring_clk`` edge for
+the ring outputs. The netlist runs with the kit's cell models and the
+register-file models of ``tb/models``.
+
+The router and arbiter unit testbench (``tb/unit/top_ports_tb.sv``) runs in
+the four-state simulator as well as in Verilator. Its port checks start on
+the edge after the first one in reset, since the port flops clear
+synchronously, and its monitors count from that edge, so it also passes from
+a random start.
+
 Results
 -------
 

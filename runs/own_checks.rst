@@ -11,7 +11,7 @@ Builds and logs go to ``/var/cache/blit_checks``.
 =============  =============================================  ==================
 Target         Measured on                                    Limit
 =============  =============================================  ==================
-four-state     RTL (or a netlist) from an unknown start       no unknown control
+four-state     RTL and final netlist, from an unknown start   no unknown control
                                                               output after reset
 gated-flops    final DEF                                      at least 90%
 vt-share       final DEF                                      at most 32%
@@ -82,7 +82,9 @@ Four-state check
 The harness holds every input at its idle value, so an unknown control output
 can only come from state that the reset does not reach. Outputs are sampled on
 every falling edge from the third edge of each clock in reset on, and
-assertions of the design are judged from the same time.
+assertions of the design are judged from the same time. The core outputs are
+now judged from the second ``clk`` edge, and the final netlist is checked
+too (:doc:`four_state_netlist`).
 
 The first run on the RTL failed in 437 of 522 samples::
 

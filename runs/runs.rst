@@ -42,6 +42,7 @@ Records:
 - :doc:`grid_estimate`: the static drop of the grid on the placed design.
 - :doc:`floorplan_check`: the floorplan and scan check on a good and a bad layout.
 - :doc:`own_checks`: the project's own checks, each on a good and a bad input.
+- :doc:`four_state_netlist`: the four-state check on the final netlist, and the router and arbiter unit testbench in four states.
 - :doc:`first_route`: clock tree, global and detailed routing, fillers and the routed picture.
 - :doc:`signoff_first`: the first full sign-off run and its failing items.
 - :doc:`signoff_second`: the recorded full sign-off run (``runs/signoff.csv``) and the own checks.
