@@ -250,6 +250,18 @@ SS (+39.5 ps), and its closest hold path is the read-return input
 ``rret_in_data[232]`` at FF (+4.3 ps). Every interface has at least 87.6 ps
 of setup slack at SS, and at least 7.4 ps of hold at FF except ``rret_in``.
 
+At the output ports the two records differ by more than their extraction.
+*Final sign-off* gives every ``clk`` output 58 to 65 ps more setup slack at
+SS and 44 to 50 ps more hold slack than *Hand-off reports*, and ``ring_out``
+17 ps more of each. An output's budget counts from the clock arrival at a
+reference register inside the block, which stands in for the receiver's
+clock. *Hand-off reports* takes that clock as a capture clock, early for
+setup and late for hold with the 5% derates. The sign-off command's timer
+takes it on the same side as the data, late for setup and early for hold.
+The chip times the views against its own receivers' clocks, derated as a
+capture clock, so it should plan the outputs with the figures of *Hand-off
+reports*. The ``clk`` inputs agree within 4 ps in both records.
+
 Read-return bus
 ---------------
 
@@ -269,9 +281,12 @@ SS (*Hand-off reports*), but its hold is the closest of the block: +4.9 ps
 at FF (*Final sign-off*, ``rret_in_data[53]``) and +4.3 ps in *Hand-off
 reports*. The fabric must therefore hold ``rret_in`` until the mean clock
 arrival, as the budget's minimum delay of 0 says. The output side leaves
-141.0 ps of its budget unused at SS (*Hand-off reports*, 205.7 ps in *Final
-sign-off*). In the slow view, for example, ``rret_in_data[232]`` may arrive
-up to 207.6 ps after the rising edge at the ``clk`` pin, since its setup is
+141.0 ps of its budget unused at SS (*Hand-off reports*). *Final sign-off*
+gives 205.7 ps on the same path, of which 53.2 ps come from its timer's
+reading of the reference clock (see Timing results) and 11.5 ps from its own
+extraction and reference register, so the chip should count on 141.0 ps.
+In the slow view, for example, ``rret_in_data[232]`` may arrive up to
+207.6 ps after the rising edge at the ``clk`` pin, since its setup is
 negative, and must hold for 288.3 ps after it. ``rret_out_data[0]`` changes
 519.9 to 539.3 ps after that edge at a light load (*Hand-off reports*, zero
 input slew).

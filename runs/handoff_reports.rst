@@ -149,6 +149,119 @@ outputs (94) and unused register-file read bits (96). None of them drives a
 load in the DEF: 4,951 are alone on their net and the other two are on no
 net.
 
+Output slack against sign-off
+-----------------------------
+
+At the output ports these reports and *Final sign-off* part by far more than
+the extraction explains. The read-return outputs show it best. Their worst
+setup path at SS is the same in both, from ``u_passthrough.stage2[26]``
+through an inverter and the port buffer to ``rret_out_data[26]``, with
+141.0 ps here and 205.7 ps in sign-off. We re-timed that path at SS in
+timing sessions of our own, on the routed DEF with the libraries and
+constraints of these reports, and changed one input at a time. The sign-off
+command was not run again, and its figures come from its own timing output
+of the final sign-off run.
+
+===========================  ============================  ============================
+Item                         Hand-off reports              Final sign-off
+===========================  ============================  ============================
+Mode and corner              func, SS                      func, SS
+Libraries                    SS, LVT and SLVT cells,       the same, and the RVT
+                             RVT sequential cells          logic cells (none on
+                                                           the path)
+Derates                      0.95 early, 1.05 late,        the same
+                             on cells and nets
+Output load, input driver    5 fF, ``BUFx2``               the same
+Parasitics                   the flow's SPEF               the command's own SPEF
+Launch clock, late           390.4 ps                      392.5 ps
+Data arrival                 657.1 ps                      648.9 ps
+Output delay                 500 ps                        500 ps
+Reference register           ``partial[1][54]``, pipe 1    ``entry[4][129]``, pipe 0
+Reference clock arrival      316.4 ps, early               384.6 ps, late
+Reconvergence credit         11.8 ps                       none
+Uncertainty                  30 ps                         30 ps
+Required time                798.1 ps                      854.6 ps
+Slack                        141.0 ps                      205.7 ps
+===========================  ============================  ============================
+
+The reference registers are ``u_pipe[1].u_slice.u_dec.u_line.partial[1][54]``
+here and ``u_pipe[0].u_slice.u_dec.u_fifo.entry[4][129]`` in sign-off. The
+arrivals in the sign-off column are from our session on the command's SPEF.
+They match the command's own clock latencies, 367.0 ps at the launch
+register and 352.0 ps at the reference register (midway between early and
+late). The command also reads its own copy of the sequential libraries,
+in which the clock gates' falling arc has no condition. The matching
+latencies show that neither library difference moves this path.
+
+The port budget counts from the clock arrival at the reference register,
+which stands in for the mixer's clock. Our timer treats that register's clock
+as the capture clock. For setup it takes the early arrival and gives back the
+pessimism of the part that both clock paths share, up to
+``clkbuf_leaf_0_clk``. OpenSTA, which the sign-off command runs, takes the
+reference register's clock path on the same side as the data path. For setup
+that is the late arrival, and with both paths late there is no shared
+pessimism to give back. The difference is the spread between the early and
+late derates on the reference register's clock path less the credit,
+384.6 - 319.3 - 12.0 = 53.3 ps on the command's parasitics. The steps add up to the gap:
+
+==============================================  ========  ========
+Step                                            Slack     Change
+==============================================  ========  ========
+Hand-off reports                                141.0 ps
+Sign-off's reference register                   141.2 ps  +0.2 ps
+Sign-off's parasitics                           152.5 ps  +11.3 ps
+Reference arrival taken late, without credit    205.7 ps  +53.2 ps
+==============================================  ========  ========
+
+With the command's parasitics the data arrives 8.2 ps earlier (mostly the
+flop's clock-to-output and the inverter), the reference clock 2.8 ps later,
+and the credit grows by 0.2 ps. The last row is the arithmetic of the
+command's rule, 1000 + 384.6 - 30 - 500 - 648.9 = 205.7 ps, which is its
+reported slack (205.73 ps). Hold goes the other way. Its worst path ends at
+``rret_out_side[20]``, with 109.4 ps here and 154.7 ps in sign-off. Our timer
+takes the late reference arrival for hold (384.6 ps on the command's
+parasitics, less 12.0 ps of credit). Taking the early one (319.3 ps) without
+credit, as the command does, gives 154.9 ps.
+
+Every output shows the same shift, and it is smaller on ``ring_clk``, whose
+tree is shorter. The ``clk`` inputs agree within 4 ps, because there the
+reference register launches the data and both timers take a launch clock on
+the data's side (setup of ``span_in`` 87.6 ps here and 88.9 ps in sign-off,
+of ``rret_in`` 171.9 and 171.5 ps).
+
+==========  ===========  ===========  ==========  ==========
+Group, SS   Setup here   Setup,       Hold here   Hold,
+                         sign-off                 sign-off
+==========  ===========  ===========  ==========  ==========
+span_out    259.2        322.2        179.5       223.8
+cin_out     262.8        323.9        126.8       172.9
+cout_out    304.5        362.4        44.3        94.6
+rret_out    141.0        205.7        109.4       154.7
+ring_out    2700.9       2717.9       71.7        88.6
+==========  ===========  ===========  ==========  ==========
+
+The chip times the block from the Liberty views. Their output arcs hold the
+block's late tree and data delays, and the chip's own derates take the
+mixer's clock early for setup and late for hold, as our timer does. The
+output figures of these reports are therefore the ones that the chip will
+see, and the extra 58 to 65 ps of setup and 44 to 50 ps of hold that sign-off
+shows at the ``clk`` outputs is no margin for it.
+
+Our sessions read the constraints before the SPEF, so that the output loads
+count. The reference register is therefore picked on clock latencies without
+parasitics (a mean of 254.5 ps, against 349.1 ps with them). Here it landed
+on a register 0.5 ps from the annotated mean, and the choice is worth only
+the 0.2 ps above. The views read the SPEF first.
+
+We also wrote the slow functional timing model again from the same layout,
+once without input drivers, as the views are written, and once with the
+constraints' ``BUFx2`` on every input. Both equal
+``blit_engine_func_slow.lib`` of the manifest line for line, apart from the
+library name (``clk`` to ``rret_out_data[0]`` 519.9 to 539.3 ps at zero
+slew, tree latency 314.4 to 392.5 ps). So the view carries no driver delay,
+and our timer leaves the driver out of the model in any case. The log of
+each Liberty view lists the libraries of its own corner only.
+
 Scan chains
 -----------
 
@@ -222,4 +335,6 @@ Not run
 The reports use the flow's extraction, not the sign-off command's, so their
 figures can differ from the final sign-off by a few picoseconds (39.5
 against 44.0 ps on the closest setup path at SS, 4.3 against 4.9 ps on the
-closest hold at FF). The power of the shift mode was not reported.
+closest hold at FF). At the outputs they differ by more, for the reason given
+under *Output slack against sign-off*, which was re-timed at SS only. The
+power of the shift mode was not reported.
