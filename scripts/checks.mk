@@ -22,7 +22,7 @@ four-state:
 	THREADS=$(CHECK_THREADS) scripts/four_state.sh --out $(CHECKS_DIR)/four_state
 
 four-state-netlist:
-	THREADS=$(CHECK_THREADS) scripts/four_state.sh --netlist $(FOUR_STATE_NETLIST) --out $(CHECKS_DIR)/four_state
+	THREADS=$(CHECK_THREADS) scripts/four_state.sh --netlist $(FOUR_STATE_NETLIST) --out $(CHECKS_DIR)/four_state_netlist
 
 gated-flops:
 	@$(call layout_check,gated_flops,CHECK_DEF=$(CHECK_DEF))
