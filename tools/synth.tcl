@@ -28,7 +28,11 @@ read_rtl -top blit_engine $rtl
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# One gate serves up to 128 bits of an enable. Left to the gate's drive, gatesyn
+# split every enable into gates of six flops, and the layout then put a
+# buffer below each of the 4,765 gates. At 256 bits it kept multiplexers on
+# 182 bits whose enables it judged late.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits 128
 
 # Constraints
 set ::env(BLIT_MODE) func
