@@ -19,7 +19,7 @@ SDC := constraints/blit_engine.sdc
 chain_hash = $(shell printf '%s' '$(1)' | cat - $(2) /dev/null | sha256sum | cut -c1-16)
 
 SYNTH_HASH := $(call chain_hash,$(RTL_FILES) $(SYNTH_VT),$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk)
-FLOORPLAN_HASH := $(call chain_hash,$(SYNTH_HASH),flow/config.mk flow/floorplan.tcl flow/scan_query.tcl \
+FLOORPLAN_HASH := $(call chain_hash,$(SYNTH_HASH) $(DONT_USE),flow/config.mk flow/floorplan.tcl flow/scan_query.tcl \
     flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl)
 PLACE_HASH := $(call chain_hash,$(FLOORPLAN_HASH),flow/pins.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/export.tcl flow/picture.tcl)
 CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl \
@@ -43,7 +43,12 @@ VIEWS_STAMP := $(STAMPS)/views.$(VIEWS_HASH)
 ORFS_WORK := $(B)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/blit_engine/base
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFF*_ASAP7_75t_R
+# The platform bars every narrow cell (x1p, xp). Of those, the LVT hold
+# buffers HB1xp67 to HB4xp67 are freed: they give two to four times the delay
+# of a BUFx2 on a smaller input pin, so hold repair needs fewer cells.
+NARROW_CELLS := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+    [A-GI-Z]*xp67_ASAP7* HB*xp67_ASAP7_75t_SL
+DONT_USE := $(NARROW_CELLS) SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFF*_ASAP7_75t_R
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) BLIT_BUILD=$(B) \
     NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_TOOL_ARGS)

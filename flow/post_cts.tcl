@@ -32,11 +32,21 @@ proc leaf_nets {root} {
     return $leaves
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 # Register file clocks
 # A register file clock pin loads 25 fF, as much as fifty flops, so each
-# register file gets a buffer of its own. The buffer hangs on the net that
-# drives the nearest leaf of its gated clock, which gives it the depth and
-# the arrival of the flops around it.
+# register file gets a buffer of its own. A register file holds its inputs
+# for 50 ps after its clock, and hung at the depth of its flops it was clocked
+# 35 ps after them, which took some 3,600 hold buffers. The buffer therefore
+# hangs on the branch above the nearest leaf of its gated clock, just below the
+# first buffer after the gate, which is too weak for the load itself. Paths
+# into the register files keep over 300 ps of setup slack at the slow corner.
 set block [ord::get_db_block]
 set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set register_files {}
@@ -62,6 +72,14 @@ dict for {name entries} $register_files {
         utl::error FLW 930 "no leaf of [$root getName] for $name"
     }
     set parent [[$nearest findITerm A] getNet]
+    set levels 0
+    while {$parent ne $root} {
+        set upper [[[driver_of $parent] findITerm A] getNet]
+        set upper_driver [driver_of $upper]
+        if {$upper_driver eq "" || ![regexp {^BUF} [[$upper_driver getMaster] getName]]} break
+        set parent $upper
+        incr levels
+    }
     regsub -all {[^A-Za-z0-9]+} $name _ tag
     set buffer [odb::dbInst_create $block $clock_buffer "clkbuf_regfile_$tag"]
     set net [odb::dbNet_create $block "clknet_regfile_$tag"]
@@ -73,7 +91,8 @@ dict for {name entries} $register_files {
     }
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "Register file %s clocked from %s beside %s" $name [$parent getName] [$nearest getName]]
+    puts [format "Register file %s clocked from %s, %d levels above the leaf beside %s" $name [$parent getName] \
+        $levels [$nearest getName]]
 }
 global_connect
 detailed_placement
