@@ -195,9 +195,11 @@ Clock tree
 has one gate (``u_pipe_gate``) that stops the whole pipe, and below it the
 stage and register-bank gates that follow the valid bits. The port logic has
 its own gates straight from the root. The 576 flops of the two pass-through
-stages hang on the root without a gate. In all there are 4,765 gates for
-28,833 registers, so a gate drives six flops on average, and half of the
-gates hold their flops within 1.8 um.
+stages hang on the root without a gate. Synthesis gives one gate to up to 128
+bits of an enable, which makes 510 gates for 28,833 registers. A gate of that
+size drives a small tree of its own, so the tree above the gates reaches 510
+sinks instead of the 4,765 gates of six flops that the gate's drive alone
+would give, and no gate needs a buffer just to drive six flops.
 
 The tree is built by the flow's tree builder with the settings in
 ``flow/cts.mk``, and the hooks ``flow/pre_cts.tcl`` and ``flow/post_cts.tcl``
@@ -215,17 +217,22 @@ times as resistive as it will be once routed, and buffer it accordingly.
 Buffers
 ~~~~~~~
 
-The tree uses LVT buffers only (BUFx4, BUFx8 and BUFx12, with a BUFx16f at
-the root). LVT is the design's main flavour and is outside the 32% SLVT share
-that limits the logic, and buffers keep the clock's polarity without the
-inverter pairs that a tree of inverters would need around every gate. A flop's
-clock pin loads 0.49 fF and a gate's 2.27 fF. A leaf cluster of 20 flops
-within 20 um therefore loads about 10 fF of pins and about 7 fF of wire
-(40 um at 0.17 fF/um), which a BUFx4 drives with a slew of about 33 ps at the
-slow corner (the builder's own aim for the leaves). Larger clusters would save buffers but make the leaf slew and
-its spread across corners grow. The builder aims at a register slew of 50 ps
-at the slow corner, which leaves the typical corner well under the
-specification's 60 ps limit.
+The tree uses LVT buffers only (BUFx4, BUFx8 and BUFx12). LVT is the
+design's main flavour and is outside the 32% SLVT share that limits the
+logic, and buffers keep the clock's polarity without the inverter pairs that
+a tree of inverters would need around every gate. No root cell is named,
+because the builder starts the tree below every clock gate with it as well.
+
+A flop's clock pin loads 0.49 fF. A leaf cluster of 30 flops within 30 um
+therefore loads about 15 fF of pins and about 10 fF of wire (60 um at
+0.17 fF/um), which a BUFx8 drives at the leaves' slew of 43 ps at the slow
+corner. The slew is the builder's own aim scaled by ``-load_ratio 0.8``
+(0.6 is its default), under a ``-max_sink_slew`` of 60 ps, the
+specification's limit at the typical corner, where the same leaves come out
+about a quarter faster. A gate of up to 128 bits spreads its registers over
+50 um or so, so clusters of 20 within 20 um left seven or eight flops to a
+leaf buffer. Against those, the larger leaves save about 0.7 mW at full load
+(the run record of the clock and hold power).
 
 Skew bound
 ~~~~~~~~~~
@@ -244,14 +251,15 @@ A register file's clock pin loads 25 fF, as much as fifty flops. Left on the
 pipe's clock net, the builder would give the ten register files a tree of
 their own and clock them well before the pipe's flops. Their clock pins are
 therefore taken off the net before the tree is built, and afterwards each
-register file gets a BUFx8 of its own, hung on the net that drives the
-nearest leaf buffer of the same gated clock. The register file then sits at
-the depth of the flops around it. With 50 fF of load the buffer is slower
-than a leaf buffer, and the register files are clocked about 40 ps after
-their flops at the slow corner. The read side has several hundred
-picoseconds of setup slack. On the write side the late clock adds to the
-register files' 50 ps hold time, so their inputs take about a third of the
-hold buffers.
+register file gets a BUFx8 of its own. A register file needs its inputs held
+for 50 ps after its clock. Hung at the depth of its flops, its slower buffer
+clocked it 35 ps after them, and its inputs took a third of the hold
+buffers. The buffer therefore hangs on the branch above the nearest leaf of
+the same gated clock, just below the first buffer after the gate (four
+levels above the leaf), so that the register files are clocked ahead of the
+flops that write them. Their inputs keep over 300 ps of setup slack at the
+slow corner, and their outputs gain, since their 218 ps clock-to-output
+leaves hold far in hand.
 
 Repair after the tree
 ~~~~~~~~~~~~~~~~~~~~~
@@ -269,6 +277,12 @@ part high in the tree, to the register files' inputs and to the ports. The
 to a tenth of the latency below the common point (about 35 ps), which no tree
 balance removes. The scan chains are therefore stitched again along the tree
 (see the scan chains above).
+
+Hold repair may use the LVT hold buffers HB1xp67 to HB4xp67, which the
+platform bars with every other narrow cell. Each gives two to four times the
+delay of a BUFx2 on a smaller input pin, so a path takes one or two cells
+instead of a chain of buffers (5,481 hold buffers drawing 0.65 mW at full
+load, against 11,649 and 2.84 mW with buffers alone).
 
 Results
 ~~~~~~~
