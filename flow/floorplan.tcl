@@ -68,3 +68,8 @@ puts [format "Outline: derived from this netlist %.3f x %.3f um, frozen %.3f x %
 puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
     $die_width $die_height $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Port buffers
+# Sign-off wants a buffer between every switching input and its logic. Left
+# free, placement's repair took the buffer of span_tvalid out for speed.
+set_opt_config -keep_port_buffers 1
