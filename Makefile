@@ -174,3 +174,4 @@ clean:
 
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/drc.mk

@@ -1,0 +1,23 @@
+# DRC on every window of the die
+# The drc check judges 84 of the die's 418 windows in one run. Its draw
+# depends on the seed alone, so these seeds were chosen on the 1.0 layout to
+# reach every window together with the default draw (runs/drc_windows.rst).
+# Each draw takes two cores: run `make -j 2 -k drc-windows` to keep to four.
+
+DRC_SEEDS ?=
+DRC_DIR ?= $(B)/signoff/drc_windows
+DRC_DEFAULT ?= $(DRC_DIR)/default
+DRC_DRAWS := $(DRC_DEFAULT)/report.json $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/report.json)
+
+.PHONY: drc-windows
+
+drc-windows: $(DRC_DRAWS)
+	$(PYTHON) scripts/drc_windows.py --brief --complete --cover --expect runs/drc_draws.json \
+	    --candidates runs/drc_draws.json --json $(DRC_DIR)/windows.json \
+	    default=$(DRC_DEFAULT) $(foreach seed,$(DRC_SEEDS),$(seed)=$(DRC_DIR)/seed$(seed))
+
+$(DRC_DIR)/default/report.json:
+	signoff run signoff/blit_engine.toml --only drc -j 2 -D build=$(BUILD_DIR) --out $(DRC_DIR)/default
+
+$(DRC_DIR)/seed%/report.json:
+	signoff run signoff/blit_engine.toml --only drc --seed $* -j 2 -D build=$(BUILD_DIR) --out $(DRC_DIR)/seed$*
