@@ -183,7 +183,10 @@ def read_draw(argument, pool, unfinished):
         raise InputError(f"{folder}: {len(windows)} window files, the report says {drawn}")
     if sorted(windows) != list(range(drawn)):
         raise InputError(f"{folder}: window files are not numbered 0 to {drawn - 1}")
-    finished = {number for number in windows if deck_finished(folder, number)}
+    # A stopped run gave no verdict, so none of its windows was judged
+    finished = set()
+    if total is not None:
+        finished = {number for number in windows if deck_finished(folder, number)}
     read = list(pool.map(read_window, [windows[number] for number in sorted(windows)]))
     dies = {die for die, _ in read}
     if len(dies) != 1:
