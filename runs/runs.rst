@@ -52,6 +52,7 @@ Records:
 - :doc:`partial_attempt_passthrough`: the pass-through clocked without its slice gates, 51.7% to 51.5%.
 - :doc:`partial_attempt_blend`: blend-only state held in raster-op mode, 51.7% to 51.4% with a larger clock tree; not carried into the design.
 - :doc:`signoff_final`: the final sign-off run in one piece, its own checks and the release run, on the design as released.
+- :doc:`drc_windows`: which windows each DRC draw of the sign-off judged on 1.0, how the draws are made, and the seeds that reach every window.
 
 .. image:: routed.png
    :alt: Routed blit engine, pipe 0 in the north half and pipe 1 in the south half

@@ -127,8 +127,9 @@ run. Both passed, in 876 s and 857 s::
             note: 62220 markers lie in 15 rules that stock blocks break too, and are not judged
 
 The three draws judged at most 252 of the 418 windows. How far they overlap
-was not worked out, so the part of the die that no draw checked is not
-known. The router reported no violation on the whole die.
+was not worked out here. :doc:`drc_windows` places every window of the three
+draws: they judged 201 of the 418. The router reported no violation on the
+whole die.
 
 Earlier run in one piece
 ------------------------

@@ -1,10 +1,11 @@
 # DRC on every window of the die
-# The drc check judges 84 of the die's 418 windows in one run. Its draw
-# depends on the seed alone, so these seeds were chosen on the 1.0 layout to
-# reach every window together with the default draw (runs/drc_windows.rst).
-# Each draw takes two cores: run `make -j 2 -k drc-windows` to keep to four.
+# The drc check judges 84 of the die's 418 windows in one run, and the seed
+# fixes the draw. With the default draw these seeds reached 403 of the 418
+# windows on the 1.0 layout, in this order of gain (runs/drc_windows.rst).
+# Each draw takes two cores, so run `make -j 2 -k drc-windows` to keep to four.
+# DRC_DEFAULT=$(B)/signoff/blit_engine reuses the default draw of a whole run.
 
-DRC_SEEDS ?=
+DRC_SEEDS ?= 26 4 32 13 27 31 19 6 7 9 205 5 8 30 34 208 17 21 28 33 36 204 206 207
 DRC_DIR ?= $(B)/signoff/drc_windows
 DRC_DEFAULT ?= $(DRC_DIR)/default
 DRC_DRAWS := $(DRC_DEFAULT)/report.json $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/report.json)

@@ -1,0 +1,163 @@
+DRC windows of the sign-off draws
+=================================
+
+The sign-off drc check does not run the deck on the whole die. It cuts the die
+into a grid of windows and judges a draw of them. On our die (219.672 x
+183.060 um) the grid has 22 columns and 19 rows of equal windows, 9.985 x
+9.635 um each, 418 in all, and a run judges 84 of them, a fifth rounded up.
+The run writes each drawn window as its own GDS (``drc/window0.gds`` to
+``window83.gds``, largest file first) with every shape that touches the window
+or a margin of about 0.6 um, runs the deck on each file and gathers the markers,
+in die coordinates, in ``drc/violations.txt``. The report names neither the
+windows nor where they lie::
+
+    PASS  drc          3 of 3 items passed, 876 s
+            note: the deck ran on 84 of the die's 418 windows; --seed draws others
+
+So the 1.0 record could only say that its three draws judged at most 252
+windows.
+
+Reading the draws
+-----------------
+
+``scripts/drc_windows.py`` takes the output folders of drc runs, each with its
+seed as a label (``2=FOLDER``), and places every window file on the grid by the
+centres of its shapes under 1 um. On the 1.0 draws more than 99.9% of those
+centres lie within 1 um of a single window. The placing is then held to the
+command's own markers: every marker of ``violations.txt`` must touch a window
+so placed. All 60,627, 61,979 and 62,220 markers of the three 1.0 draws do,
+and 177 to 233 of them cross a window edge by up to 0.032 um. A window counts
+as judged only when its deck log ends in ``DECK FINISHED``. Windows are
+numbered from the lower left, row by row (index = row x 22 + column), and the
+script lists each one with its box in um.
+
+The script stops with exit status 2 and a message on a missing folder or
+report, on a window file it cannot place and on a line it cannot read::
+
+    drc_windows: error: /var/cache/blit_final/signoff/drc_seed4: no such folder
+    drc_windows: error: /tmp/drcw/bad/report.json: missing
+    drc_windows: error: /tmp/drcw/bad/drc: 83 window files, the report says 84
+    drc_windows: error: /tmp/drcw/bad/drc/violations.txt:1000: cannot parse 'V7.M8.AUX.2 12.5 oops 12.6 40.1'
+
+The bad folder was a copy of the seed 3 draw with one window file taken out,
+one marker line spoilt or the report moved away. With ``--complete`` it also
+fails while a window is still unjudged or a draw did not pass.
+
+What 1.0 judged
+---------------
+
+On the released layout (``/var/cache/blit_final``):
+
+=========================  ======  =========  =================
+Draw                       Judged  New        Run
+=========================  ======  =========  =================
+default                    84      84         final sign-off run
+seed 2                     84      66         1.0 record
+seed 3                     84      51         1.0 record
+seed 5                     84      33         this record, 1,562 s
+=========================  ======  =========  =================
+
+The three draws of the 1.0 record judged 201 of the 418 windows. With seed 5
+the union is 234, and these 184 windows were never judged on 1.0::
+
+    1-12, 15, 17, 19-21, 26-30, 32, 35, 37, 39, 42-44, 46-52, 54, 58-59, 63-65,
+    70, 73-74, 76, 83, 87-89, 92-94, 98, 100-101, 105-109, 111, 113, 118-121,
+    127-128, 131-132, 134-135, 139, 143-144, 148-149, 151-155, 157, 161-163,
+    165, 171-176, 183-184, 190, 194-197, 200-201, 203, 205-206, 211, 218-219,
+    224, 236, 241-242, 244, 246-247, 256, 259-260, 262-264, 270, 273-274, 276,
+    280-285, 287, 291, 293-294, 296, 301, 305-306, 311, 313, 316, 321, 324,
+    329-330, 334, 337-341, 345, 348, 353-354, 358, 360-362, 371, 373,
+    377-379, 381-382, 384, 390, 392, 395, 398, 400-401, 403-404, 406-407, 409,
+    411-412, 416-417
+
+They were left because four draws of 84 overlap and favour the dense windows,
+as the next section shows. The router's own check found no violation on the
+whole die, which covers wire spacing but not the deck's front-end rules.
+
+How a draw is made
+------------------
+
+The seed fixes the draw. The final sign-off run and the release run of
+1.0, both without a seed, drew the same 84 windows in the same order. Seed 2
+drew exactly the windows of its 1.0 run again on five changed copies of the
+layout: the GDS streamed again under another library name, the GDS with 6,400
+extra shapes in window 10, the DEF without 394 of the 855 cells of window 84
+(its fill and decap cells), and the DEF or the GDS without the 53,187 fill
+and decap cells of the north half. Seed 5 run in full judged the same windows
+as its stopped run below.
+
+The draw is not uniform. Over the 46 draws that we have seen (below),
+windows with few placed cells (fill included, from the 1.0 DEF), along the
+die edges and beside or over the register files, are drawn far less often:
+
+============  ==================  ============  =========
+Fifth         Cells in window     Share drawn   Never
+============  ==================  ============  =========
+1             23 to 406           8.8%          15
+2             406 to 530          17.5%         0
+3             533 to 617          22.2%         0
+4             618 to 727          23.4%         0
+5             727 to 1,739        28.8%         0
+============  ==================  ============  =========
+
+A run writes all its window files within about two minutes of its start,
+before the deck begins (110 to 130 s here), and the deck then takes about 25
+minutes on two cores. So the draw of a seed can be seen cheaply: start the
+run with its own ``--out``, wait until ``drc/`` holds 84 window files and the
+first ``window*.log.cmd``, stop it, and read the folder with ``--unfinished``.
+We did this for seeds 4 to 36 and 201 to 210 on 1.0. ``runs/drc_draws.json``
+holds every draw seen, judged or stopped, and is written by the script::
+
+    scripts/drc_windows.py --brief --earlier FIRST.json ... --json runs/drc_draws.json
+
+No setting names the windows, and ``--release`` draws the default windows.
+
+Reaching every window
+---------------------
+
+Blind seeds are costly because the sparse windows are drawn with a
+probability of 2% or less each: the 15 windows that none of 46 draws reached
+would need some 150 blind draws to all come up. Chosen seeds need far fewer.
+``--cover`` takes the default draw, then greedily the seed that adds most, and
+drops any seed that the others make redundant. From the 46 draws seen on 1.0
+it picks 24 seeds:
+
+=======================================  =====  =======
+Seeds, in order of gain                  Draws  Windows
+=======================================  =====  =======
+default                                  1      84
+26 4 32 13 27 31                         7      329
+19 6 7 9 205 5                           13     379
+8 30 34 208 17 21 28 33 36 204 206 207   25     403
+=======================================  =====  =======
+
+The other 15 windows were in none of the 46 draws: 4, 8, 10, 29, 52, 73, 176,
+360, 378, 382, 395, 401, 404, 416 and 417. Each lies on the die edge or beside
+or over a register file and holds 39 to 252 placed cells, 114 logic cells at
+most, where a dense window holds over 700. To name seeds for them, more draws
+must be seen first, about 150 stopped runs at two minutes each if their
+share is near 1%.
+
+``make drc-windows`` runs the default draw and ``DRC_SEEDS`` (``scripts/drc.mk``),
+each with its own ``--out`` under ``build/signoff/drc_windows``, and then the
+script over all of them with ``--complete``, ``--expect runs/drc_draws.json``,
+which says for every draw whether it matches the 1.0 draw of its seed, and
+``--cover --candidates runs/drc_draws.json``, which names further seeds for
+whatever is left. With two cores a draw, ``make -j 2 -k drc-windows`` keeps
+to four cores and runs two draws at a time. A draw took 26 minutes on two
+cores (seed 5, 1,562 s), so the 25 draws take about five and a half hours.
+A draw that fails DRC keeps its report, so running make again only adds what
+is missing.
+
+What was not checked
+--------------------
+
+- That a new layout draws as 1.0 did. None of the five changes above moved a
+  draw, but the shares follow the placed cells, so a layout placed afresh may
+  move some windows. ``--expect`` shows this on the first draw of a new
+  layout, and ``--cover`` then names seeds from the same list.
+- The windows that no draw seen so far reaches. They need more seeds to be
+  seen first.
+- The plan holds only for a die of 219.672 x 183.060 um, the frozen outline.
+- The register files are black boxes with no layout, so no window shows the
+  deck their inside.
