@@ -179,3 +179,4 @@ clean:
 
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/drc.mk
