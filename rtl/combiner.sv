@@ -128,9 +128,16 @@ module combiner #(
     end
 
     // Stage 2: multiply and sum
+    // In raster-op mode the low byte carries the raster result and the high
+    // byte holds, since only the division reads it. The division still adds
+    // the low byte in that mode. A mask on its input would be removed by
+    // synthesis, because nothing reads the quotient then.
     logic        valid_2;
     logic [1:0]  col_2;
     logic [15:0] mix_2 [3][3];
+    logic        load_mix_high;
+
+    assign load_mix_high = valid_1 && blend;
 
     for (genvar p = 0; p < 3; p++) begin : g_stage_2
         logic [7:0] alpha_inverse;
@@ -143,7 +150,11 @@ module combiner #(
             assign sum = source_1[p][c] * alpha_1[p] + dest_1[p][c] * alpha_inverse;
 
             always_ff @(posedge clk) begin
-                if (valid_1) mix_2[p][c] <= blend ? sum : {8'd0, raster_1[p][c]};
+                if (valid_1) mix_2[p][c][7:0] <= blend ? sum[7:0] : raster_1[p][c];
+            end
+
+            always_ff @(posedge clk) begin
+                if (load_mix_high) mix_2[p][c][15:8] <= sum[15:8];
             end
         end
     end
@@ -182,5 +193,9 @@ module combiner #(
     always_ff @(posedge clk) begin
         if (valid_2) enc_col <= col_2;
     end
+
+    // The held high byte relies on a fixed operation
+    op_fixed_in_flight: assert property (@(posedge clk) disable iff (rst)
+        (span_count != '0 || valid_1 || valid_2) |-> $stable(cfg_op));
 
 endmodule
