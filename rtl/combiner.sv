@@ -43,10 +43,21 @@ module combiner #(
         assign span_real_in[p] = |span_strb[4*p +: 4];
     end
 
+    // Alpha bytes are written as zero outside a blend job, so the data pins of
+    // their flops stay still in raster-op mode. Only the blend operand stage
+    // reads them, and the operation is fixed for a job. A blend term in their
+    // write enable instead would let synthesis drop this mask.
+    logic [95:0] span_written;
+
+    for (genvar p = 0; p < 3; p++) begin : g_written
+        assign span_written[32*p +: 24]   = span_pixels[32*p +: 24];
+        assign span_written[32*p+24 +: 8] = span_pixels[32*p+24 +: 8] & {8{blend}};
+    end
+
     for (genvar i = 0; i < SPAN_DEPTH; i++) begin : g_span_entry
         always_ff @(posedge clk) begin
             if (span_valid && span_write_ptr == PTR_BITS'(i)) begin
-                span_entry_pixels[i] <= span_pixels;
+                span_entry_pixels[i] <= span_written;
                 span_entry_real[i]   <= span_real_in;
             end
         end
@@ -194,7 +205,7 @@ module combiner #(
         if (valid_2) enc_col <= col_2;
     end
 
-    // The held high byte relies on a fixed operation
+    // The alpha mask and the held high byte rely on a fixed operation
     op_fixed_in_flight: assert property (@(posedge clk) disable iff (rst)
         (span_count != '0 || valid_1 || valid_2) |-> $stable(cfg_op));
 
