@@ -265,6 +265,20 @@ module blit_engine #(
   logic [PIPES-1:0]     ob_last;
 
   for (genvar p = 0; p < PIPES; p++) begin : u_pipe
+    // A pipe without a job sees its FIFO write bus held at zero, so its entry
+    // flops do not follow the words of the other pipe. The router forwards no
+    // word to such a pipe, and cfg_pipes changes only between jobs.
+    logic [127:0] fifo_data_held;
+    logic [1:0]   fifo_col_held;
+    logic         fifo_last_held;
+
+    assign fifo_data_held = fifo_data & {128{cfg_pipes[p]}};
+    assign fifo_col_held  = fifo_col & {2{cfg_pipes[p]}};
+    assign fifo_last_held = fifo_last && cfg_pipes[p];
+
+    fifo_write_has_job: assert property (@(posedge clk) disable iff (core_rst)
+        fifo_wr[p] |-> cfg_pipes[p]);
+
     slice_pipe u_slice (
       .clk               (clk),
       .rst               (core_rst),
@@ -284,9 +298,9 @@ module blit_engine #(
       .out_room          (out_room[p]),
       .pipe_done         (pipe_done[p]),
       .fifo_wr           (fifo_wr[p]),
-      .fifo_data         (fifo_data),
-      .fifo_col          (fifo_col),
-      .fifo_last         (fifo_last),
+      .fifo_data         (fifo_data_held),
+      .fifo_col          (fifo_col_held),
+      .fifo_last         (fifo_last_held),
       .fifo_free         (fifo_free[5*p +: 5]),
       .err_tag           (pipe_err_tag[p]),
       .err_tile_end      (pipe_err_tile_end[p]),
