@@ -9,6 +9,7 @@ module out_buffer #(
 ) (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
     input  logic         job_start,
     input  logic [7:0]   cfg_w,
     input  logic [7:0]   cfg_h,
@@ -287,6 +288,7 @@ module out_buffer #(
     ) u_order (
         .clk         (clk),
         .rst         (rst),
+        .scan_en     (scan_en),
         .job_start   (job_start),
         .cfg_w       (cfg_w),
         .cfg_h       (cfg_h),

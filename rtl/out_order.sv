@@ -7,6 +7,7 @@ module out_order #(
 ) (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
     input  logic         job_start,
     input  logic [7:0]   cfg_w,
     input  logic [7:0]   cfg_h,
@@ -31,7 +32,10 @@ module out_order #(
     output logic         pipe_done
 );
 
-    localparam int TOKEN_BITS = $clog2(TOKEN_DEPTH);
+    localparam int TOKEN_BITS    = $clog2(TOKEN_DEPTH);
+    localparam int GROUP_ENTRIES = 16;
+    localparam int GROUPS        = TOKEN_DEPTH / GROUP_ENTRIES;
+    localparam int ENTRY_BITS    = $clog2(GROUP_ENTRIES);
 
     // Demand tokens
     logic [1:0]            token_entry [TOKEN_DEPTH];
@@ -40,9 +44,31 @@ module out_order #(
     logic [TOKEN_BITS:0]   token_count;
     logic [1:0]            head_col;
 
-    for (genvar i = 0; i < TOKEN_DEPTH; i++) begin : g_token
-        always_ff @(posedge clk) begin
-            if (token_valid && token_write_ptr == TOKEN_BITS'(i)) token_entry[i] <= token_col;
+    // Synthesis gives two-bit entries no gate of their own, so the entries
+    // stand in groups of 16, each behind a gate that opens only on a write
+    // into its group.
+    for (genvar g = 0; g < GROUPS; g++) begin : g_token_group
+        logic       group_write;
+        logic       group_clk;
+        logic [1:0] entry [GROUP_ENTRIES];
+
+        assign group_write = token_valid && (token_write_ptr >> ENTRY_BITS) == TOKEN_BITS'(g);
+
+        clock_gate u_group_gate (
+            .clk         (clk),
+            .enable      (group_write),
+            .test_enable (scan_en),
+            .gated_clk   (group_clk)
+        );
+
+        for (genvar j = 0; j < GROUP_ENTRIES; j++) begin : g_token
+            localparam int INDEX = GROUP_ENTRIES * g + j;
+
+            always_ff @(posedge group_clk) begin
+                if (token_valid && token_write_ptr == TOKEN_BITS'(INDEX)) entry[j] <= token_col;
+            end
+
+            assign token_entry[INDEX] = entry[j];
         end
     end
 

@@ -195,6 +195,7 @@ module slice_pipe (
   out_buffer u_out (
     .clk            (pipe_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .job_start      (job_start),
     .cfg_w          (cfg_w),
     .cfg_h          (cfg_h),

@@ -3,6 +3,7 @@ module out_buffer_tb;
 
     logic         clk;
     logic         rst = 1'b1;
+    logic         scan_en = 1'b0;
     logic         job_start = 1'b0;
     logic [7:0]   cfg_w = 8'd128;
     logic [7:0]   cfg_h = 8'd8;
