@@ -110,7 +110,11 @@ err_tile_end       out    1      pulse: tlast does not match the word
 ls_*               out/in        line-store wrapper ports, 128-bit data
 =================  =====  =====  ==============================================
 
-``dec_valid`` follows ``slot_valid`` by a fixed number of cycles.
+``dec_valid`` follows ``slot_valid`` by a fixed number of cycles. The router
+drives one write bus to both decoders, and the top holds a pipe's copy of
+``fifo_data``, ``fifo_col`` and ``fifo_last`` at zero while the pipe has no
+job in ``cfg_pipes``. The router never writes to such a pipe, which the
+assertion ``fifo_write_has_job`` checks.
 
 Combiner
 --------
@@ -120,6 +124,13 @@ The combiner queues the span halves taken at admission and pops one with each
 exactly three cycles after ``dec_valid``, for raster ops and blend alike. The
 combiner leaves pixels that are not real untouched. The encoder replaces them
 by the last real pixel.
+
+Only a blend reads the alpha bytes of the span queue and the high byte of the
+mix stage's 16-bit sums. The alpha bytes are written as zero outside a blend
+job, and the high byte loads only on a blend slot, while the raster result
+passes through the low byte. Both depend on ``cfg_op`` staying fixed while a
+span or group is in the combiner, which the assertion ``op_fixed_in_flight``
+checks.
 
 Encoder
 -------
@@ -149,3 +160,7 @@ queue of demand tokens, one for each ``code_demand``, gives the order in which
 finished words leave. Towards the arbiter it drives ``ob_valid``, ``ob_data``,
 ``ob_col`` and ``ob_last``, and takes ``ob_ready``. ``ob_last`` marks the last
 word of the pipe's tile row.
+
+The token queue has 64 entries of 2 bits in four groups of 16. Each group
+has its own ``clock_gate``, which opens only on a write into the group, so the
+output buffer also takes ``scan_en`` for the gates' test enable.

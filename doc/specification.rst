@@ -348,18 +348,37 @@ Test and clock gating
 
 Scan uses 16 chains on ``clk`` and one on ``ring_clk``, stitched by location
 from west to east. Clock gates stop each pipe when it has no job, each
-pipeline stage on its valid bit and each FIFO entry on its write. Most gate
-enables come from a flop one cycle ahead. The entry gates of the span queues
-take their enable from ``span_tvalid`` in the same cycle, and a few gates of
-the compressed output and the ring ports from ``cout_tready`` and the ring
-inputs, so these enables are timed from the ports like any other input path
-(587, 23 and 13 gates in the synthesized netlist). The two pass-through stages have no
-gate and load on every edge of ``clk``. Read-return traffic brings a new word
-in nearly every cycle, and a gate that compares each 32-bit slice with the
-port would stay open and cost more than it saves. A stage that loads the value
-it already holds does not change, so an idle bus costs only the clock of its
-576 flops. The blend operand registers load only on a valid blend slot, so
+pipeline stage on its valid bit and each FIFO entry on its write. Synthesis
+infers most gates from register enables. It gives no gate to a set of two
+bits, so the 2-bit entries of the output order's token queue stand in four
+groups of 16, each behind a gate of its own that opens only on a write into
+the group. Most gate enables come from a flop one cycle ahead. The entry gates
+of the span queues take their enable from ``span_tvalid`` in the same cycle,
+and a few gates of the compressed output and the ring ports from
+``cout_tready`` and the ring inputs, so these enables are timed from the ports
+like any other input path (587, 23 and 13 gates in the synthesized netlist).
+The two pass-through stages have no gate and load on every edge of ``clk``.
+Read-return traffic brings a new word in nearly every cycle, and a gate that
+compares each 32-bit slice with the port would stay open and cost more than it
+saves. A stage that loads the value it already holds does not change, so an
+idle bus costs only the clock of its 576 flops. The blend operand registers load only on a valid blend slot, so
 the multipliers hold still in raster-op mode and when idle.
+
+State that only a blend reads is also held in raster-op mode, and so is the
+input of a pipe without a job, with no change to any result:
+
+- The high byte of each mix-stage sum loads only on a blend slot. In raster-op
+  mode the low byte carries the raster result, and the division by 255
+  follows that byte alone.
+- The span queue writes the alpha bytes as zero outside a blend job, so the
+  data pins of a pipe's 384 alpha flops stay still.
+- The write bus from the input router to a pipe's input FIFO is held at zero
+  while the pipe has no job (``cfg_pipes``). In the partial load the idle
+  pipe's 3,144 entry flops then do not follow the other pipe's words.
+
+The first two rely on the operation staying fixed while any span or group is
+in the combiner, and the third on the router writing only to a pipe with a
+job. Assertions in the RTL check both rules in every simulation.
 
 Size and outline
 ----------------
@@ -388,8 +407,12 @@ by 178.740 um), which 1.2:1 and 53% starting utilization give. From the freeze
 on, a change to the RTL needs a reason from a report, a review finding or a
 failing test, and the run records name it.
 
-One change has been made since the freeze. The slice gates of the pass-through
-and their comparators were removed, because the routed block missed the
-partial-load limit and the compare into the first stage's gate enables was its
-slowest setup path. The run record "Partial load: pass-through without
-gating" gives the figures.
+Two changes have been made since the freeze. The slice gates of the
+pass-through and their comparators were removed, because the routed block
+missed the partial-load limit and the compare into the first stage's gate
+enables was its slowest setup path. The run record "Partial load: pass-through without
+gating" gives the figures. The second change, for release 1.1, holds the
+blend-only state in raster-op mode and the FIFO write bus of a pipe without a
+job, and gates the token queue on its writes (section "Test and clock
+gating"). The run record "Power by unit" found these causes and estimates
+their savings.

@@ -129,6 +129,33 @@ so it needs no assertion. With the assertions in, synthesis gives the same
 cell counts as before, and both equivalence proofs pass (``make equivalence
 BUILD_DIR=build THREADS=4`` at d5391a1).
 
+Two further assertions hold the rules on which the power holds of release
+1.1 rely (specification, section "Test and clock gating"):
+
+========================  ===============  ==============================================
+Assertion                 Module           Holds
+========================  ===============  ==============================================
+op_fixed_in_flight        combiner         ``cfg_op`` does not change while a span is
+                                           queued or a group is in the three stages
+fifo_write_has_job        blit_engine      a pipe's input FIFO is written only while
+                                           the pipe has a job in ``cfg_pipes``
+========================  ===============  ==============================================
+
+``fifo_write_has_job`` failed the ``tagerr`` run on a copy of the router that
+forwards words for the disabled pipe, and ``op_fixed_in_flight`` failed a
+combiner unit run whose jobs changed the operation without draining.
+
+The holds themselves change no value at the ports, so unit testbenches check
+them from inside. ``tb/unit/combiner_hold_tb.sv`` runs raster-op and blend
+jobs in turn against the reference and counts a load enable of the mix stage's
+high byte, or a nonzero alpha byte at the span queue's input, in raster-op
+mode. ``tb/unit/out_order_gate_tb.sv`` checks that the tokens leave in order,
+that each group's gated clock has exactly one edge for each write into the
+group, and that every group's clock runs in scan shift. Each failed on a copy
+of the RTL without its hold: 21,414 hold errors without the alpha mask, 3,176
+with the high byte loaded on every slot, and a count mismatch in every group
+with the gates enabled on any write or their test enable tied low.
+
 The four-state check (``scripts/four_state.sh``) on the RTL and the scan
 shift check (``scripts/scan_shift.sh``) on the routed netlist of the main
 build pass with the new model checks and assertions in. The four-state run
