@@ -161,6 +161,6 @@ finished words leave. Towards the arbiter it drives ``ob_valid``, ``ob_data``,
 ``ob_col`` and ``ob_last``, and takes ``ob_ready``. ``ob_last`` marks the last
 word of the pipe's tile row.
 
-The token queue has 64 entries of 2 bits in four groups of 16. Each group
+The token queue has 64 entries of 2 bits in two groups of 32. Each group
 has its own ``clock_gate``, which opens only on a write into the group, so the
 output buffer also takes ``scan_en`` for the gates' test enable.

@@ -350,8 +350,8 @@ Scan uses 16 chains on ``clk`` and one on ``ring_clk``, stitched by location
 from west to east. Clock gates stop each pipe when it has no job, each
 pipeline stage on its valid bit and each FIFO entry on its write. Synthesis
 infers most gates from register enables. It gives no gate to a set of two
-bits, so the 2-bit entries of the output order's token queue stand in four
-groups of 16, each behind a gate of its own that opens only on a write into
+bits, so the 2-bit entries of the output order's token queue stand in two
+groups of 32, each behind a gate of its own that opens only on a write into
 the group. Most gate enables come from a flop one cycle ahead. The entry gates
 of the span queues take their enable from ``span_tvalid`` in the same cycle,
 and a few gates of the compressed output and the ring ports from

@@ -33,7 +33,7 @@ module out_order #(
 );
 
     localparam int TOKEN_BITS    = $clog2(TOKEN_DEPTH);
-    localparam int GROUP_ENTRIES = 16;
+    localparam int GROUP_ENTRIES = 32;
     localparam int GROUPS        = TOKEN_DEPTH / GROUP_ENTRIES;
     localparam int ENTRY_BITS    = $clog2(GROUP_ENTRIES);
 
@@ -45,8 +45,8 @@ module out_order #(
     logic [1:0]            head_col;
 
     // Synthesis gives two-bit entries no gate of their own, so the entries
-    // stand in groups of 16, each behind a gate that opens only on a write
-    // into its group.
+    // stand in two groups of 32, each behind a gate that opens only on a
+    // write into its group.
     for (genvar g = 0; g < GROUPS; g++) begin : g_token_group
         logic       group_write;
         logic       group_clk;

@@ -1,7 +1,7 @@
 // Output order unit testbench: demand tokens in order, and a token group's clock only on a write into the group
 module out_order_gate_tb;
 
-    localparam int GROUPS = 4;
+    localparam int GROUPS = 2;
 
     logic         clk;
     logic         rst = 1'b1;
@@ -69,7 +69,7 @@ module out_order_gate_tb;
             token_col = 2'($urandom_range(2));
             tokens.push_back(token_col);
             queued++;
-            writes[write_pointer / 16]++;
+            writes[write_pointer / (64 / GROUPS)]++;
             write_pointer = (write_pointer + 1) % 64;
         end
         word_ready = 3'($urandom);
