@@ -196,10 +196,15 @@ Two changes aimed at the partial-load miss were reviewed before they were
 carried into the design, by working cases cycle by cycle through the RTL and
 the specification. Change A (span queue alpha bytes written only in a blend
 job, a raster result register of its own in the mix stage, a write bus per
-pipe from the input router) showed no functional fault. It is not carried into
-the design because its routed full-load power came out higher
-(run record "Partial load: blend-only state held in raster-op mode"), so only its record remains.
-Change B (pass-through stages clocked without gates) is in the design.
+pipe from the input router) showed no functional fault. It was not carried
+into the design at the time, because its routed full-load power came out
+higher (run record "Partial load: blend-only state held in raster-op mode").
+Release 1.1 carries its three parts in another form, without the raster
+register, the write registers per pipe and the second alpha enable. The
+alpha bytes are masked to zero at the span queue's input, the mix stage keeps
+the raster result in the low byte and loads only its high byte on a blend
+slot, and the top holds a pipe's copy of the shared write bus at zero. The next section reviews that form. Change B (pass-through
+stages clocked without gates) is in the design.
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +251,110 @@ Change B (pass-through stages clocked without gates) is in the design.
      - Not carried into the design. Had it been, the unit testbenches' hold
        checks would have to run as assertions in the top bench.
      - not applicable
+
+Review of the release 1.1 power changes
+---------------------------------------
+
+Four changes of release 1.1 were reviewed before they were carried into the
+design: the held high byte of the mix stage, the alpha bytes written as zero
+outside a blend job, the input FIFO write bus held at zero for a pipe without
+a job, and the token queue of the output order in two gated groups of 32. We
+worked each case below cycle by cycle through the RTL and the specification,
+and ran the two new unit testbenches, the four-state check and all twelve
+top-bench runs on the changes (4cc9c33), which pass, and the same runs on
+copies with enable terms removed. Synthesis, layout and the power runs were not repeated, so the savings stay
+the estimates of the run record "Power by unit".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RP-1
+     - A blend job right after a raster-op job on the same pipe could read
+       alpha bytes written as zero, or divide a high byte left stale by the
+       last blend.
+     - none found
+     - ``cfg_op`` changes at the start edge and the first span of the job is
+       written at least three cycles later, so every entry the blend reads
+       was written with ``blend`` set. Each blend slot loads the high byte at
+       its own ``valid_1`` edge, and the division reads it at the next edge.
+       In raster-op mode the output takes the low byte alone.
+     - combiner hold unit testbench (400 jobs in turn); bench run ``tagerr``,
+       whose blend job ``narrow`` follows the raster-op job ``single1`` on
+       pipe 1
+   * - RP-2
+     - The operation or the pipe set changes with work in flight, from a ring
+       write during a job or a start on a busy core.
+     - none found
+     - Both are captured only on a start, which the core takes only when
+       idle. A job ends only when every enabled pipe is done and the output
+       port is empty, so the span queue and the three stages are empty. Ring
+       writes during a job are refused, and a core reset clears every valid
+       bit and the queue count. A pipe's clock stops only when its combiner
+       is empty, so ``op_fixed_in_flight`` never compares across a stopped
+       clock with work inside.
+     - ``op_fixed_in_flight`` in every bench run; bench run ``ring`` (OP
+       written while busy)
+   * - RP-3
+     - A word for a pipe without a job, or a pipe left out of one job and
+       enabled in the next, meets the held write bus.
+     - none found
+     - The router forwards a word only to a pipe in ``cfg_pipes`` and drops
+       the others with a tag error of its own, and ``fifo_wr`` follows one
+       cycle later, long before the next start can change ``cfg_pipes``.
+       Before the first start ``cfg_pipes`` is unknown, so the held bus is
+       too, but no write reads it.
+     - ``fifo_write_has_job`` in every bench run; bench runs ``tagerr`` and
+       ``partial``; four-state check (0 of 522 control samples unknown)
+   * - RP-4
+     - The token queue's gates across a reset, the first write after it,
+       scan shift and capture, and the wrap from entry 63 to 0.
+     - none found
+     - ``token_valid`` comes from reset flops of the packer, so both gates
+       are shut from the first reset edge while the pipe clock runs. The gate
+       samples its enable in the low phase, so the first token after reset
+       gives group 0 exactly one edge. In shift the test enable opens both
+       gates behind the open pipe gate, and in capture the entry enable still
+       picks the entry. A wrap moves the write to the other group in the next
+       cycle, and each gate has its own enable.
+     - output order gate unit testbench; bench runs ``resets`` and
+       ``stress``
+   * - RP-5
+     - Removing a new hold changes no port value. A copy of the RTL without
+       ``blend`` on the alpha mask, without ``blend`` in the high byte's
+       enable, without ``cfg_pipes`` on the three held buses and without
+       ``token_valid`` in the group enables passes all twelve bench runs.
+       The mutant check runs only the top testbench, and the two new
+       assertions check the rules that the holds rely on, not the holds.
+       A proof may set such mutants aside, but one that is undecided after
+       about a minute stays a survivor.
+     - minor
+     - Add assertions on the holds that the top testbench runs, such as
+       ``load_mix_high |-> blend``, zero alpha bytes at the span queue input
+       outside a blend job, a zero held bus for a pipe without a job after
+       the first start, and ``group_write |-> token_valid``. PC-4 asked the
+       same for change A.
+     - open; bench runs on the mutant copy
+   * - RP-6
+     - Two hold terms have no check at all. With ``load_mix_high = blend``
+       (no ``valid_1``) the combiner hold unit testbench still passes, with
+       6,207 groups and no hold error, since it counts loads in raster-op
+       mode only. The high byte then clocks on every idle cycle of a blend
+       job. The held write bus has no unit check.
+     - minor
+     - Count a high-byte load without ``valid_1`` in the combiner hold
+       testbench, and check the held bus of a pipe without a job in a unit
+       or assertion check (RP-5).
+     - open; combiner hold unit testbench on the mutant copy
+   * - RP-7
+     - The output order gate unit testbench keeps at most 60 tokens, so the
+       full queue of 64 and a write on a take at full never occur in it.
+     - minor
+     - Let the testbench fill the queue to 64 and hold it there with a write
+       and a take in the same cycle.
+     - open
