@@ -43,10 +43,21 @@ module combiner #(
         assign span_real_in[p] = |span_strb[4*p +: 4];
     end
 
+    // Alpha bytes are written as zero outside a blend job, so the data pins of
+    // their flops stay still in raster-op mode. Only the blend operand stage
+    // reads them, and the operation is fixed for a job. A blend term in their
+    // write enable instead would let synthesis drop this mask.
+    logic [95:0] span_written;
+
+    for (genvar p = 0; p < 3; p++) begin : g_written
+        assign span_written[32*p +: 24]   = span_pixels[32*p +: 24];
+        assign span_written[32*p+24 +: 8] = span_pixels[32*p+24 +: 8] & {8{blend}};
+    end
+
     for (genvar i = 0; i < SPAN_DEPTH; i++) begin : g_span_entry
         always_ff @(posedge clk) begin
             if (span_valid && span_write_ptr == PTR_BITS'(i)) begin
-                span_entry_pixels[i] <= span_pixels;
+                span_entry_pixels[i] <= span_written;
                 span_entry_real[i]   <= span_real_in;
             end
         end
@@ -128,9 +139,16 @@ module combiner #(
     end
 
     // Stage 2: multiply and sum
+    // In raster-op mode the low byte carries the raster result and the high
+    // byte holds, since only the division reads it. The division still adds
+    // the low byte in that mode. A mask on its input would be removed by
+    // synthesis, because nothing reads the quotient then.
     logic        valid_2;
     logic [1:0]  col_2;
     logic [15:0] mix_2 [3][3];
+    logic        load_mix_high;
+
+    assign load_mix_high = valid_1 && blend;
 
     for (genvar p = 0; p < 3; p++) begin : g_stage_2
         logic [7:0] alpha_inverse;
@@ -143,7 +161,11 @@ module combiner #(
             assign sum = source_1[p][c] * alpha_1[p] + dest_1[p][c] * alpha_inverse;
 
             always_ff @(posedge clk) begin
-                if (valid_1) mix_2[p][c] <= blend ? sum : {8'd0, raster_1[p][c]};
+                if (valid_1) mix_2[p][c][7:0] <= blend ? sum[7:0] : raster_1[p][c];
+            end
+
+            always_ff @(posedge clk) begin
+                if (load_mix_high) mix_2[p][c][15:8] <= sum[15:8];
             end
         end
     end
@@ -182,5 +204,9 @@ module combiner #(
     always_ff @(posedge clk) begin
         if (valid_2) enc_col <= col_2;
     end
+
+    // The alpha mask and the held high byte rely on a fixed operation
+    op_fixed_in_flight: assert property (@(posedge clk) disable iff (rst)
+        (span_count != '0 || valid_1 || valid_2) |-> $stable(cfg_op));
 
 endmodule
