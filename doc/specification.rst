@@ -414,5 +414,6 @@ enables was its slowest setup path. The run record "Partial load: pass-through w
 gating" gives the figures. The second change, for release 1.1, holds the
 blend-only state in raster-op mode and the FIFO write bus of a pipe without a
 job, and gates the token queue on its writes (section "Test and clock
-gating"). The run record "Power by unit" found these causes and estimates
-their savings.
+gating"). The run record "Power by unit" found these causes, and the run
+record "Raster-op, idle-pipe and token-queue savings" gives the figures of
+the changes on the routed layout.
