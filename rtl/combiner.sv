@@ -85,6 +85,12 @@ module combiner #(
     assign head_pixels = span_entry_pixels[span_read_ptr];
     assign head_real   = span_entry_real[span_read_ptr];
 
+    // Spans queued in raster-op mode
+    for (genvar p = 0; p < 3; p++) begin : g_alpha_check
+        alpha_zero_outside_blend: assert property (@(posedge clk) disable iff (rst)
+            dec_valid && !blend |-> head_pixels[32*p+24 +: 8] == 8'd0);
+    end
+
     // Stage 1: raster op, blend operand capture
     logic       valid_1;
     logic [1:0] col_1;
@@ -167,6 +173,9 @@ module combiner #(
             always_ff @(posedge clk) begin
                 if (load_mix_high) mix_2[p][c][15:8] <= sum[15:8];
             end
+
+            mix_high_held: assert property (@(posedge clk) disable iff (rst)
+                !(valid_1 && blend) |=> $stable(mix_2[p][c][15:8]));
         end
     end
 
