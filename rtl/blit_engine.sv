@@ -279,6 +279,9 @@ module blit_engine #(
     fifo_write_has_job: assert property (@(posedge clk) disable iff (core_rst)
         fifo_wr[p] |-> cfg_pipes[p]);
 
+    fifo_bus_zero_without_job: assert property (@(posedge clk) disable iff (core_rst)
+        !cfg_pipes[p] |-> fifo_data_held == '0 && fifo_col_held == '0 && !fifo_last_held);
+
     slice_pipe u_slice (
       .clk               (clk),
       .rst               (core_rst),
