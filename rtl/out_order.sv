@@ -70,6 +70,10 @@ module out_order #(
 
             assign token_entry[INDEX] = entry[j];
         end
+
+        // A group's clock runs only to write one of its entries, or in scan shift
+        group_clock_on_write: assert property (@(posedge group_clk) disable iff (rst)
+            scan_en || (token_valid && token_write_ptr / TOKEN_BITS'(GROUP_ENTRIES) == TOKEN_BITS'(g)));
     end
 
     assign head_col = token_entry[token_read_ptr];
