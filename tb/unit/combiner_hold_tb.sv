@@ -1,4 +1,4 @@
-// Combiner unit testbench: raster-op and blend jobs in turn, with the state that must hold in raster-op mode
+// Combiner unit testbench: raster-op and blend jobs in turn, with the state that must hold outside a blend slot
 module combiner_hold_tb;
 
     logic        clk;
@@ -65,9 +65,6 @@ module combiner_hold_tb;
     endfunction
 
     // Held state in raster-op mode
-    // The alpha bytes reach the queue as zero. The operands of the sum hold
-    // in this mode, so a load of the high byte of the mix stage would not
-    // change it, and its enable is checked instead.
     always @(posedge clk) begin
         if (!rst && !cfg_op[4]) begin
             if (dut.load_mix_high) hold_errors++;
@@ -77,11 +74,60 @@ module combiner_hold_tb;
         end
     end
 
+    // Blend operands scrambled between jobs
+    // A scan load can leave them at any value. The high byte of the mix stage
+    // must then hold until the next blend slot loads new operands, so a load
+    // on any other slot or idle cycle shows as a change.
+    event scramble;
+
+    for (genvar p = 0; p < 3; p++) begin : g_scramble
+        logic [7:0] alpha_value;
+
+        always @(scramble) begin
+            alpha_value = 8'($urandom);
+            force dut.alpha_1[p] = alpha_value;
+            release dut.alpha_1[p];
+        end
+
+        for (genvar c = 0; c < 3; c++) begin : g_channel
+            logic [7:0] source_value;
+            logic [7:0] dest_value;
+
+            always @(scramble) begin
+                source_value = 8'($urandom);
+                dest_value = 8'($urandom);
+                force dut.source_1[p][c] = source_value;
+                force dut.dest_1[p][c] = dest_value;
+                release dut.source_1[p][c];
+                release dut.dest_1[p][c];
+            end
+        end
+    end
+
+    // High byte of the mix stage
+    logic [7:0] high_before [3][3];
+    logic       blend_slot_before = 1'b0;
+    longint     high_changes = 0;
+
+    task automatic check_high();
+        for (int p = 0; p < 3; p++) begin
+            for (int c = 0; c < 3; c++) begin
+                if (dut.mix_2[p][c][15:8] !== high_before[p][c]) begin
+                    if (blend_slot_before) high_changes++;
+                    else if (!rst) hold_errors++;
+                end
+                high_before[p][c] = dut.mix_2[p][c][15:8];
+            end
+        end
+        blend_slot_before = dut.valid_1 && cfg_op[4];
+    endtask
+
     // Drive slots and decoded groups
     task automatic step(bit allow_slot);
         @(negedge clk);
         cycle++;
         check();
+        check_high();
 
         span_valid = 1'b0;
         if (allow_slot) begin
@@ -134,6 +180,7 @@ module combiner_hold_tb;
         for (int g = 0; g < groups; g++) step($urandom_range(3) != 0);
         while (admitted.size() > 0 || expected.size() > 0) step(1'b0);
         repeat (4) step(1'b0);
+        -> scramble;
     endtask
 
     initial begin
@@ -145,9 +192,9 @@ module combiner_hold_tb;
             job(5'($urandom_range(15)), $urandom_range(1, 40));
         end
 
-        $display("%0d groups checked (%0d raster-op), %0d errors, %0d hold errors", checked, raster_slots, errors,
-                 hold_errors);
-        if (errors == 0 && hold_errors == 0 && raster_slots > 1000) $display("BENCH PASS");
+        $display("%0d groups checked (%0d raster-op), %0d errors, %0d hold errors, %0d high-byte loads", checked,
+                 raster_slots, errors, hold_errors, high_changes);
+        if (errors == 0 && hold_errors == 0 && raster_slots > 1000 && high_changes > 1000) $display("BENCH PASS");
         else $display("BENCH FAIL");
         $finish;
     end
