@@ -61,18 +61,49 @@ module out_order_gate_tb;
         end
     end
 
+    task automatic put_token();
+        token_valid = 1'b1;
+        token_col = 2'($urandom_range(2));
+        tokens.push_back(token_col);
+        queued++;
+        writes[write_pointer / (64 / GROUPS)]++;
+        write_pointer = (write_pointer + 1) % 64;
+    endtask
+
     task automatic step(bit allow_token);
         @(negedge clk);
         token_valid = 1'b0;
-        if (allow_token && tokens.size() < 60 && $urandom_range(3) == 0) begin
-            token_valid = 1'b1;
-            token_col = 2'($urandom_range(2));
-            tokens.push_back(token_col);
-            queued++;
-            writes[write_pointer / (64 / GROUPS)]++;
-            write_pointer = (write_pointer + 1) % 64;
-        end
+        if (allow_token && tokens.size() < 60 && $urandom_range(3) == 0) put_token();
         word_ready = 3'($urandom);
+    endtask
+
+    // Full queue of 64, held there by a write on every take
+    int full_takes = 0;
+
+    task automatic hold_full(int cycles);
+        @(negedge clk);
+        token_valid = 1'b0;
+        word_ready = '0;
+        while (tokens.size() < 64) begin
+            @(negedge clk);
+            put_token();
+        end
+
+        // The take is known only once the ready columns have settled
+        repeat (cycles) begin
+            @(negedge clk);
+            token_valid = 1'b0;
+            word_ready = 3'b111;
+            #0;
+            if (dut.token_count != 7'd64) begin
+                errors++;
+                $display("full queue holds %0d tokens", dut.token_count);
+            end
+            if (take_word) begin
+                put_token();
+                full_takes++;
+            end
+        end
     endtask
 
     initial begin
@@ -97,7 +128,9 @@ module out_order_gate_tb;
         for (int g = 0; g < GROUPS; g++) shift_edges[g] = edges[g] - shift_edges[g];
 
         repeat (2000) step(1'b1);
-        token_valid = 1'b0;
+        hold_full(400);
+        repeat (2000) step(1'b1);
+        step(1'b0);
         word_ready = 3'b111;
         repeat (400) @(negedge clk);
 
@@ -110,8 +143,8 @@ module out_order_gate_tb;
         end
         if (tokens.size() != 0) errors++;
 
-        $display("%0d tokens, %0d taken, %0d errors", queued, taken, errors);
-        if (errors == 0 && taken > 4000) $display("BENCH PASS");
+        $display("%0d tokens, %0d taken, %0d taken at full with a write, %0d errors", queued, taken, full_takes, errors);
+        if (errors == 0 && taken > 4000 && full_takes > 100) $display("BENCH PASS");
         else $display("BENCH FAIL");
         $finish;
     end
