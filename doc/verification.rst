@@ -145,16 +145,55 @@ fifo_write_has_job        blit_engine      a pipe's input FIFO is written only w
 forwards words for the disabled pipe, and ``op_fixed_in_flight`` failed a
 combiner unit run whose jobs changed the operation without draining.
 
-The holds themselves change no value at the ports, so unit testbenches check
-them from inside. ``tb/unit/combiner_hold_tb.sv`` runs raster-op and blend
-jobs in turn against the reference and counts a load enable of the mix stage's
-high byte, or a nonzero alpha byte at the span queue's input, in raster-op
-mode. ``tb/unit/out_order_gate_tb.sv`` checks that the tokens leave in order,
-that each group's gated clock has exactly one edge for each write into the
-group, and that every group's clock runs in scan shift. Each failed on a copy
-of the RTL without its hold: 21,414 hold errors without the alpha mask, 3,176
-with the high byte loaded on every slot, and a count mismatch in every group
-with the gates enabled on any write or their test enable tied low.
+The holds themselves change no value at the ports, so four more assertions
+check them from inside:
+
+==========================  ===============  ============================================
+Assertion                   Module           Holds
+==========================  ===============  ============================================
+mix_high_held               combiner         the high byte of the mix stage keeps its
+                                             value on a cycle without a blend group in
+                                             stage 1
+alpha_zero_outside_blend    combiner         a span read in raster-op mode has zero
+                                             alpha bytes
+fifo_bus_zero_without_job   blit_engine      the FIFO write bus of a pipe outside
+                                             ``cfg_pipes`` is zero
+group_clock_on_write        out_order        a token group's gated clock has an edge
+                                             only on a write into the group, or in scan
+                                             shift
+==========================  ===============  ============================================
+
+On copies of the RTL with one hold removed, ``alpha_zero_outside_blend``
+failed ten of the twelve bench runs, ``fifo_bus_zero_without_job`` the
+``partial``, ``single``, ``tagerr`` and both ``stalls`` runs, and
+``group_clock_on_write`` all twelve. The token entries stay unchanged behind
+a gate left open, because each entry has its own write condition, so that
+assertion watches the gated clock. The high byte is different: from a start
+of zeros an extra load writes the value it already holds, so no bench run
+sees a copy with ``blend`` or ``valid_1`` dropped from its enable.
+``mix_high_held`` catches both in the combiner hold unit testbench.
+
+``tb/unit/combiner_hold_tb.sv`` runs raster-op and blend jobs in turn
+against the reference. In raster-op mode it counts a load enable of the mix
+stage's high byte and a nonzero alpha byte at the span queue's input. After
+each job it forces the blend operands to random values, as a scan load can
+leave them, and counts every change of the high byte on a cycle without a
+blend slot. ``tb/unit/out_order_gate_tb.sv`` checks that the tokens leave in
+order, that each group's gated clock has exactly one edge for each write into
+the group, and that every group's clock runs in scan shift. It also fills the
+queue to 64 and holds it full for 400 cycles with a write on every take.
+
+Each unit testbench failed on a copy of the RTL without its hold:
+
+=============================================  =================================
+Copy                                           Result
+=============================================  =================================
+no alpha mask                                  21,414 hold errors
+high byte loaded on every slot                 4,959 hold errors
+high byte loaded on every blend cycle          1,779 hold errors
+gates opened on any write, or test enable low  count mismatch in every group
+token count one bit short                      400 count errors at full
+=============================================  =================================
 
 The four-state check (``scripts/four_state.sh``) on the RTL and the scan
 shift check (``scripts/scan_shift.sh``) on the routed netlist of the main
