@@ -339,7 +339,13 @@ the estimates of the run record "Power by unit".
        outside a blend job, a zero held bus for a pipe without a job after
        the first start, and ``group_write |-> token_valid``. PC-4 asked the
        same for change A.
-     - open; bench runs on the mutant copy
+     - assertions ``alpha_zero_outside_blend`` and ``mix_high_held``
+       (combiner), ``fifo_bus_zero_without_job`` (top) and
+       ``group_clock_on_write`` (output order) in every bench run. The copy
+       without the four holds fails all twelve runs. The two high-byte
+       mutants still pass every top-bench run, since the extra load writes
+       back the value already held, and only the combiner hold unit
+       testbench catches them (RP-6).
    * - RP-6
      - Two hold terms have no check at all. With ``load_mix_high = blend``
        (no ``valid_1``) the combiner hold unit testbench still passes, with
@@ -350,11 +356,16 @@ the estimates of the run record "Power by unit".
      - Count a high-byte load without ``valid_1`` in the combiner hold
        testbench, and check the held bus of a pipe without a job in a unit
        or assertion check (RP-5).
-     - open; combiner hold unit testbench on the mutant copy
+     - combiner hold unit testbench, which now scrambles the blend operands
+       after each job and counts every change of the high byte outside a
+       blend slot (1,779 and 4,959 errors on the two mutants), and
+       ``fifo_bus_zero_without_job`` for the held bus
    * - RP-7
      - The output order gate unit testbench keeps at most 60 tokens, so the
        full queue of 64 and a write on a take at full never occur in it.
      - minor
      - Let the testbench fill the queue to 64 and hold it there with a write
        and a take in the same cycle.
-     - open
+     - output order gate unit testbench, which now holds the queue full for
+       400 cycles with a write on each of 134 takes (400 count errors on a
+       copy with a 6-bit count)
