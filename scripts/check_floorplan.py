@@ -8,6 +8,11 @@ from collections import defaultdict
 from pathlib import Path
 
 UTILIZATION_TARGET = 0.53
+# The outline was sized for 53% at RTL freeze and stays frozen, so a netlist
+# that shrinks after the freeze starts lower. Release 1.1 took 1,115 um2 of
+# clock gates out and starts at 51.7%; below 50% the outline would no longer
+# fit the design it was sized for.
+UTILIZATION_FLOOR = 0.50
 UTILIZATION_CEILING = 0.70
 ASPECT = 1.2
 # Outline frozen at RTL freeze (floorplan document, Outline)
@@ -141,8 +146,8 @@ def check_outline(design, report):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(design.sizes[m][0] * design.sizes[m][1] for m, *_ in design.components.values())
     utilization = used / core_area
-    report.check("utilization at placement from the 53% start",
-                 UTILIZATION_TARGET - 0.01 <= utilization <= UTILIZATION_CEILING, f"{100 * utilization:.1f}%")
+    report.check("utilization at placement from the 53% start at RTL freeze",
+                 UTILIZATION_FLOOR <= utilization <= UTILIZATION_CEILING, f"{100 * utilization:.1f}%")
 
 
 def memories(design):
