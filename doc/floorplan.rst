@@ -290,11 +290,21 @@ Results
 ===============================================  =======================
 Figure                                           Value
 ===============================================  =======================
-Tree buffers, ``clk``                            8,248 (12 levels at most)
-Tree buffers, ``ring_clk``                       71 (5 levels)
-Register latency, slow, 1st to 99th percentile   344 to 359 ps
-Register latency, fast, 1st to 99th percentile   208 to 219 ps
+Clock gates                                      516 (510 from synthesis,
+                                                 4 of the token queues,
+                                                 2 pipe gates)
+Tree buffers, ``clk``                            2,561 (10 levels at most)
+Tree buffers, ``ring_clk``                       40 (4 levels)
+Latency at the registers, slow, ``clk``          422.9 to 458.6 ps
+Largest slew at a register, slow                 44.3 ps
+Clock wire, ``clk``                              76,141 um
 ===============================================  =======================
+
+The tree builder's own figures from the clock tree step of the release 1.1
+sign-off run. Its spread of 35.7 ps over all registers counts the gated
+branches against the free ones. The registers on port paths, which the
+budgets count from, lie within about 15 ps of their mean (own check
+``port_clock`` in the final sign-off record).
 
 The figures measured by sign-off on the routed design are kept with the runs.
 
