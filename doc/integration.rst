@@ -9,11 +9,14 @@ read-return bus from its north edge to its south edge. These notes give what
 the chip needs to place, connect and time the macro. The ports themselves
 and their protocols are specified in :doc:`interface`.
 
-The block is not signed off. Its open items are listed at the end, each with
-its figure. Figures come from two run records of commit f620011, *Final
-sign-off* (the final full run of the sign-off command and the project's own
-checks) and *Hand-off reports* (the views and reports of the same layout),
-and each table names its source.
+These notes describe release 1.1 (commit 12f0696). The block is not signed
+off. Its open items are listed at the end, each with its figure. The figures
+of release 1.1 come from *Hand-off reports*, the views and reports of the
+layout that release 1.1's ``make signoff`` built from a clean checkout. The
+sign-off command's own figures for release 1.1 are given in its final
+sign-off record. Where these notes need one of them, they give release 1.0's
+figure from *Final sign-off* (commit f620011) and say so. Each table names
+its source.
 
 Views
 -----
@@ -80,38 +83,39 @@ are in um from the macro's lower left corner.
 =======================================  =====  =========  ================
 Pins                                     Edge   Layers     Place
 =======================================  =====  =========  ================
-span data and strobes, pipe 0            west   M4, M6     y 137.6 to 179.3
-span data and strobes, pipe 1            west   M4, M6     y 3.7 to 26.3
-``cin_``, span handshake                 west   M4, M6     y 73.3 to 109.8
-``clk``, ``rst_n``, ``scan_en``          west   M4, M6     y 91.8 to 103.7
-``scan_in[0:7]``                         west   M4, M6     y 4.4 to 73.2
+span data and strobes, pipe 0            west   M4, M6     y 161.4 to 179.3
+span data and strobes, pipe 1            west   M4, M6     y 3.7 to 24.0
+``cin_``, span handshake                 west   M4, M6     y 73.2 to 109.8
+``clk``, ``rst_n``, ``scan_en``          west   M4, M6     y 83.4 to 99.6
+``scan_in[0:7]``                         west   M4, M6     y 5.6 to 73.2
 ``scan_in[8:15]``                        west   M4, M6     y 109.9 to 110.3
-``scan_in[16]``                          west   M4         y 73.4
-``cout_``                                east   M4, M6     y 74.8 to 109.8
-``ring_``, ``ring_clk``, ``ring_rst_n``  east   M4, M6     y 113.0 to 131.7
+``scan_in[16]``                          west   M4         y 76.2
+``cout_``                                east   M4, M6     y 73.4 to 109.8
+``ring_``, ``ring_clk``, ``ring_rst_n``  east   M4, M6     y 109.8 to 115.1
 ``scan_out[0:7]``                        east   M4, M6     y 3.7 to 73.2
 ``scan_out[8:15]``                       east   M4, M6     y 131.8 to 179.3
-``scan_out[16]``                         east   M6         y 109.8
-``rret_in_``                             north  M5, M7     x 67.2 to 83.0
-``rret_out_``                            south  M5, M7     x 48.5 to 64.3
+``scan_out[16]``                         east   M6         y 131.7
+``rret_in_``                             north  M5, M7     x 67.3 to 83.1
+``rret_out_``                            south  M5, M7     x 27.2 to 67.3
 =======================================  =====  =========  ================
 
 The span bits of pipe 0 (``span_tdata[95:0]``, ``span_tstrb[11:0]``) enter
 in the upper part of the west edge and those of pipe 1 in the lower part,
 next to the pipe that uses them. The read-return pins sit over the block's
 north-south channel between the line-store macros. The north pins are
-centred at x = 75.1 um and the south pins at x = 56.4 um, so the bus leaves
-the block about 19 um west of where it enters.
+centred at x = 75.2 um and the south pins at x = 53.3 um, so the bus leaves
+the block about 22 um west of where it enters. The south pins spread over
+40 um of the edge, against 16 um for the north pins.
 
 Supply
 ------
 
-VDD and VSS are the block's only supply pins. Each is 20 straps on M9,
-1.6 um wide at a pitch of 10.8 um, running north to south over the full
-height of the core (from y = 2.15 um to 181.36 um for VDD and 180.91 um for
-VSS). The first VSS strap starts at x = 3.76 um and the first VDD strap at
-x = 6.96 um, so the two nets alternate every 5.4 um. The chip connects them from above, through V9, and
-must feed every strap. Below M9 the block's own grid runs as follows:
+VDD and VSS are the block's only supply pins. Each is 20 straps on M9, 1.6 um
+wide at a pitch of 10.8 um, running north to south over the full height of the
+core (from y = 2.15 um to 181.36 um for VDD and 180.91 um for VSS). The first
+VSS strap starts at x = 3.76 um and the first VDD strap at x = 6.96 um, so the
+two nets alternate every 5.4 um. The chip connects them from above, through
+V9, and must feed every strap. Below M9 the block's own grid runs as follows:
 
 =====  ======================  ==========  ===========
 Layer  Use                     Width (um)  Pitch (um)
@@ -128,21 +132,24 @@ We take the specification's 3% of static drop on each rail as the budget
 from the chip's bumps to the block's cells. The drops of the levels add, so
 the block's own drop is part of that 3% and the chip's grid gets what is
 left.
-The sign-off command measured the block fed at all its M9 straps, at the
-workload's power at TT (150.9 mW, of which 73.0 mW is the register files'
-estimate). VDD is the worse rail:
+The sign-off command measured release 1.0's block fed at all its M9
+straps, at the workload's power at TT (150.9 mW, of which 73.0 mW is the
+register files' estimate). VDD is the worse rail:
 
 ======================  ======================  =====================
 Share                   Drop                    Source
 ======================  ======================  =====================
 whole chip, limit       3% (21 mV at 0.70 V)    specification
-block, measured         1.60% (11.2 mV)         *Final sign-off*
+block, measured         1.60% (11.2 mV)         *Final sign-off*, 1.0
 chip above the M9 pins  1.40% (9.8 mV)          what is left
 ======================  ======================  =====================
 
 The chip's grid must therefore hold the drop from its bumps to the block's
 M9 straps to 1.40% at the same load. On VSS the block drops 1.40% (9.8 mV),
-which leaves the chip 1.60%.
+which leaves the chip 1.60%. Release 1.1 has the same grid and draws less
+(57.1 mW of standard cells at full load at TT, against 80.2 mW in release
+1.0, both from *Hand-off reports*). Its measured drop is in its final
+sign-off record, and until then the chip can plan with the figures above.
 
 Clocks
 ------
@@ -173,9 +180,14 @@ derates:
 ==========  ==============  ==============  ==============
 Clock       SS (ps)         TT (ps)         FF (ps)
 ==========  ==============  ==============  ==============
-clk         314 to 393      232 to 287      183 to 228
-ring_clk    121 to 130      89 to 97        71 to 78
+clk         277 to 426      202 to 312      158 to 246
+ring_clk    106 to 116      78 to 85        62 to 69
 ==========  ==============  ==============  ==============
+
+The early end of ``clk`` is a register file's clock pin. The register files
+are clocked from higher in their gated tree, ahead of the flops that write
+them, so that their 50 ps hold time needs no hold buffers. The earliest flop
+follows them by about 86 ps at SS (*Hand-off reports*).
 
 Port budgets
 ------------
@@ -184,9 +196,11 @@ A port's budget is the time that the chip may spend outside the block, as an
 input or output delay in the constraints. It counts from the mean clock
 arrival at the block's registers, so the block's own insertion delay is not
 part of it. Every register behind a port lies within 30 ps of that mean at
-every corner (17.5 ps at SS and 18.6 ps at FF in *Final sign-off*). The
-minimum delay is 0 on every port, so an input must hold its value until the
-mean clock arrival, and an output changes no earlier than that.
+every corner. Release 1.0's own check found 17.5 ps at SS and 18.6 ps at FF
+(*Final sign-off*), and release 1.1's figure is in its final sign-off
+record. The minimum delay is 0 on every port, so an input must hold its
+value until the mean clock arrival, and an output changes no earlier than
+that.
 
 ==========================================  ============  ======  ======
 Ports                                       Clock         func    shift
@@ -230,37 +244,41 @@ timed by the functional mode.
 Timing results
 --------------
 
-From *Final sign-off*, with the sign-off command's own extraction:
+From *Hand-off reports*, with the flow's extraction, the worst slack of
+release 1.1 over every clock and interface:
 
 =======================  =========  =========  =========
 Check                    SS         TT         FF
 =======================  =========  =========  =========
-setup, func              +44.0 ps   +231.2 ps  +302.5 ps
-hold, func               +16.3 ps   +9.8 ps    +4.9 ps
-setup, shift             +792.2 ps  +855.2 ps  +889.0 ps
+setup, func              +21.6 ps   +218.7 ps  +290.3 ps
+hold, func               +12.8 ps   +6.0 ps    +6.1 ps
+setup, shift             +619.4 ps  +737.1 ps  +804.8 ps
 =======================  =========  =========  =========
 
-Its closest setup path is the encoder's prediction in pipe 1 at SS, and its
-closest hold path the read-return input ``rret_in_data[53]`` into the first
-stage at FF. Shift-mode hold equals the functional figures.
+The closest setup path is the encoder's prediction in pipe 0 at SS, and the
+closest hold path the read-return input ``rret_in_data[50]`` into the first
+stage at TT (+6.1 ps at FF). Shift-mode hold equals the functional figures,
+and the closest shift setup is the 1.0 ns bound from ``ring_clk`` into the
+core's job configuration. Every interface has at least 70.7 ps of setup
+slack at SS (``span_in``), and at least 7.0 ps of hold (``cin_in`` at FF)
+except ``rret_in``.
 
-*Hand-off reports* times the same layout with the flow's extraction, by
-clock and by interface. Its closest setup path is the same encoder path at
-SS (+39.5 ps), and its closest hold path is the read-return input
-``rret_in_data[232]`` at FF (+4.3 ps). Every interface has at least 87.6 ps
-of setup slack at SS, and at least 7.4 ps of hold at FF except ``rret_in``.
+The sign-off command's own figures for release 1.1 are in its final sign-off
+record. For release 1.0 it found +44.0 ps of setup at SS and +4.9 ps of hold
+at FF (*Final sign-off*), against +39.5 and +4.3 ps in that release's
+hand-off reports.
 
-At the output ports the two records differ by more than their extraction.
-*Final sign-off* gives every ``clk`` output 58 to 65 ps more setup slack at
-SS and 44 to 50 ps more hold slack than *Hand-off reports*, and ``ring_out``
-17 ps more of each. An output's budget counts from the clock arrival at a
-reference register inside the block, which stands in for the receiver's
-clock. *Hand-off reports* takes that clock as a capture clock, early for
-setup and late for hold with the 5% derates. The sign-off command's timer
-takes it on the same side as the data, late for setup and early for hold.
-The chip times the views against its own receivers' clocks, derated as a
-capture clock, so it should plan the outputs with the figures of *Hand-off
-reports*. The ``clk`` inputs agree within 4 ps in both records.
+At the output ports the two timers differ by more than their extraction. On
+release 1.0's layout *Final sign-off* gave every ``clk`` output 58 to 65 ps
+more setup slack at SS and 44 to 50 ps more hold slack than the hand-off
+reports, and ``ring_out`` 17 ps more of each. An output's budget counts from
+the clock arrival at a reference register inside the block, which stands in
+for the receiver's clock. *Hand-off reports* takes that clock as a capture
+clock, early for setup and late for hold with the 5% derates. The sign-off
+command's timer takes it on the same side as the data, late for setup and
+early for hold. The chip times the views against its own receivers' clocks,
+derated as a capture clock, so it should plan the outputs with the figures
+of *Hand-off reports*. The ``clk`` inputs agreed within 4 ps in both records.
 
 Read-return bus
 ---------------
@@ -276,20 +294,20 @@ mixer must not use it before then.
 Both ends are clocked by ``clk`` at the ports. The fabric launches
 ``rret_in`` on a ``clk`` edge with a 500 ps budget, and the mixer captures
 ``rret_out`` on the next ``clk`` edge with the same budget. Both stages are
-plain flops on the ungated clock. The input side keeps +171.9 ps of setup at
-SS (*Hand-off reports*), but its hold is the closest of the block: +4.9 ps
-at FF (*Final sign-off*, ``rret_in_data[53]``) and +4.3 ps in *Hand-off
-reports*. The fabric must therefore hold ``rret_in`` until the mean clock
-arrival, as the budget's minimum delay of 0 says. The output side leaves
-141.0 ps of its budget unused at SS (*Hand-off reports*). *Final sign-off*
-gives 205.7 ps on the same path, of which 53.2 ps come from its timer's
-reading of the reference clock (see Timing results) and 11.5 ps from its own
-extraction and reference register, so the chip should count on 141.0 ps.
-In the slow view, for example, ``rret_in_data[232]`` may arrive up to
-207.6 ps after the rising edge at the ``clk`` pin, since its setup is
-negative, and must hold for 288.3 ps after it. ``rret_out_data[0]`` changes
-519.9 to 539.3 ps after that edge at a light load (*Hand-off reports*, zero
-input slew).
+plain flops on the ungated clock. The input side keeps +121.7 ps of setup at
+SS, but its hold is the closest of the block: +6.0 ps at TT and +6.1 ps at
+FF on ``rret_in_data[50]`` (*Hand-off reports*). The fabric must therefore
+hold ``rret_in`` until the mean clock arrival, as the budget's minimum delay
+of 0 says. The output side leaves 167.6 ps of its budget unused at SS
+(*Hand-off reports*), and the chip should count on that figure. On release
+1.0's layout the sign-off command gave the same outputs 64.7 ps more than
+the hand-off reports, of which 53.2 ps came from its timer's reading of the
+reference clock (see Timing results), and its figure for release 1.1 is in
+the final sign-off record. In the slow view, for example,
+``rret_in_data[50]`` may arrive up to 252.9 ps after the rising edge at the
+``clk`` pin, since its setup is negative, and must hold for 353.4 ps after
+it. ``rret_out_data[0]`` changes 533.5 to 553.9 ps after that edge at a
+light load (*Hand-off reports*, zero input slew).
 
 Resets
 ------
@@ -321,10 +339,11 @@ After ``rst_n`` rises, the core's ports can open again from the fifth ``clk``
 edge. A beat offered earlier simply waits with its valid high. The core
 ignores the start request until it has seen it low, so a start written before
 the reset never starts a job. Software starts the next job once STATUS bit 2
-reads 0 and ERROR is cleared, since a start with an error bit set is
-ignored. After ``ring_rst_n`` rises, a read or write addressed to this node
-is still dropped on the first four ``ring_clk`` edges while the
-synchronizer and its pipeline let go, and is served from the fifth. The core is not affected. :doc:`interface` gives the details of both.
+reads 0 and ERROR is cleared, since a start with an error bit set is ignored.
+After ``ring_rst_n`` rises, a read or write addressed to this node is still
+dropped on the first four ``ring_clk`` edges while the synchronizer and its
+pipeline let go, and is served from the fifth. The core is not affected.
+:doc:`interface` gives the details of both.
 
 Scan
 ----
@@ -336,8 +355,10 @@ gate is open and both clocks run at 100 MHz. Both resets are held inactive
 while the chains shift.
 
 Each scan flop drives the next from its inverting output, so a chain of odd
-length returns its pattern inverted. The lengths come from the shift check in
-*Final sign-off*, which passed all 17 chains:
+length returns its pattern inverted. The lengths come from the stitch of
+release 1.1's layout (*Hand-off reports*) and equal those of release 1.0,
+whose shift check passed all 17 chains (*Final sign-off*). Release 1.1's
+shift check is in its final sign-off record.
 
 =======================================  =======  =============
 Chains                                   Length   Returns
@@ -356,15 +377,15 @@ Power and the register files
 
 *Hand-off reports* ran the power of the three activity runs of the testbench
 (full load, one pipe on a raster op with the other idle, and idle with the
-clocks running) on the final netlist at each corner:
+clocks running) on release 1.1's final netlist at each corner:
 
 ======  ====================  ====================  ===============  ==================
 Corner  Standard cells, full  Standard cells,       Standard cells,  Register files,
                               partial               idle             full (estimate)
 ======  ====================  ====================  ===============  ==================
-SS      67.3 mW               35.7 mW (53.0%)       3.8 mW (5.7%)    55.3 mW
-TT      80.2 mW               41.3 mW (51.5%)       2.1 mW (2.6%)    55.3 mW
-FF      105.8 mW              54.3 mW (51.3%)       2.5 mW (2.4%)    55.3 mW
+SS      48.4 mW               25.4 mW (52.6%)       3.0 mW (6.2%)    55.3 mW
+TT      57.1 mW               29.1 mW (51.0%)       1.7 mW (3.0%)    55.3 mW
+FF      74.7 mW               37.9 mW (50.7%)       2.1 mW (2.8%)    55.3 mW
 ======  ====================  ====================  ===============  ==================
 
 The ten register files are the platform's stand-in macros. They have one
@@ -374,8 +395,12 @@ load in the drop analysis and for the timing of their pins, which carries a
 10% derate. Their 55.3 mW at full load is three times
 the 18.4 mW that the plan allowed them (2.0 mW for each 128x64 and 1.2 mW for
 each 64x64). The sign-off command's own run of the workload gave them
-73.0 mW at TT (*Final sign-off*). The chip's power budget should take the
+73.0 mW at TT in release 1.0 (*Final sign-off*), and its figure for release
+1.1 is in the final sign-off record. The chip's power budget should take the
 higher figure until real macros are characterized.
+
+Release 1.1 draws 28.8% less standard-cell power at full load than release
+1.0 (80.2 mW at TT), mostly in the clock class (9.5 mW against 29.5 mW).
 
 Open items
 ----------
@@ -383,21 +408,24 @@ Open items
 ==========================================  ==========================================  ======================
 Item                                        Figure                                      Source
 ==========================================  ==========================================  ======================
-Partial-load share of standard-cell power   51.5% at TT in the own check (51.3% to      *Final sign-off*,
-                                            53.0% over the corners), limit 45%.         *Hand-off reports*
-                                            Three attempts at the cause missed: 51.7%
-                                            as built, 51.4% with blend-only gating
-                                            (not carried), 51.5% with the
-                                            pass-through ungated (carried)
-Read-return input timing                    hold +4.9 ps at FF, the closest of the      *Final sign-off*,
-                                            block; setup +171.9 ps at SS in the         *Hand-off reports*
-                                            hand-off reports
-Hold in the chip's flat timing              +4.9 ps at FF in the block; flat timing     *Final sign-off*
+Partial-load share of standard-cell power   51.0% at TT (50.7% to 52.6% over the        *Hand-off reports*,
+                                            corners), limit 45%. Release 1.0 gave       *Final sign-off*
+                                            51.5% in its own check. Three attempts at
+                                            the cause missed: 51.7% as built, 51.4%
+                                            with blend-only gating (not carried),
+                                            51.5% with the pass-through ungated
+                                            (carried)
+Read-return input timing                    hold +6.0 ps at TT and +6.1 ps at FF, the   *Hand-off reports*
+                                            closest of the block; setup +121.7 ps at
+                                            SS
+Hold in the chip's flat timing              +6.0 ps at TT in the block; flat timing     *Hand-off reports*
                                             with the chip has not been run
 Register-file power                         55.3 mW from a typical-only view, planned   *Hand-off reports*,
-                                            18.4 mW, 73.0 mW in sign-off's own run      *Final sign-off*
-Static drop at the register files' power    1.60% at sign-off's estimate, not measured  *Final sign-off*
-                                            with characterized macros
+                                            18.4 mW, 73.0 mW in sign-off's own run of   *Final sign-off*
+                                            release 1.0
+Static drop at the register files' power    1.60% at sign-off's estimate on release     *Final sign-off*
+                                            1.0, not measured with characterized
+                                            macros
 Extraction corners                          one set of rules, so one SPEF for every     *Hand-off reports*
                                             corner
 Register-file layout                        all ten instances empty cells in the GDS    *Hand-off reports*
