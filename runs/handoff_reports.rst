@@ -159,9 +159,9 @@ scan_out       none    none    none    none    none    none
 =============  ======  ======  ======  ======  ======  ======
 
 In shift mode every port group but the resets (a 1.0 ns bound, 853.1 ps at
-SS) has 7.23 ns or more of setup slack, and the
-worst setup paths are the crossing bounds of 1.0 ns between the clocks
-(``clk`` 619.4 ps and ``ring_clk`` 889.1 ps at SS). The ``clk`` one runs from
+SS) has 7.23 ns or more of setup slack, and the worst setup paths are the
+crossing bounds of 1.0 ns between the clocks (``clk`` 619.4 ps and
+``ring_clk`` 889.1 ps at SS). The ``clk`` one runs from
 ``u_ring_regs.job_op[0]`` to ``u_job.cfg_op[0]`` through two ``HB1xp67``
 that the repair placed as rebuffers (82 and 92 ps), which is why it fell from
 790.9 ps. Hold is the same as in the functional mode for every group except
@@ -207,8 +207,8 @@ read-return input at every corner::
 Most port buffers are now LVT hold buffers. Release 1.1 takes
 ``HB1xp67`` to ``HB4xp67`` off the dont-use list for hold repair, and the
 repair also uses them as port buffers and rebuffers. In the routed DEF 423
-input buffers, 469 output buffers and 802 rebuffers are ``HB1xp67`` or
-``HB2xp67``, none in release 1.0. Each costs 50 to 110 ps at SS in a data
+of the 688 input buffers, 469 of the 470 output buffers and 802 of the 4,103
+rebuffers are ``HB1xp67`` or ``HB2xp67``, and release 1.0 had none. Each costs 50 to 110 ps at SS in a data
 path, so the input groups lost setup against release 1.0 (``rret_in`` 171.9
 to 121.7 ps, ``cin_in`` 186.4 to 130.8 ps, ``cout_in`` 224.8 to 146.9 ps)::
 
