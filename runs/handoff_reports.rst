@@ -359,11 +359,10 @@ register is ``u_pipe[1].u_slice.u_dec.u_line.recent[2][101]``, taken at
 ``rret_out_data[12]``. Both timers keep their own rules, so sign-off should
 again give more slack at the outputs than these reports.
 
-.. note::
-
-   The sign-off command's figure for the read-return outputs on release
-   1.1's layout was not known when these reports were made. It is compared
-   with the 167.6 ps above in the final sign-off record of release 1.1.
+The sign-off command gave the read-return outputs 222.3 ps on the same
+layout (``output_setup/func/SS`` at ``rret_out_data[238]``, run record
+*Final sign-off of release 1.1*), 54.7 ps more than these reports, against
+64.7 ps on release 1.0's layout.
 
 Scan chains
 -----------
@@ -381,9 +380,8 @@ Chains                                   Length   Returns
 16 (``ring_clk``)                        135      inverted
 =======================================  =======  =============
 
-The scan shift check runs among the project's own checks after the sign-off
-command, so its result on release 1.1 is in the final sign-off record. In
-release 1.0 it passed all 17 chains::
+The scan shift check of release 1.1's final sign-off run passed all 17
+chains, as in release 1.0::
 
     SCAN chain 0 length 1801 PASS 130 bits inverted
     SCAN chain 1 length 1802 PASS 129 bits
@@ -431,14 +429,14 @@ and token-queue savings* (57.116 and 29.106 mW, with every port buffer
 kept), so the clean checkout rebuilt that layout. The partial-load share
 misses the specification's 45% at every corner, for the reason given in
 :doc:`partial_load`, and the idle share meets its 15% at every corner. The
-own check of the sign-off run gives its own figure for release 1.1, in the
-final sign-off record.
+own check of release 1.1's final sign-off run gives the same figures at TT
+(idle 3.0%, partial 51.0%).
 
 The register files' 55.3 mW at full load is three times the 18.4 mW that the
 grid was planned for (2.0 mW for each 128x64 and 1.2 mW for each 64x64). In
 release 1.0 the sign-off command recorded 73.0 mW for them at TT from its own
-simulation of the workload. Its figure for release 1.1 is in the final
-sign-off record and was not repeated here.
+simulation of the workload, and 73.0 mW again on release 1.1 (its
+``macro_power_mw``), so its total of 128.3 mW holds the same estimate.
 
 Bad inputs
 ----------

@@ -9,7 +9,10 @@ the hold figures before it are for information. The sign-off rows are the
 sign-off command's figures on the routed layout, with extracted parasitics:
 setup at SS, hold at the worst corner (FF), and the cell area without the
 register files. A final row is the flow's own report on the routed layout,
-with its extracted parasitics, setup at SS and hold at FF.
+with its extracted parasitics, setup at SS and hold at FF. From the release
+1.1 rows on, the overflow is the global router's last count of gcell edges
+over capacity (GRT-9038, in tracks); the detailed router cleared them in
+every run. Release 1.0's layout ended global routing with one such track.
 
 =========================  ==========  ========  ========  =========  ========  ===  =============
 Run                        Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
@@ -23,6 +26,9 @@ First full sign-off        sign-off    28.3      0         11.5       0         
 Recorded sign-off          sign-off    13.8      0         7.7        0         0    20,924
 Scan chains in tree order  final       5.5       0         8.2        0         0    20,784
 Final sign-off             sign-off    44.0      0         4.9        0         0    20,664
+Clock and hold power       final       38.2      0         7.7        1         0    17,726
+Raster-op and token queue  final       21.6      0         5.6        5         0    17,669
+Release 1.1 sign-off       sign-off    27.2      0         5.1        5         0    17,669
 =========================  ==========  ========  ========  =========  ========  ===  =============
 
 The CI run (``.ci/run``) took 9 min 56 s from an empty build folder with 4
@@ -53,6 +59,9 @@ Records:
 - :doc:`partial_attempt_passthrough`: the pass-through clocked without its slice gates, 51.7% to 51.5%.
 - :doc:`partial_attempt_blend`: blend-only state held in raster-op mode, 51.7% to 51.4% with a larger clock tree; not carried into the design.
 - :doc:`signoff_final`: the final sign-off run in one piece, its own checks and the release run, on the design as released.
+- :doc:`clock_power`: causes of the clock tree's power in release 1.0 and attempts A to H at them, 80.2 to 57.7 mW at full load.
+- :doc:`rtl_power`: the four RTL savings of release 1.1 and the kept port buffers, share 51.49% to 50.96%.
+- :doc:`signoff_1_1`: the final sign-off run of release 1.1 in one piece, its own checks and the release run.
 - :doc:`drc_windows`: which windows each DRC draw of the sign-off judged on 1.0, how the draws are made, and the seeds that reach every window.
 
 .. image:: routed.png

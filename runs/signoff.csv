@@ -6,16 +6,16 @@ blit_engine,bench_load_start_ns,146
 blit_engine,bench_partial_end_ns,12456
 blit_engine,bench_partial_start_ns,143
 blit_engine,bench_px_per_kcycle,5983
-blit_engine,cell_area_um2,20663.5
+blit_engine,cell_area_um2,17669
 blit_engine,core_area_um2,38492
 blit_engine,die_area_um2,40213.2
 blit_engine,excepted_endpoints,180
 blit_engine,exceptions,8
-blit_engine,hold_slack_ns,0.004931
+blit_engine,hold_slack_ns,0.005066
 blit_engine,max_delays_ns,1
 blit_engine,period_ns,1
-blit_engine,power_mw,150.944
-blit_engine,setup_slack_ns,0.043999
-blit_engine,synth_cells,88295
-blit_engine,timed_endpoints,127755
-blit_engine,wire_length_um,721634
+blit_engine,power_mw,128.268
+blit_engine,setup_slack_ns,0.027159
+blit_engine,synth_cells,84067
+blit_engine,timed_endpoints,119257
+blit_engine,wire_length_um,733715
