@@ -196,3 +196,26 @@ at SS is +44.0 ps, since the read-return enables that the repair traded
 against are gone with the slice gates. Hold at FF is +4.9 ps, on a
 read-return input. The register file and port classes draw 2.29 of the
 2.84 mW, so the register files' late clock stays the next place to look.
+
+On release 1.1
+--------------
+
+Release 1.1 clocks the register files ahead of the flops that write them
+and lets hold repair use the LVT hold buffers HB1xp67 to HB4xp67 (run
+record :doc:`clock_power`). ``make hold-buffers THREADS=2
+HOLD_ACTIVITY=<checks>/power/workload.pins.saif`` on the build of release
+1.1's final sign-off run (commit 12f0696), with the workload activity of its
+own power check::
+
+    class          count  area (um2)  power (uW)
+    shift           2340      141.05       87.10
+    regfile            0        0.00
+    port             864       62.56      259.58
+    functional      1491       89.87      206.97
+    enable             0        0.00
+    other             66        4.55        4.48
+    total           4761      298.03      558.13
+
+Against release 1.0 the hold buffers fell from 11,649 to 4,761, their area
+from 937.4 to 298.0 um2 and their power at TT from 2.84 to 0.56 mW. The
+register-file class is gone, and the port class fell from 2,883 to 864.
