@@ -281,8 +281,9 @@ balance removes. The scan chains are therefore stitched again along the tree
 Hold repair may use the LVT hold buffers HB1xp67 to HB4xp67, which the
 platform bars with every other narrow cell. Each gives two to four times the
 delay of a BUFx2 on a smaller input pin, so a path takes one or two cells
-instead of a chain of buffers (5,481 hold buffers drawing 0.65 mW at full
-load, against 11,649 and 2.84 mW with buffers alone).
+instead of a chain of buffers (4,761 hold buffers drawing 0.56 mW at full
+load on release 1.1, against 11,649 and 2.84 mW with buffers alone on
+release 1.0).
 
 Results
 ~~~~~~~
