@@ -236,11 +236,14 @@ branch coverage            99.9% (712 of 713 branches)
 mutants                    30 of 30 caught, 20 of 20 in control
 =========================  ==================================
 
-The final sign-off run at f620011 (run record *Final sign-off*) gave the
-same figures on the design as released: 12 of 12 bench runs and the
-gate-level runs (24 of 24 items) passed, 5,983 px per 1,000 cycles, 99.93% of
-lines and 99.86% of branches, and 30 of 30 mutants caught with 20 of 20 in
-control.
+The final sign-off runs of both releases gave the same figures on the
+design as released, at f620011 for release 1.0 (run record *Final
+sign-off*) and at 12f0696 for release 1.1 (run record *Final sign-off of
+release 1.1*): 12 of 12 bench runs and the gate-level runs (24 of 24 items)
+passed, 5,983 px per 1,000 cycles, 99.93% of lines (1,437 of 1,438) and
+99.86% of branches (714 of 715), and 30 of 30 mutants caught with 20 of 20 in
+control. In release 1.1 the four-state check passed on the RTL and on the
+final netlist, with 0 of 523 samples unknown.
 
 Mutants 7 (``ob_wen`` of pipe 1's output buffer stuck at 1) and 23 (the
 write clock of pipe 1's encoder line-store macro ``u_enc_line_hi`` inverted)
