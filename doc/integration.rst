@@ -9,14 +9,15 @@ read-return bus from its north edge to its south edge. These notes give what
 the chip needs to place, connect and time the macro. The ports themselves
 and their protocols are specified in :doc:`interface`.
 
-These notes describe release 1.1 (commit 12f0696). The block is not signed
-off. Its open items are listed at the end, each with its figure. The figures
-of release 1.1 come from *Hand-off reports*, the views and reports of the
-layout that release 1.1's ``make signoff`` built from a clean checkout. The
-sign-off command's own figures for release 1.1 are given in its final
-sign-off record. Where these notes need one of them, they give release 1.0's
-figure from *Final sign-off* (commit f620011) and say so. Each table names
-its source.
+These notes describe release 1.1 (commit 12f0696). The sign-off command
+passed it in every check, but the block is not signed off, because the
+partial-load share misses its target. The open items are listed at the end,
+each with its figure. The figures of the layout come from *Hand-off reports*,
+the views and reports of the layout that release 1.1's ``make signoff`` built
+from a clean checkout. The figures of the sign-off command and of the
+project's own checks on that build come from *Final sign-off of release 1.1*.
+Some of release 1.0's figures from *Final sign-off* (commit f620011) are
+given beside them for comparison. Each table names its source.
 
 Views
 -----
@@ -132,24 +133,25 @@ We take the specification's 3% of static drop on each rail as the budget
 from the chip's bumps to the block's cells. The drops of the levels add, so
 the block's own drop is part of that 3% and the chip's grid gets what is
 left.
-The sign-off command measured release 1.0's block fed at all its M9
-straps, at the workload's power at TT (150.9 mW, of which 73.0 mW is the
-register files' estimate). VDD is the worse rail:
+The sign-off command measured release 1.1's block fed at all its M9
+straps, at the workload's power at TT (128.3 mW, of which 73.0 mW is the
+register files' estimate). VSS is the worse rail:
 
-======================  ======================  =====================
+======================  ======================  ================================
 Share                   Drop                    Source
-======================  ======================  =====================
+======================  ======================  ================================
 whole chip, limit       3% (21 mV at 0.70 V)    specification
-block, measured         1.60% (11.2 mV)         *Final sign-off*, 1.0
-chip above the M9 pins  1.40% (9.8 mV)          what is left
-======================  ======================  =====================
+block, measured         2.58% (18.1 mV)         *Final sign-off of release 1.1*
+chip above the M9 pins  0.42% (2.9 mV)          what is left
+======================  ======================  ================================
 
 The chip's grid must therefore hold the drop from its bumps to the block's
-M9 straps to 1.40% at the same load. On VSS the block drops 1.40% (9.8 mV),
-which leaves the chip 1.60%. Release 1.1 has the same grid and draws less
-(57.1 mW of standard cells at full load at TT, against 80.2 mW in release
-1.0, both from *Hand-off reports*). Its measured drop is in its final
-sign-off record, and until then the chip can plan with the figures above.
+M9 straps to 0.42% at the same load. On VDD the block drops 2.52% (17.7 mV),
+which leaves the chip 0.48%. The worst drop is at input port buffers in the
+top row of the core, at (61.3, 180.1) um, where the kept port buffers now
+stand beside their pins. Release 1.0 had the same grid and drew more
+(150.9 mW), yet dropped only 1.60% on VDD and 1.40% on VSS (*Final
+sign-off*).
 
 Clocks
 ------
@@ -184,6 +186,9 @@ clk         277 to 426      202 to 312      158 to 246
 ring_clk    106 to 116      78 to 85        62 to 69
 ==========  ==============  ==============  ==============
 
+The sign-off command found a clock slew of at most 30.8 ps at TT (*Final
+sign-off of release 1.1*).
+
 The early end of ``clk`` is a register file's clock pin. The register files
 are clocked from higher in their gated tree, ahead of the flops that write
 them, so that their 50 ps hold time needs no hold buffers. The earliest flop
@@ -196,11 +201,12 @@ A port's budget is the time that the chip may spend outside the block, as an
 input or output delay in the constraints. It counts from the mean clock
 arrival at the block's registers, so the block's own insertion delay is not
 part of it. Every register behind a port lies within 30 ps of that mean at
-every corner. Release 1.0's own check found 17.5 ps at SS and 18.6 ps at FF
-(*Final sign-off*), and release 1.1's figure is in its final sign-off
-record. The minimum delay is 0 on every port, so an input must hold its
-value until the mean clock arrival, and an output changes no earlier than
-that.
+every corner. Release 1.1's own check found 22.0 ps at SS and 16.0 ps at FF,
+and the sign-off command's port skew on ``clk`` is 21.8, 17.7 and 16.0 ps at
+SS, TT and FF (*Final sign-off of release 1.1*). Release 1.0's own check
+found 17.5 ps at SS and 18.6 ps at FF (*Final sign-off*). The minimum delay
+is 0 on every port, so an input must hold its value until the mean clock
+arrival, and an output changes no earlier than that.
 
 ==========================================  ============  ======  ======
 Ports                                       Clock         func    shift
@@ -263,22 +269,37 @@ core's job configuration. Every interface has at least 70.7 ps of setup
 slack at SS (``span_in``), and at least 7.0 ps of hold (``cin_in`` at FF)
 except ``rret_in``.
 
-The sign-off command's own figures for release 1.1 are in its final sign-off
-record. For release 1.0 it found +44.0 ps of setup at SS and +4.9 ps of hold
-at FF (*Final sign-off*), against +39.5 and +4.3 ps in that release's
-hand-off reports.
+The sign-off command, with its own extraction, found the following for
+release 1.1 (*Final sign-off of release 1.1*):
+
+=======================  =========  =========  =========
+Check                    SS         TT         FF
+=======================  =========  =========  =========
+setup, func              +27.2 ps   +214.4 ps  +292.6 ps
+hold, func               +8.4 ps    +7.8 ps    +5.1 ps
+setup, shift             +632.0 ps  +745.6 ps  +810.8 ps
+=======================  =========  =========  =========
+
+Its closest setup path is the same encoder prediction in pipe 0. Its closest
+hold paths are the read-return input ``rret_in_side[14]`` at FF and the
+compressed input ``cin_tdata[91]`` at TT, and shift-mode hold again equals
+the functional figures. For release 1.0 it found +44.0 ps of setup at SS and
++4.9 ps of hold at FF (*Final sign-off*), against +39.5 and +4.3 ps in that
+release's hand-off reports.
 
 At the output ports the two timers differ by more than their extraction. On
 release 1.0's layout *Final sign-off* gave every ``clk`` output 58 to 65 ps
 more setup slack at SS and 44 to 50 ps more hold slack than the hand-off
-reports, and ``ring_out`` 17 ps more of each. An output's budget counts from
-the clock arrival at a reference register inside the block, which stands in
-for the receiver's clock. *Hand-off reports* takes that clock as a capture
-clock, early for setup and late for hold with the 5% derates. The sign-off
-command's timer takes it on the same side as the data, late for setup and
-early for hold. The chip times the views against its own receivers' clocks,
-derated as a capture clock, so it should plan the outputs with the figures
-of *Hand-off reports*. The ``clk`` inputs agreed within 4 ps in both records.
+reports, and ``ring_out`` 17 ps more of each. On release 1.1's layout the
+read-return outputs got 54.7 ps more setup slack at SS (*Final sign-off of
+release 1.1*). An output's budget counts from the clock arrival at a
+reference register inside the block, which stands in for the receiver's
+clock. *Hand-off reports* takes that clock as a capture clock, early for
+setup and late for hold with the 5% derates. The sign-off command's timer
+takes it on the same side as the data, late for setup and early for hold.
+The chip times the views against its own receivers' clocks, derated as a
+capture clock, so it should plan the outputs with the figures of *Hand-off
+reports*. The ``clk`` inputs agreed within 4 ps in both records.
 
 Read-return bus
 ---------------
@@ -296,14 +317,20 @@ Both ends are clocked by ``clk`` at the ports. The fabric launches
 ``rret_out`` on the next ``clk`` edge with the same budget. Both stages are
 plain flops on the ungated clock. The input side keeps +121.7 ps of setup at
 SS, but its hold is the closest of the block: +6.0 ps at TT and +6.1 ps at
-FF on ``rret_in_data[50]`` (*Hand-off reports*). The fabric must therefore
-hold ``rret_in`` until the mean clock arrival, as the budget's minimum delay
-of 0 says. The output side leaves 167.6 ps of its budget unused at SS
-(*Hand-off reports*), and the chip should count on that figure. On release
-1.0's layout the sign-off command gave the same outputs 64.7 ps more than
-the hand-off reports, of which 53.2 ps came from its timer's reading of the
-reference clock (see Timing results), and its figure for release 1.1 is in
-the final sign-off record. In the slow view, for example,
+FF on ``rret_in_data[50]`` (*Hand-off reports*), and +5.1 ps at FF on
+``rret_in_side[14]`` in sign-off (*Final sign-off of release 1.1*). The
+fabric must therefore hold ``rret_in`` until the mean clock arrival, as the
+budget's minimum delay of 0 says. Several of the input port buffers are hold
+buffers chosen by the hold repair, and these inputs carry the block's worst
+data slew, 277 ps at SS into ``u_passthrough.stage1[12]`` against a limit of
+320 ps (*Final sign-off of release 1.1*).
+
+The output side leaves 167.6 ps of its budget unused at SS (*Hand-off
+reports*), and the chip should count on that figure. The sign-off command
+gave the same outputs 222.3 ps at SS (*Final sign-off of release 1.1*),
+54.7 ps more, because its timer reads the reference clock differently (see
+Timing results). On release 1.0's layout the gap was 64.7 ps, of which 53.2 ps came
+from that reading (*Hand-off reports*). In the slow view, for example,
 ``rret_in_data[50]`` may arrive up to 252.9 ps after the rising edge at the
 ``clk`` pin, since its setup is negative, and must hold for 353.4 ps after
 it. ``rret_out_data[0]`` changes 533.5 to 553.9 ps after that edge at a
@@ -343,7 +370,9 @@ reads 0 and ERROR is cleared, since a start with an error bit set is ignored.
 After ``ring_rst_n`` rises, a read or write addressed to this node is still
 dropped on the first four ``ring_clk`` edges while the synchronizer and its
 pipeline let go, and is served from the fifth. The core is not affected.
-:doc:`interface` gives the details of both.
+:doc:`interface` gives the details of both. In release 1.1's four-state
+check no control output was unknown after reset, in 0 of 523 samples on the
+RTL and 0 of 523 on the final netlist (*Final sign-off of release 1.1*).
 
 Scan
 ----
@@ -356,9 +385,9 @@ while the chains shift.
 
 Each scan flop drives the next from its inverting output, so a chain of odd
 length returns its pattern inverted. The lengths come from the stitch of
-release 1.1's layout (*Hand-off reports*) and equal those of release 1.0,
-whose shift check passed all 17 chains (*Final sign-off*). Release 1.1's
-shift check is in its final sign-off record.
+release 1.1's layout (*Hand-off reports*) and equal those of release 1.0.
+Release 1.1's shift check passed all 17 chains (*Final sign-off of release
+1.1*), as release 1.0's did (*Final sign-off*).
 
 =======================================  =======  =============
 Chains                                   Length   Returns
@@ -395,38 +424,51 @@ load in the drop analysis and for the timing of their pins, which carries a
 10% derate. Their 55.3 mW at full load is three times
 the 18.4 mW that the plan allowed them (2.0 mW for each 128x64 and 1.2 mW for
 each 64x64). The sign-off command's own run of the workload gave them
-73.0 mW at TT in release 1.0 (*Final sign-off*), and its figure for release
-1.1 is in the final sign-off record. The chip's power budget should take the
-higher figure until real macros are characterized.
+73.0 mW at TT in release 1.1, out of 128.3 mW for the block (*Final sign-off
+of release 1.1*), as it did in release 1.0 (*Final sign-off*). The chip's
+power budget should take the higher figure until real macros are
+characterized.
 
 Release 1.1 draws 28.8% less standard-cell power at full load than release
-1.0 (80.2 mW at TT), mostly in the clock class (9.5 mW against 29.5 mW).
+1.0 (80.2 mW at TT), mostly in the clock class (9.5 mW against 29.5 mW). The
+sign-off command's workload runs show the same, with 128.3 mW against
+150.9 mW for the block and 9.2 mW against 28.8 mW for the clock (*Final
+sign-off of release 1.1*, *Final sign-off*).
 
 Open items
 ----------
 
-==========================================  ==========================================  ======================
+==========================================  ==========================================  ====================================
 Item                                        Figure                                      Source
-==========================================  ==========================================  ======================
-Partial-load share of standard-cell power   51.0% at TT (50.7% to 52.6% over the        *Hand-off reports*,
-                                            corners), limit 45%. Release 1.0 gave       *Final sign-off*
-                                            51.5% in its own check. Three attempts at
-                                            the cause missed: 51.7% as built, 51.4%
-                                            with blend-only gating (not carried),
-                                            51.5% with the pass-through ungated
+==========================================  ==========================================  ====================================
+Partial-load share of standard-cell power   51.0% at TT in the own check (50.7% to      *Final sign-off of release 1.1*,
+                                            52.6% over the corners), limit 45%.         *Hand-off reports*, *Final
+                                            Release 1.0 gave 51.5% in its own check.    sign-off*, *Partial load:
+                                            The design before any attempt gave 51.7%.   blend-only state held in
+                                            The attempts as made, each with its best    raster-op mode*, *Partial load:
+                                            figure, were blend-only gating 51.4% (not   pass-through without gating*,
+                                            carried), the pass-through stages without   *Power by unit*, *Raster-op,
+                                            slice gates 51.5% (carried in release       idle-pipe and token-queue
+                                            1.0), a trial of four changes in a copy of  savings*
+                                            the RTL 51.1% (timing unchecked, not
+                                            carried as such), and release 1.1's clock
+                                            tree, hold repair and RTL savings 50.3%,
+                                            then 51.0% once every port buffer was kept
                                             (carried)
-Read-return input timing                    hold +6.0 ps at TT and +6.1 ps at FF, the   *Hand-off reports*
-                                            closest of the block; setup +121.7 ps at
-                                            SS
-Hold in the chip's flat timing              +6.0 ps at TT in the block; flat timing     *Hand-off reports*
-                                            with the chip has not been run
-Register-file power                         55.3 mW from a typical-only view, planned   *Hand-off reports*,
-                                            18.4 mW, 73.0 mW in sign-off's own run of   *Final sign-off*
-                                            release 1.0
-Static drop at the register files' power    1.60% at sign-off's estimate on release     *Final sign-off*
-                                            1.0, not measured with characterized
-                                            macros
+Read-return input timing                    hold +6.0 ps at TT and +6.1 ps at FF, the   *Hand-off reports*, *Final
+                                            closest of the block, and +5.1 ps at FF in  sign-off of release 1.1*
+                                            sign-off; setup +121.7 ps at SS; data slew
+                                            277 ps at SS, limit 320 ps
+Hold in the chip's flat timing              +6.0 ps at TT in the block, +5.1 ps at FF   *Hand-off reports*, *Final
+                                            in sign-off; flat timing with the chip has  sign-off of release 1.1*
+                                            not been run
+Register-file power                         55.3 mW from a typical-only view, planned   *Hand-off reports*, *Final
+                                            18.4 mW, 73.0 mW in sign-off's own run of   sign-off of release 1.1*
+                                            release 1.1
+Static drop at the register files' power    2.58% at sign-off's estimate on release     *Final sign-off of release 1.1*
+                                            1.1, limit 3%, not measured with
+                                            characterized macros
 Extraction corners                          one set of rules, so one SPEF for every     *Hand-off reports*
                                             corner
 Register-file layout                        all ten instances empty cells in the GDS    *Hand-off reports*
-==========================================  ==========================================  ======================
+==========================================  ==========================================  ====================================
