@@ -41,7 +41,10 @@ causes, and the number of gates a third:
   to that cell's drive, so it split every enable into gates of six flops. An
   ICGx1 with six flops misses the leaf slew that the builder aims at (32.6 ps
   at the slow corner), so the builder put a BUFx4 below nearly every gate.
-  Without the root cell (attempt A) 4,631 gates had exactly one BUFx4.
+  Without the root cell (attempt A) 4,631 gates had exactly one BUFx4 and
+  the 68 gates of three flops none, so none of the buffers below a gate was
+  there to balance latency. Balancing happens above the gates, where the
+  gated branches are matched against the free ones.
 - 4,765 gate clock pins (2.27 fF each) were sinks of the tree above them, so
   the pipe gate drove 359 buffers in each pipe to reach them.
 
