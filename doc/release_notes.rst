@@ -84,9 +84,10 @@ Estimates and limits
   slew (277 ps at SS against a limit of 320 ps).
 - The pins were placed again from the new placement, so most of them moved
   against release 1.0 (integration notes).
-- The DRC deck judges 84 of the die's 418 windows in a draw. The windows
-  that the further draws reached, and those that none reached, are in the
-  run record *DRC windows*.
+- The DRC deck judges 84 of the die's 418 windows in a draw. Eighteen
+  draws on the release layout judged 382 windows, all clean. The other 36,
+  on the die's edge and beside the register files, were never drawn (run
+  record *DRC windows of the sign-off draws*).
 - Flat timing with the chip has not been run. Hold at FF is +5.1 ps on the
   read-return inputs.
 

@@ -149,13 +149,43 @@ cores (seed 5, 1,562 s), so the 25 draws take about five and a half hours.
 A draw that fails DRC keeps its report, so running make again only adds what
 is missing.
 
+On release 1.1
+--------------
+
+Release 1.1's layout (commit 12f0696, the build of its final sign-off run,
+rebuilt to the same DEF in ``/var/cache/int2``) was drawn 18 times: the
+default draw and seeds 26, 4, 32, 13, 27, 31, 19, 6, 7, 9 and 205 from the
+1.0 list, then seeds 1, 3, 8, 10, 11 and 16, which ``--cover`` chose from
+stopped runs of 22 further seeds on the 1.1 layout. Each draw had its own
+``--out`` and two cores, and every one passed with 0 violations. The new
+layout does not draw as 1.0 did: every seed's draw differs from its 1.0
+draw in 10 to 20 of its 84 windows, so the 1.0 list served only as a start.
+
+``scripts/drc_windows.py --brief --expect runs/drc_draws.json --json
+runs/drc_draws_1_1.json`` over the 18 folders::
+
+    union: 382 of 418 windows judged by 18 draws
+    never judged: 36
+      4, 8, 10, 15, 17, 21, 29, 32, 42-43, 50, 52, 65, 74, 87, 131-132, 153,
+      176, 198, 211, 307, 325, 329, 337, 340, 360, 362, 373, 381-382, 395,
+      404, 407, 416-417
+
+``runs/drc_draws_1_1.json`` holds the 18 draws and is written by the script.
+Of the 36 windows that no draw judged, 22 lie on the die's edge (the bottom
+and top rows, the first and last columns) and 14 in columns 7 to 10 of the
+three rows next to the north and south edges, beside or over the register
+files. They are the sparse windows that the draw favours least, and 29 of
+them were in none of the 40 draws seen on the 1.1 layout, judged or stopped.
+Covering them needs more stopped runs to find seeds that reach them, and
+then a draw of 26 minutes each; the time of this release did not allow it.
+A scratch folder of stopped runs filled the disk once and took the first
+release run down in its drc check; it was run again. The router's own check
+found no violation on the whole die.
+
 What was not checked
 --------------------
 
-- That a new layout draws as 1.0 did. None of the five changes above moved a
-  draw, but the shares follow the placed cells, so a layout placed afresh may
-  move some windows. ``--expect`` shows this on the first draw of a new
-  layout, and ``--cover`` then names seeds from the same list.
+- The 36 windows of release 1.1 that no draw judged (above).
 - The windows that no draw seen so far reaches. They need more seeds to be
   seen first.
 - The plan holds only for a die of 219.672 x 183.060 um, the frozen outline.

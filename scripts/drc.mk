@@ -1,11 +1,11 @@
 # DRC on every window of the die
 # The drc check judges 84 of the die's 418 windows in one run, and the seed
-# fixes the draw. With the default draw these seeds reached 403 of the 418
-# windows on the 1.0 layout, in this order of gain (runs/drc_windows.rst).
+# fixes the draw for a layout. With the default draw these seeds reached 382
+# of the 418 windows on the release 1.1 layout (runs/drc_windows.rst).
 # Each draw takes two cores, so run `make -j 2 -k drc-windows` to keep to four.
 # DRC_DEFAULT=$(B)/signoff/blit_engine reuses the default draw of a whole run.
 
-DRC_SEEDS ?= 26 4 32 13 27 31 19 6 7 9 205 5 8 30 34 208 17 21 28 33 36 204 206 207
+DRC_SEEDS ?= 26 4 32 13 27 31 19 6 7 9 205 1 3 8 10 11 16
 DRC_DIR ?= $(B)/signoff/drc_windows
 DRC_DEFAULT ?= $(DRC_DIR)/default
 DRC_DRAWS := $(DRC_DEFAULT)/report.json $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/report.json)
@@ -13,8 +13,8 @@ DRC_DRAWS := $(DRC_DEFAULT)/report.json $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/s
 .PHONY: drc-windows
 
 drc-windows: $(DRC_DRAWS)
-	$(PYTHON) scripts/drc_windows.py --brief --complete --cover --expect runs/drc_draws.json \
-	    --candidates runs/drc_draws.json --json $(DRC_DIR)/windows.json \
+	$(PYTHON) scripts/drc_windows.py --brief --complete --cover --expect runs/drc_draws_1_1.json \
+	    --candidates runs/drc_draws_1_1.json --json $(DRC_DIR)/windows.json \
 	    default=$(DRC_DEFAULT) $(foreach seed,$(DRC_SEEDS),$(seed)=$(DRC_DIR)/seed$(seed))
 
 $(DRC_DIR)/default/report.json:

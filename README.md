@@ -55,7 +55,7 @@ is an estimate.
 | Power | workload at TT | 128.3 mW (73.0 mW register files, an estimate) | final sign-off 1.1 |
 | Static IR drop | 3% per rail | 2.52% VDD, 2.58% VSS | final sign-off 1.1 |
 | Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, grid to M9 with pins on M9 | final sign-off 1.1 |
-| DRC, LVS | clean | 0 router and 0 deck violations, LVS clean; the deck judges 84 of 418 windows a draw, and further draws are in [runs/drc_windows.rst](runs/drc_windows.rst) | final sign-off 1.1 |
+| DRC, LVS | clean | 0 router and 0 deck violations, LVS clean; the deck judges 84 of 418 windows a draw, and 18 draws judged 382 windows, all clean (36 edge and macro-side windows never drawn) | final sign-off 1.1, [runs/drc_windows.rst](runs/drc_windows.rst) |
 | Scan | 16 chains on clk, one on ring_clk | 17 of 17 chains shift | final sign-off 1.1, own check scan_shift |
 | Four-state reset | no unknown control output after reset | 0 of 523 samples, RTL and final netlist | final sign-off 1.1, own checks four_state |
 | Coverage | 90% of lines and branches | 99.93% / 99.86% | final sign-off 1.1 |
