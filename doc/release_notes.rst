@@ -37,7 +37,9 @@ What is signed off
 ~~~~~~~~~~~~~~~~~~
 
 The sign-off command passed every check on the release layout: SIGNOFF PASS
-with 28 checks in the full run. The main figures, against release 1.0:
+with 28 checks in the full run, and SIGNOFF PASS with 29 checks in the
+release run (``--release``) on the same build. The main figures, against
+release 1.0:
 
 =============================  ==========================  ==========================
 Item                           Release 1.1                 Release 1.0

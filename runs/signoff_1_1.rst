@@ -120,4 +120,14 @@ Release run
 ``signoff run signoff/blit_engine.toml -j 4 -D build=build --release`` ran on
 the same build after the main run, in the same checkout, so that its
 ``record`` check compares the figures with the ``runs/signoff.csv`` that the
-main run wrote. Its verdict is given below.
+main run wrote. It ended in SIGNOFF PASS with 29 checks passed, its
+``record`` check comparing 22 of 22 figures::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS blit_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its first attempt stopped in the drc check when a scratch folder of stopped
+DRC draws filled the disk, and it was run again from the start on the same
+build. The project's own partial-load row in ``signoff/pending`` is not a
+check of the command, so the release bars do not see it; the block is still
+not signed off on that item.

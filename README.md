@@ -17,8 +17,9 @@ chip's register ring. It is hardened in ASAP7 as one flat macro,
 Release 1.1 is commit 12f0696. Its figures come from the final sign-off run
 of release 1.1, a `make signoff` from a clean checkout of that commit into an
 empty build folder ([runs/signoff_1_1.rst](runs/signoff_1_1.rst)); later
-commits change only records and documents. The sign-off command passed every
-check in that run (SIGNOFF PASS, 28 checks). Release 1.0 is commit f620011
+commits change only records, documents and the seed list of the DRC draws. The sign-off command passed every
+check in that run (SIGNOFF PASS, 28 checks) and in the release run on the
+same build (SIGNOFF PASS, 29 checks). Release 1.0 is commit f620011
 and stays buildable from it ([doc/release_notes.rst](doc/release_notes.rst)).
 
 Release 1.1 lowers the standard-cell power of the full load at TT from 80.2
@@ -60,7 +61,7 @@ is an estimate.
 | Four-state reset | no unknown control output after reset | 0 of 523 samples, RTL and final netlist | final sign-off 1.1, own checks four_state |
 | Coverage | 90% of lines and branches | 99.93% / 99.86% | final sign-off 1.1 |
 | Mutants | every mutant killed or listed | 30 of 30, 20 of 20 in control | final sign-off 1.1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS; partial load pending in the project's own list | final sign-off 1.1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release run SIGNOFF PASS; partial load pending in the project's own list | final sign-off 1.1 |
 
 The RTL was frozen at commit 16ce929, as the specification declares. The
 changes since, each with its reason and run record, are listed in the
