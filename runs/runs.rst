@@ -32,7 +32,9 @@ Release 1.1 sign-off       sign-off    27.2      0         5.1        5         
 =========================  ==========  ========  ========  =========  ========  ===  =============
 
 The CI run (``.ci/run``) took 9 min 56 s from an empty build folder with 4
-threads on commit f620011 (and in 10 min 11 s on d741039), all passing: sign-off of the sources, the bench,
+threads on commit f620011 (and in 10 min 11 s on d741039), in 10 min 43 s on
+release 1.1's commit 12f0696 and in 12 min 6 s on 9da693a beside other runs,
+all passing: sign-off of the sources, the bench,
 coverage and the mutants, synthesis, the flow to detailed placement, both
 equivalence proofs, the early sign-off in both modes and the floorplan
 check. The same run took 21 min 25 s at 1df8828 on the slower machine of
