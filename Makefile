@@ -161,28 +161,20 @@ ir-estimate: $(PLACE_STAMP)
 	    BLIT_ACTIVITY=0.2 $(call layout_script,$(abspath flow/ir_estimate.tcl),$(ORFS_WORK)/ir_estimate.log)
 	grep -A8 'IR report' $(ORFS_WORK)/ir_estimate.log
 
-# Full sign-off from an empty build folder: the release 1.1 layout and the
-# signature ECO on it, with their views, the sign-off command on both
-# configurations, then the project's own checks on both layouts. The two
-# configurations run one after the other: side by side, the ECO's run grew
-# to 12 GB and the kernel stopped it for memory.
+# Full sign-off from an empty build folder: the layout and its views, the
+# sign-off command, then the project's own checks
 signoff:
-	rm -rf $(B)/synth $(ORFS_WORK) $(B)/equivalence $(STAMPS) $(B)/views $(B)/eco
-	$(MAKE) views eco-views
+	rm -rf $(B)/synth $(ORFS_WORK) $(B)/equivalence $(STAMPS) $(B)/views
+	$(MAKE) views
 	status=0; \
 	signoff run signoff/blit_engine.toml -j 4 -D build=$(BUILD_DIR) --out $(B)/signoff/blit_engine $(SIGNOFF_ARGS) \
 	    || status=1; \
-	signoff run signoff/blit_engine_eco.toml -j 4 -D build=$(BUILD_DIR) --out $(B)/signoff/blit_engine_eco $(SIGNOFF_ARGS) \
-	    || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 ci:
 	signoff run signoff/blit_engine.toml --only lock,design,bench,coverage,mutants -j 4
-	$(MAKE) eco-source
-	cd $(ECO_SOURCE) && $(PYTHON) -m pytest -q tests/model
-	signoff run signoff/blit_engine_eco.toml --only lock,design,bench,coverage,mutants -j 4 -D build=$(BUILD_DIR)
+	$(PYTHON) -m pytest -q tests/model
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -194,4 +186,3 @@ clean:
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/drc.mk
-include eco/eco.mk

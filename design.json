@@ -7,11 +7,13 @@
     "rtl/sync_2ff.sv",
     "rtl/core_handshake.sv",
     "rtl/cout_arbiter.sv",
+    "rtl/out_signature.sv",
     "rtl/job_control.sv",
     "rtl/clock_gate.sv",
     "rtl/passthrough.sv",
     "rtl/reset_sync.sv",
     "rtl/ring_node.sv",
+    "rtl/signature_registers.sv",
     "rtl/ring_registers.sv",
     "rtl/combiner.sv",
     "rtl/out_order.sv",

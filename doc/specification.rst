@@ -458,8 +458,12 @@ gating"). The run record "Power by unit" found these causes, and the run
 record "Raster-op, idle-pipe and token-queue savings" gives the figures of
 the changes on the routed layout.
 
-Release 1.2 adds the output signatures without changing the RTL of release
-1.1. The change is the patch ``eco/signature.patch`` to RTL, model, bench and
-cases, made as an ECO on the routed database of release 1.1 (run record
-*Signature ECO on the release 1.1 layout*), so ``make`` still rebuilds
-release 1.1 from these sources and ``make eco`` builds release 1.2 from them.
+Release 1.2 added the output signatures as an ECO on the routed database of
+release 1.1, with its RTL, model, bench and case changes kept as a patch
+(run record *Signature ECO on the release 1.1 layout*). Release 1.3 takes
+that patch into the sources, which is the third change since the freeze. Its
+reason is release 1.2's functional ECO, whose logic the next base layout must
+carry in its own synthesis. The signature logic is exactly release 1.2's,
+including the balanced parity form of the CRC update. Release 1.2 itself is
+built from its commit (8663bfb) with ``make signoff``; the patch, the ECO's
+scripts and its sign-off configuration stay in that commit.

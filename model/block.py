@@ -7,6 +7,7 @@ from .combine import combine_pixel
 from .stream import COLUMNS, StreamWord, decode_slice, encode_slice, group_sequence
 
 PIPE_COUNT = 2
+SIGNATURE_POLY = 0xEDB88320
 
 
 @dataclass
@@ -73,6 +74,7 @@ class JobResult:
     slices_out: dict = field(default_factory=dict)
     decoded: dict = field(default_factory=dict)
     combined: dict = field(default_factory=dict)
+    signature: dict = field(default_factory=dict)
 
 
 def alternate(streams):
@@ -90,6 +92,18 @@ def alternate(streams):
             order.append(PortWord(pipe, streams[pipe][position[pipe]]))
             position[pipe] += 1
         turn += 1
+
+
+def output_signature(words):
+    """CRC-32 of a pipe's output words, each word's tdata taken from bit 0 up."""
+    crc = 0xFFFFFFFF
+    for word in words:
+        for i in range(128):
+            feedback = (crc ^ word.data >> i) & 1
+            crc >>= 1
+            if feedback:
+                crc ^= SIGNATURE_POLY
+    return crc ^ 0xFFFFFFFF
 
 
 def span_beats(job):
@@ -143,6 +157,7 @@ def run_job(job):
         result.combined[pipe] = combined
         result.cout[pipe] = output.words
 
+    result.signature = {pipe: output_signature(result.cout.get(pipe, [])) for pipe in range(PIPE_COUNT)}
     result.cin = alternate({pipe: result.slices_in[pipe].words for pipe in job.enabled})
     return result
 

@@ -36,6 +36,8 @@ def write_case(folder, job, result, header):
     for pipe in range(PIPE_COUNT):
         lines = [PortWord(pipe, w).line() for w in cout[pipe]]
         write_memh(folder / f"cout{pipe}.memh", header, lines, WORD_DIGITS)
+    signatures = [result.signature[pipe] for pipe in range(PIPE_COUNT)]
+    write_memh(folder / "signature.memh", header, signatures, 8)
 
 
 def parse_word(value):
@@ -53,6 +55,7 @@ def read_case(folder):
     fields = read_memh(folder / "job.memh")
     names = ("pipes", "op", "width", "height", "rows", "n_cin", "n_span", "n_cout0", "n_cout1")
     case = dict(zip(names, fields))
+    case["signature"] = read_memh(folder / "signature.memh")
     case["cin"] = [parse_word(v) for v in read_memh(folder / "cin.memh")]
     case["span"] = [parse_beat(v) for v in read_memh(folder / "span.memh")]
     case["cout"] = [[parse_word(v) for v in read_memh(folder / f"cout{pipe}.memh")]

@@ -119,6 +119,7 @@ module blit_engine #(
   logic        core_reset_flag;
   logic        core_err_tag;
   logic        core_err_tile_end;
+  logic [63:0] core_signature;
 
   ring_registers u_ring_regs (
     .clk               (ring_clk),
@@ -137,7 +138,8 @@ module blit_engine #(
     .core_ack          (core_ack),
     .core_reset_flag   (core_reset_flag),
     .core_err_tag      (core_err_tag),
-    .core_err_tile_end (core_err_tile_end)
+    .core_err_tile_end (core_err_tile_end),
+    .core_signature    (core_signature)
   );
 
   // Core handshake and job control
@@ -336,6 +338,37 @@ module blit_engine #(
     .cout_tlast  (cout_tlast),
     .cout_idle   (cout_idle)
   );
+
+  // Output signatures, taken from the port register as the words leave
+  // A build with one pipe reads 0 in SIGNATURE1, as a pipe without words does.
+  logic [32*PIPES-1:0] pipe_signature;
+
+  out_signature #(.PIPES(PIPES)) u_signature (
+    .clk         (clk),
+    .job_start   (job_start),
+    .cout_tvalid (cout_tvalid),
+    .cout_tready (cout_tready),
+    .cout_tdata  (cout_tdata),
+    .cout_pipe   (cout_tdest[2]),
+    .signature   (pipe_signature)
+  );
+
+  assign core_signature = 64'(pipe_signature);
+
+  // The ring copies the signatures while the acknowledge is high, with no
+  // synchronizer on the data, so they must hold until the next start.
+  logic signature_holding;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || job_start) begin
+      signature_holding <= 1'b0;
+    end else if (core_ack) begin
+      signature_holding <= 1'b1;
+    end
+  end
+
+  signature_held_to_start: assert property (@(posedge clk) disable iff (core_rst)
+      (core_ack || signature_holding) && !job_start |=> $stable(core_signature));
 
   // Read-return pass-through
   passthrough u_passthrough (

@@ -4,7 +4,8 @@
 // into the core as data qualified by start_request. The request is lowered
 // once the core acknowledges, and busy falls and done is set when the
 // acknowledge has fallen again. Core status (acknowledge, core reset, tag and
-// tile-end errors) arrives as levels through two-flop synchronizers.
+// tile-end errors) arrives as levels through two-flop synchronizers. The
+// output signatures are copied from the core when the acknowledge is seen.
 
 module ring_registers (
   input  logic        clk,
@@ -26,7 +27,8 @@ module ring_registers (
   input  logic        core_ack,
   input  logic        core_reset_flag,
   input  logic        core_err_tag,
-  input  logic        core_err_tile_end
+  input  logic        core_err_tile_end,
+  input  logic [63:0] core_signature
 );
 
   localparam logic [7:0] ADDR_ID      = 8'h00;
@@ -38,6 +40,8 @@ module ring_registers (
   localparam logic [7:0] ADDR_WIDTH   = 8'h06;
   localparam logic [7:0] ADDR_HEIGHT  = 8'h07;
   localparam logic [7:0] ADDR_ROWS    = 8'h08;
+  localparam logic [7:0] ADDR_SIGNATURE0 = 8'h09;
+  localparam logic [7:0] ADDR_SIGNATURE1 = 8'h0A;
 
   localparam logic [31:0] ID_VALUE = 32'h424C_5401;
 
@@ -174,6 +178,22 @@ module ring_registers (
     end
   end
 
+  // Output signatures
+  // The copy is taken on the step from REQUEST to RELEASE, so a job that a
+  // ring reset or a core reset interrupted leaves the last values in place.
+  logic        signature_capture;
+  logic [63:0] signature;
+
+  assign signature_capture = (state == REQUEST) && ack_sync && !abort;
+
+  signature_registers #(.PIPES(2)) u_signature_regs (
+    .clk            (clk),
+    .rst            (rst),
+    .capture        (signature_capture),
+    .core_signature (core_signature),
+    .signature      (signature)
+  );
+
   // Error bits
   logic [4:0] error_set;
   logic [4:0] error_clear;
@@ -209,6 +229,8 @@ module ring_registers (
       ADDR_WIDTH:  reg_rdata = {24'd0, cfg_w};
       ADDR_HEIGHT: reg_rdata = {24'd0, cfg_h};
       ADDR_ROWS:   reg_rdata = {20'd0, cfg_rows};
+      ADDR_SIGNATURE0: reg_rdata = signature[31:0];
+      ADDR_SIGNATURE1: reg_rdata = signature[63:32];
       default:     reg_rdata = 32'd0;
     endcase
   end

@@ -22,25 +22,3 @@ $(DRC_DIR)/default/report.json:
 
 $(DRC_DIR)/seed%/report.json:
 	signoff run signoff/blit_engine.toml --only drc --seed $* -j 2 -D build=$(BUILD_DIR) --out $(DRC_DIR)/seed$*
-
-# DRC of the windows that the release 1.2 ECO touched
-# A window counts as touched when it holds an added or changed cell or a
-# wire or via of a rerouted net. The default draw is the one of the whole
-# sign-off run of the ECO layout, so make signoff must have run first. These
-# seeds reached most touched windows on the 1.2 layout (runs/drc_windows.rst),
-# and --complete fails while a touched window is still unjudged.
-
-DRC_ECO_SEEDS ?= 19 206 3 36 18 34
-DRC_ECO_DIR ?= $(B)/signoff/drc_eco
-DRC_ECO_DEFAULT ?= $(B)/signoff/blit_engine_eco
-DRC_ECO_DRAWS := $(foreach seed,$(DRC_ECO_SEEDS),$(DRC_ECO_DIR)/seed$(seed)/report.json)
-
-.PHONY: drc-eco-windows
-
-drc-eco-windows: $(DRC_ECO_DRAWS)
-	$(PYTHON) scripts/eco_windows.py --complete --results $(ORFS_WORK)/results/asap7/blit_engine/eco \
-	    --json $(DRC_ECO_DIR)/windows.json \
-	    default=$(DRC_ECO_DEFAULT) $(foreach seed,$(DRC_ECO_SEEDS),$(seed)=$(DRC_ECO_DIR)/seed$(seed))
-
-$(DRC_ECO_DIR)/seed%/report.json:
-	signoff run signoff/blit_engine_eco.toml --only drc --seed $* -j 2 -D build=$(BUILD_DIR) --out $(DRC_ECO_DIR)/seed$*

@@ -75,6 +75,12 @@ scheme = "synchroniser"
 from = ["u_handshake.core_ack*", "u_handshake.core_reset_flag*", "u_handshake.core_err_tag*", "u_handshake.core_err_tile_end*"]
 reason = "the acknowledge, the core-reset flag and the error levels cross through sync_2ff"
 
+# Signatures
+[[crossing]]
+scheme = "qualified"
+from = ["u_signature.crc*"]
+reason = "the core's signatures are copied into the ring only on the step from REQUEST to RELEASE, whose enable follows the synchronized acknowledge; the core holds them from its acknowledge until the next start, which the ring requests only after the copy"
+
 [power]
 mode = "func"
 workload = "test=workload"

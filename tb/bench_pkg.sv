@@ -13,7 +13,9 @@ package bench_pkg;
   localparam logic [7:0] ADDR_WIDTH   = 8'h06;
   localparam logic [7:0] ADDR_HEIGHT  = 8'h07;
   localparam logic [7:0] ADDR_ROWS    = 8'h08;
-  localparam logic [7:0] ADDR_LAST    = 8'h08;
+  localparam logic [7:0] ADDR_SIGNATURE0 = 8'h09;
+  localparam logic [7:0] ADDR_SIGNATURE1 = 8'h0A;
+  localparam logic [7:0] ADDR_LAST    = 8'h0A;
 
   localparam logic [31:0] ID_VALUE = 32'h424C5401;
 
@@ -57,6 +59,7 @@ package bench_pkg;
     int unsigned cin_words;
     int unsigned span_beats;
     int unsigned cout_words [2];
+    logic [31:0] signature [2];
   } job_t;
 
   int unsigned failures = 0;
@@ -72,8 +75,14 @@ package bench_pkg;
     $display("note at %t: %s", $realtime, text);
   endfunction
 
+  // Cases lie under tests/cases unless +cases= names another folder, such as
+  // that of a patched copy of the sources
   function automatic string case_file(string name, string file);
-    return $sformatf("tests/cases/%s/%s", name, file);
+    string root;
+    if (!$value$plusargs("cases=%s", root)) begin
+      root = "tests/cases";
+    end
+    return $sformatf("%s/%s/%s", root, name, file);
   endfunction
 
   function automatic bit file_exists(string path);

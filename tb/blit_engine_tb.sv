@@ -198,9 +198,16 @@ module blit_engine_tb;
   end
 
   // Run bookkeeping
-  job_t  job;
-  string test;
-  int    seed;
+  job_t        job;
+  string       test;
+  int          seed;
+  logic [31:0] signature_reported [2];
+  int          signature_early_reads;
+
+  initial begin
+    signature_reported    = '{32'd0, 32'd0};
+    signature_early_reads = 0;
+  end
 
   task automatic finish_run();
     if (failures == 0) begin
@@ -228,6 +235,11 @@ module blit_engine_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  task automatic expect_signatures(input string what);
+    ring.expect_register(ADDR_SIGNATURE0, signature_reported[0], what);
+    ring.expect_register(ADDR_SIGNATURE1, signature_reported[1], what);
+  endtask
+
   // Resets
   task automatic reset_all();
     logic [31:0] status;
@@ -238,6 +250,7 @@ module blit_engine_tb;
     #0.3;
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
+    signature_reported = '{32'd0, 32'd0};
     ring.idle(4);
     for (int tries = 0; tries < 20; tries++) begin
       ring.read_register(ADDR_STATUS, status);
@@ -249,6 +262,7 @@ module blit_engine_tb;
       fail($sformatf("STATUS reads %08x after reset", status));
     end
     ring.expect_register(ADDR_ERROR, 32'd0, "after reset");
+    expect_signatures("after reset");
   endtask
 
   task automatic assert_core_reset();
@@ -273,6 +287,9 @@ module blit_engine_tb;
   task automatic load_case(input string name);
     logic [31:0] fields [0:8];
     string       path;
+    string       line;
+    int          handle;
+    int          count;
     path = case_file(name, "job.memh");
     if (!file_exists(path)) begin
       fail($sformatf("case file %s is missing", path));
@@ -288,6 +305,21 @@ module blit_engine_tb;
     job.span_beats    = fields[6];
     job.cout_words[0] = fields[7];
     job.cout_words[1] = fields[8];
+    path = case_file(name, "signature.memh");
+    handle = $fopen(path, "r");
+    count = 0;
+    while (handle != 0 && count < 2 && $fgets(line, handle) != 0) begin
+      if (line.substr(0, 1) != "//" && $sscanf(line, "%h", job.signature[count]) == 1) begin
+        count++;
+      end
+    end
+    if (handle != 0) begin
+      $fclose(handle);
+    end
+    if (count != 2) begin
+      fail($sformatf("case file %s holds %0d of 2 signatures", path, count));
+      finish_run();
+    end
     if (job.span_beats > MAX_SPAN_BEATS || job.cin_words > MAX_CIN_WORDS - 4
         || job.cout_words[0] > MAX_COUT_WORDS || job.cout_words[1] > MAX_COUT_WORDS) begin
       fail($sformatf("case %s is larger than the bench holds", name));
@@ -359,6 +391,85 @@ module blit_engine_tb;
     end
   endtask
 
+  // Job end watched with a read on every ring cycle
+  // STATUS is read on every other cycle and the two signatures in turn
+  // between, so the signature read just before the first read of done falls
+  // in the cycle before done rises or in the first cycle after it. While busy
+  // a signature reads the last reported value or this job's, and never goes
+  // back once it has changed.
+  task automatic watch_job_end(input string what);
+    ring_word_t  response;
+    logic [31:0] previous [2];
+    logic [31:0] last_value;
+    bit          changed [2];
+    bit          done_seen;
+    int          last_pipe;
+    int          pipe;
+    int          reads_after;
+    longint      slot;
+    longint      limit;
+
+    limit       = longint'($time) + longint'(job_timeout_cycles() * clk_period_ns);
+    previous    = signature_reported;
+    changed     = '{1'b0, 1'b0};
+    done_seen   = 1'b0;
+    last_pipe   = -1;
+    last_value  = '0;
+    reads_after = 0;
+    slot        = 0;
+    ring.idle(1);
+    while (reads_after < 4) begin
+      if (slot % 2 == 0) begin
+        ring.read_next(ADDR_STATUS, response);
+        if (!response.valid) begin
+          fail($sformatf("%s: no response to a read of STATUS", what));
+        end else if (!done_seen && !response.data[STATUS_BUSY]) begin
+          done_seen = 1'b1;
+          if (response.data !== 32'd2) begin
+            fail($sformatf("%s: STATUS reads %08x at the end of the job", what, response.data));
+          end
+          if (last_pipe >= 0 && last_value !== job.signature[last_pipe]) begin
+            fail($sformatf("%s: SIGNATURE%0d reads %08x one ring cycle before done is read, expected %08x",
+                           what, last_pipe, last_value, job.signature[last_pipe]));
+          end
+        end else if (!done_seen && last_pipe >= 0 && job.signature[last_pipe] !== previous[last_pipe]
+                     && last_value === job.signature[last_pipe]) begin
+          signature_early_reads++;
+        end
+      end else begin
+        pipe = (slot % 4 == 1) ? 0 : 1;
+        ring.read_next((pipe == 0) ? ADDR_SIGNATURE0 : ADDR_SIGNATURE1, response);
+        if (!response.valid) begin
+          fail($sformatf("%s: no response to a read of SIGNATURE%0d", what, pipe));
+        end else if (done_seen) begin
+          reads_after++;
+          if (response.data !== job.signature[pipe]) begin
+            fail($sformatf("%s: SIGNATURE%0d reads %08x after done, expected %08x",
+                           what, pipe, response.data, job.signature[pipe]));
+          end
+        end else if (response.data === job.signature[pipe]) begin
+          changed[pipe] = 1'b1;
+        end else if (response.data !== previous[pipe] || changed[pipe]) begin
+          fail($sformatf("%s: SIGNATURE%0d reads %08x while busy, expected %08x or %08x",
+                         what, pipe, response.data, previous[pipe], job.signature[pipe]));
+        end
+        last_pipe  = pipe;
+        last_value = response.data;
+      end
+      slot++;
+      if (slot % 64 == 0) begin
+        stop_if_failing();
+      end
+      if ($time > limit) begin
+        fail($sformatf("%s: job still busy, cout %0d+%0d of %0d+%0d", what,
+                       compressed_receiver.received[0], compressed_receiver.received[1],
+                       job.cout_words[0], job.cout_words[1]));
+        finish_run();
+      end
+    end
+    ring.release_bus();
+  endtask
+
   task automatic wait_for_output(input string what);
     longint limit;
     limit = longint'($time) + longint'(job_timeout_cycles() * clk_period_ns);
@@ -375,7 +486,8 @@ module blit_engine_tb;
     end
   endtask
 
-  task automatic check_job_end(input string what, input logic [31:0] errors);
+  // A job withdrawn by a ring reset is not reported, so its signatures are not taken
+  task automatic check_job_end(input string what, input logic [31:0] errors, input bit reported = 1'b1);
     if (!compressed_receiver.complete()) begin
       fail($sformatf("%s: job reported complete after %0d+%0d of %0d+%0d words", what,
                      compressed_receiver.received[0], compressed_receiver.received[1],
@@ -389,6 +501,10 @@ module blit_engine_tb;
                      compressed_driver.accepted, compressed_driver.word_count));
     end
     ring.expect_register(ADDR_ERROR, errors, what);
+    if (reported) begin
+      signature_reported = job.signature;
+    end
+    expect_signatures(what);
     job_expected = 1'b0;
     span_driver.halt();
     compressed_driver.halt();
@@ -399,7 +515,7 @@ module blit_engine_tb;
     configure(job);
     begin_traffic(span_percent, cin_percent, ready_percent);
     start_job();
-    wait_until_idle(name);
+    watch_job_end(name);
     check_job_end(name, 32'd0);
   endtask
 
@@ -447,6 +563,10 @@ module blit_engine_tb;
   task automatic run_rops();
     for (int op = 0; op < 16; op++) begin
       run_case($sformatf("rop_%0d", op), 100, 100, 100);
+    end
+    note($sformatf("%0d reads of a job's own signature with busy still high", signature_early_reads));
+    if (signature_early_reads == 0) begin
+      fail("no signature read showed the job's value before done");
     end
   endtask
 
@@ -499,6 +619,7 @@ module blit_engine_tb;
     configure(job);
     begin_traffic(100, 100, 100);
     expect_start_ignored(32'd2, "start with the tag error set");
+    expect_signatures("start with the tag error set");
     core_cycles(300);
     ring.write_register(ADDR_ERROR, ERROR_TAG);
     ring.expect_register(ADDR_ERROR, 32'd0, "tag error cleared");
@@ -605,7 +726,8 @@ module blit_engine_tb;
 
     // Illegal geometries
     for (int shape = 0; shape < 8; shape++) begin
-      illegal = '{pipes: 3, op: 0, width: 24, height: 4, rows: 1, cin_words: 0, span_beats: 0, cout_words: '{0, 0}};
+      illegal = '{pipes: 3, op: 0, width: 24, height: 4, rows: 1, cin_words: 0, span_beats: 0, cout_words: '{0, 0},
+                 signature: '{32'd0, 32'd0}};
       case (shape)
         0: illegal.width  = 23;
         1: illegal.width  = 129;
@@ -656,12 +778,21 @@ module blit_engine_tb;
 
     // Done cleared by the next accepted start
     run_case("rop_9", 100, 100, 100);
+
+    // Signatures are read-only
+    ring.write_register(ADDR_SIGNATURE0, 32'hFFFF_FFFF);
+    ring.write_register(ADDR_SIGNATURE1, 32'h0);
+    expect_signatures("signatures after writes");
+    ring.expect_register(ADDR_ERROR, 32'd0, "signatures after writes");
   endtask
 
   task automatic run_resets();
     logic [31:0]           status;
     int                    tries;
     ring_word_t response;
+
+    // A completed job, whose signatures the resets below must keep or clear
+    run_case("rop_5", 100, 100, 100);
 
     // Core reset alone in mid-traffic, output stalled in part
     load_case("drift");
@@ -678,6 +809,7 @@ module blit_engine_tb;
       fail($sformatf("STATUS reads %08x in a core reset during a job", status));
     end
     ring.expect_register(ADDR_ERROR, ERROR_START_RESET, "core reset during a job");
+    expect_signatures("core reset during a job");
 
     // Start refused in reset
     ring.write_register(ADDR_ERROR, ERROR_ALL);
@@ -703,6 +835,7 @@ module blit_engine_tb;
     end
     ring.write_register(ADDR_ERROR, ERROR_ALL);
     ring.expect_register(ADDR_ERROR, 32'd0, "errors cleared after a core reset");
+    expect_signatures("after a core reset");
     start_job();
     wait_until_idle("narrow after a core reset");
     check_job_end("narrow after a core reset", 32'd0);
@@ -718,7 +851,11 @@ module blit_engine_tb;
       assert_core_reset();
       begin_traffic(100, 100, 100);
       core_cycles(60);
+      expect_signatures("in a core reset");
+      @(negedge ring_clk);
+      #(RING_HALF_PERIOD_NS - 0.6);
       release_core_reset();
+      expect_signatures("first ring cycle after a core reset");
       core_cycles(400);
       ring.read_register(ADDR_STATUS, status);
       if (status[STATUS_BUSY] || status[STATUS_DONE]) begin
@@ -726,18 +863,21 @@ module blit_engine_tb;
       end
       ring.write_register(ADDR_ERROR, ERROR_ALL);
       ring.expect_register(ADDR_ERROR, 32'd0, "errors cleared after a cut start");
+      expect_signatures("after a start cut by a core reset");
       span_driver.halt();
       compressed_driver.halt();
     end
 
-    // Ring reset alone in mid-job
+    // Ring reset alone in mid-job, output stalled in part so that the job
+    // is still running when the reset ends
     load_case("narrow");
     configure(job);
-    begin_traffic(100, 100, 100);
+    begin_traffic(100, 100, 25);
     start_job();
     ring.idle(12);
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
+    signature_reported = '{32'd0, 32'd0};
     ring.idle(3);
     for (int i = 0; i < 4; i++) begin
       ring.transfer(CMD_READ, 4'd0, ADDR_STATUS, 32'd0, response);
@@ -747,19 +887,26 @@ module blit_engine_tb;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     for (tries = 0; tries < 8; tries++) begin
-      ring.transfer(CMD_READ, 4'd0, ADDR_PIPES, 32'd0, response);
+      ring.read_next(ADDR_SIGNATURE0, response);
       if (response.valid) begin
         note($sformatf("ring node serves again from its ring cycle %0d after the reset", tries + 1));
         break;
       end
     end
+    ring.release_bus();
     if (!response.valid || response.data !== 32'd0) begin
-      fail($sformatf("PIPES reads %08x, valid %0d, after a ring reset", response.data, response.valid));
+      fail($sformatf("SIGNATURE0 reads %08x, valid %0d, in the first ring cycle after a ring reset",
+                     response.data, response.valid));
+    end
+    ring.expect_register(ADDR_SIGNATURE1, 32'd0, "after a ring reset");
+    ring.expect_register(ADDR_PIPES, 32'd0, "after a ring reset");
+    if (compressed_receiver.complete()) begin
+      fail("narrow across a ring reset: the job ended before the reads after the reset");
     end
     wait_for_output("narrow across a ring reset");
     ring.idle(10);
     ring.expect_register(ADDR_STATUS, 32'd0, "job completed across a ring reset");
-    check_job_end("narrow across a ring reset", 32'd0);
+    check_job_end("narrow across a ring reset", 32'd0, 1'b0);
 
     // New job after the ring reset
     run_case("narrow", 100, 100, 100);

@@ -119,6 +119,25 @@ module ring_host (
     ring_in_data  = 32'd0;
   endtask
 
+  // Reads on consecutive ring cycles
+  // Each call must start at a falling edge, as transfer and idle leave it, and
+  // the bus stays driven until release_bus, so the next call follows at once.
+  task automatic read_next(input logic [7:0] addr, output ring_word_t response);
+    ring_in_valid = 1'b1;
+    ring_in_cmd   = CMD_READ;
+    ring_in_hop   = 4'd0;
+    ring_in_addr  = addr;
+    ring_in_data  = 32'd0;
+    @(negedge ring_clk);
+    response = '{valid: ring_out_valid, cmd: ring_out_cmd, hop: ring_out_hop, addr: ring_out_addr, data: ring_out_data};
+  endtask
+
+  task automatic release_bus();
+    ring_in_valid = 1'b0;
+    ring_in_cmd   = CMD_NONE;
+    ring_in_addr  = 8'd0;
+  endtask
+
   task automatic idle(input int cycles);
     repeat (cycles) @(negedge ring_clk);
   endtask

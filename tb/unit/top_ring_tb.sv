@@ -35,6 +35,7 @@ module top_ring_tb;
   logic        core_reset_flag = 1'b0;
   logic        core_err_tag = 1'b0;
   logic        core_err_tile_end = 1'b0;
+  logic [63:0] core_signature = '0;
 
   int errors = 0;
 
@@ -84,7 +85,8 @@ module top_ring_tb;
     .core_ack          (core_ack),
     .core_reset_flag   (core_reset_flag),
     .core_err_tag      (core_err_tag),
-    .core_err_tile_end (core_err_tile_end)
+    .core_err_tile_end (core_err_tile_end),
+    .core_signature    (core_signature)
   );
 
   function automatic void check(input bit ok, input string what);
@@ -172,7 +174,7 @@ module top_ring_tb;
       if (valid) break;
     end
     check(valid && value == 32'h424C_5401, "ID after reset");
-    for (int addr = 2; addr <= 8; addr++) begin
+    for (int addr = 2; addr <= 10; addr++) begin
       expect_register(8'(addr), 32'd0, "after reset");
     end
 
@@ -206,7 +208,7 @@ module top_ring_tb;
     expect_register(8'h07, 32'hFF, "HEIGHT");
     write_register(8'h08, 32'hFFFF_FFFF);
     expect_register(8'h08, 32'hFFF, "ROWS");
-    for (int addr = 9; addr < 256; addr += 37) begin
+    for (int addr = 11; addr < 256; addr += 37) begin
       write_register(8'(addr), 32'hFFFF_FFFF);
       expect_register(8'(addr), 32'd0, "unused address");
     end
@@ -248,13 +250,24 @@ module top_ring_tb;
     write_register(8'h01, 32'd1);
     expect_register(8'h03, 32'h8, "start while busy");
     write_register(8'h03, 32'h8);
+    core_signature = 64'h0123_4567_89AB_CDEF;
+    expect_register(8'h09, 32'd0, "SIGNATURE0 before the acknowledge");
     core_ack = 1'b1;
     repeat (4) @(posedge clk);
     check(!start_request, "request lowered on the acknowledge");
     expect_register(8'h02, 32'h1, "busy until the acknowledge falls");
+    expect_register(8'h09, 32'h89AB_CDEF, "SIGNATURE0 taken on the acknowledge");
+    expect_register(8'h0A, 32'h0123_4567, "SIGNATURE1 taken on the acknowledge");
+    core_signature = 64'hFEDC_BA98_7654_3210;
     core_ack = 1'b0;
     repeat (4) @(posedge clk);
     expect_register(8'h02, 32'h2, "done");
+    expect_register(8'h09, 32'h89AB_CDEF, "SIGNATURE0 held after the acknowledge");
+    expect_register(8'h0A, 32'h0123_4567, "SIGNATURE1 held after the acknowledge");
+    write_register(8'h09, 32'hFFFF_FFFF);
+    write_register(8'h0A, 32'hFFFF_FFFF);
+    expect_register(8'h09, 32'h89AB_CDEF, "SIGNATURE0 after a write");
+    expect_register(8'h0A, 32'h0123_4567, "SIGNATURE1 after a write");
 
     // Core errors arrive as levels
     core_err_tag = 1'b1;
@@ -293,6 +306,34 @@ module top_ring_tb;
     write_register(8'h01, 32'd1);
     check(start_request, "start after the core reset");
 
+    // Acknowledge and core reset seen together: the job is aborted and not taken
+    core_signature  = 64'h5555_6666_7777_8888;
+    core_ack        = 1'b1;
+    core_reset_flag = 1'b1;
+    repeat (4) @(posedge clk);
+    check(!start_request, "request withdrawn with the acknowledge in a core reset");
+    expect_register(8'h03, 32'h10, "start-during-reset error with the acknowledge");
+    expect_register(8'h09, 32'h89AB_CDEF, "SIGNATURE0 kept in an aborted job");
+    expect_register(8'h0A, 32'h0123_4567, "SIGNATURE1 kept in an aborted job");
+    core_ack        = 1'b0;
+    core_reset_flag = 1'b0;
+    repeat (4) @(posedge clk);
+    write_register(8'h03, 32'h1F);
+
+    // A completed job replaces the signatures
+    write_register(8'h01, 32'd1);
+    check(start_request, "start after the aborted job");
+    core_ack = 1'b1;
+    repeat (4) @(posedge clk);
+    core_signature = '0;
+    core_ack = 1'b0;
+    repeat (4) @(posedge clk);
+    expect_register(8'h02, 32'h2, "done after the aborted job");
+    expect_register(8'h09, 32'h7777_8888, "SIGNATURE0 of the next job");
+    expect_register(8'h0A, 32'h5555_6666, "SIGNATURE1 of the next job");
+    write_register(8'h01, 32'd1);
+    check(start_request, "start before the ring reset");
+
     // Ring reset withdraws the request and clears the registers
     @(negedge clk);
     rst_n = 1'b0;
@@ -301,7 +342,7 @@ module top_ring_tb;
     @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
-    for (int addr = 2; addr <= 8; addr++) begin
+    for (int addr = 2; addr <= 10; addr++) begin
       expect_register(8'(addr), 32'd0, "after a ring reset");
     end
 

@@ -12,7 +12,7 @@ from model.constants import INPUT_FIFO_WORDS
 from model.stream import decode_slice, encode_slice, group_sequence
 
 CASE_ROOT = Path(__file__).resolve().parents[1] / "cases"
-FILES = ["job.memh", "cin.memh", "span.memh", "cout0.memh", "cout1.memh"]
+FILES = ["job.memh", "cin.memh", "span.memh", "cout0.memh", "cout1.memh", "signature.memh"]
 SMALL = [name for name in CASES if name.startswith("rop_")] + ["narrow", "stress", "single1"]
 
 
