@@ -426,14 +426,19 @@ random beats. It ran no synthesis, layout or full-block simulation.
      - None in the RTL, because the ``ack_sync`` term of busy keeps a stale
        acknowledge from copying the wrong signature. The interface now
        states the outcome.
-     - no bench case; the outcome was seen only in the review's harness
+     - handshake testbench run ``ring_reset_after_ack``: 2 ns ring resets 0
+       to 15 ns after the last output word, then STATUS read or PIPES
+       written from the first served ring edge; busy read 1 there after 3
+       of 16 resets and the write was refused after 3 of 16
    * - RS-5
      - A core reset within about 3 ns after the acknowledge: every word has
        left, but the ring misses the acknowledge and reports an abort.
      - low
      - None in the RTL. The specification now says that a job counts as
        aborted when the core reset reaches the ring before the acknowledge.
-     - no bench case; seen only in the review's harness
+     - handshake testbench run ``core_reset_after_ack``: core resets 0 to
+       15 ns after the last output word; 1 of 16 jobs is aborted with every
+       word out and 15 complete, each with the interface's whole outcome
    * - RS-6
      - With one pipe the upper 32 bits of the core signature were undriven.
      - low

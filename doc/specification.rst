@@ -11,6 +11,9 @@ its south edge through two register stages, and it is configured over the
 chip's register ring.
 
 The block is one flat macro, ``blit_engine``. The parameter ``PIPES`` is 2.
+A build with ``PIPES`` = 1 elaborates and synthesizes, and CI runs the
+testbench's one-pipe runs on it, but it is not laid out or signed off. It has
+pipe 0 alone, so its jobs enable only that pipe, and SIGNATURE1 reads 0.
 Ports and registers are given in :doc:`interface`.
 
 Surface format

@@ -218,6 +218,66 @@ the edge after the first one in reset, since the port flops clear
 synchronously, and its monitors count from that edge, so it also passes from
 a random start.
 
+Unit testbenches
+----------------
+
+``make unit`` runs every testbench in ``tb/unit`` and the three runs of the
+handshake testbench (section *Output signatures (release 1.2)*) in the
+simulator. Each run takes the whole RTL with the register-file models and the
+kit's cell models, which the clock gate needs, and the vectors of the two
+codec testbenches are generated from the model first. A run passes when it
+prints ``BENCH PASS`` with no ``BENCH FAIL``, no simulator error and a clean
+exit. Every run is judged, and the target fails after the last one if any
+failed. The 15 runs take about 7 s.
+
+=====================  ======================  ==========================================
+Testbench              Units                   Content
+=====================  ======================  ==========================================
+combiner_tb            combiner                every raster op, random blends, all 2^24
+                                               blend inputs
+combiner_hold_tb       combiner                the state held outside a blend slot
+out_buffer_tb          output buffer           random group codes, random output stalls
+out_order_gate_tb      output order            token order and the group clock gates
+out_signature_tb       output signature        CRC-32 against a bit-serial reference
+slice_decoder_tb       slice decoder           decoded pixels against the model
+slice_encoder_tb       slice encoder           group codes against the model
+top_crossing_tb        handshake, job control  start handshake and resets across both
+                       and ring                clocks
+top_passthrough_tb     pass-through            two-cycle latency through idle and traffic
+top_ports_tb           router, arbiter         routing and arbitration with random stalls
+top_ring_tb            ring node, registers    register map, forwarding in reset, the
+                                               signature copy
+top_sequencer_tb       slot sequencer          admission rule, column rotation, full rate
+=====================  ======================  ==========================================
+
+All twelve pass, in the simulator and in Verilator. The runs start every
+variable at 0, as the sign-off's simulator does. From an unknown start two of
+them fail before any reset has acted: ``slice_decoder_tb`` on the decoder's
+index assertions at the first edge, and ``top_sequencer_tb`` on its own check
+of ``span_tready`` on that edge.
+
+On a copy of the RTL without ``!abort`` in the ring's signature copy enable,
+``top_ring_tb`` and the handshake run ``ack_with_core_reset`` reported the
+aborted job's signatures, the other 13 runs passed and the target failed. It
+also fails when a testbench file is missing.
+
+One-pipe build
+--------------
+
+``make one-pipe`` checks the block with ``PIPES`` = 1. It copies the RTL with
+that value as the top's default, elaborates the copy in Verilator with every
+default warning as an error, synthesizes it, and runs the top testbench's
+``partial`` and ``idle`` runs on it, the two that use pipe 0 alone. The
+synthesized copy has 44,526 cells and five register files, against 84,907
+cells and ten with two pipes. In ``partial`` SIGNATURE1 reads 0 after the job.
+
+Two expressions were rewritten to hold for one pipe: the arbiter's
+round-robin rotation, whose part-select ``grant[PIPES-2:0]`` has no bits with
+one pipe, and the signature unit's read of the current CRC, indexed by the
+output's pipe bit. The two-pipe netlist is identical byte for byte before and
+after the change (``make synth`` on both). With the old arbiter the target
+fails in elaboration, on four warnings at the rotation.
+
 Results
 -------
 
@@ -256,13 +316,12 @@ the decoder's admission readiness is conservative across a tile's start.
 Output signatures (release 1.2)
 -------------------------------
 
-The signatures are verified in the patched copy of the sources that the ECO
-builds (``build/eco/src``), with its own sign-off configuration. The model
-computes each pipe's signature from its expected output words with its own
-bit-serial CRC and writes both values beside each case
-(``signature.memh``). The model test ``test_signature.py`` checks every case
-against Python's ``zlib.crc32`` on the same words, a disabled pipe and a job
-without words (0) and 16 zero bytes (0xECBB4B55). It failed on a byte-reversed
+The signatures are verified in the sources with the main sign-off
+configuration. The model computes each pipe's signature from its expected
+output words with its own bit-serial CRC and writes both values beside each
+case (``signature.memh``). The model test ``test_signature.py`` checks every
+case against Python's ``zlib.crc32`` on the same words, a disabled pipe and a
+job without words (0) and 16 zero bytes (0xECBB4B55). It failed on a byte-reversed
 CRC (24 failures) and on a case file with one value changed.
 
 The top testbench reads SIGNATURE0 and SIGNATURE1 after every job of every
@@ -302,15 +361,73 @@ Two unit testbenches check the signature logic cycle by cycle:
 single bits, random stalls, a start beside a beat, hold without a beat), and
 ``top_ring_tb`` for the copy on the acknowledge, no copy when the
 acknowledge comes with a core reset, writes ignored and the clear in a ring
-reset. They caught all 8 and 7 hand-made mutants. No target runs them; they
-are run by hand with Verilator.
+reset. They caught all 8 and 7 hand-made mutants, and ``make unit`` runs
+both.
 
-In the ECO configuration's CI run the bench passed 16 of 16 items,
-coverage stayed at 99.93% of lines and 99.86% of branches, and the mutants
-were caught 30 of 30 with 19 of 20 in control. The survivor in control is
-mutant 109, ``!abort`` stuck in the ring's copy enable: it matters only when
-the ring sees the acknowledge and the core-reset flag rise together, which
-the core's one synchronizer path makes impossible at the top. The unit
-testbench ``top_ring_tb`` drives both together and catches it, but the
-sign-off command runs only the top bench, so the mutant stands as a listed
-miss of the top bench.
+The handshake testbench (``tests/handshake_tb.sv``) is a second testbench of
+the top, which the sign-off configuration lists as an extra bench, so its
+runs count for coverage and mutants but not at a release. It drives the ports
+alone, with the top testbench's sources, sink and ring host:
+
+======================  ==========================================================
+Run                     Content
+======================  ==========================================================
+ack_with_core_reset     the acknowledge and the core-reset flag reach the ring on
+                        one edge; the job must count as aborted and keep the last
+                        completed job's signatures
+core_reset_after_ack    core resets 0 to 15 ns after the last output word (design
+                        review finding RS-5)
+ring_reset_after_ack    2 ns ring resets 0 to 15 ns after the last output word,
+                        then STATUS read or PIPES written from the first served
+                        ring edge (finding RS-4)
+======================  ==========================================================
+
+With both clocks running, a simulation without delays never shows the
+acknowledge and the core-reset flag together at the ring. A core reset clears
+the acknowledge on the edge that raises the flag, both cross in one
+synchronizer, and the ring answers the flag within three ring cycles, long
+before a job can end. In silicon the two bits can still resolve on different
+ring edges, and ``!abort`` in the copy enable covers that. The run
+``ack_with_core_reset`` therefore puts every ring edge on a core edge, and
+the ring accepts a start on the edge on which a short core reset raises the
+flag, so it samples the flag still low. The core leaves reset two cycles
+later, sees the request only then and runs the job, while the testbench holds
+the ring clock low. When the ring clock runs again, the acknowledge and the
+flag leave the synchronizer together. The start edge is swept over five core
+cycles, the job runs in three of them, and only the one on the flag's edge
+reaches the case. The held clock and the shared edges are outside normal
+operation, and they stand in for the skew between the synchronizer's bits.
+
+In ``core_reset_after_ack`` each job takes the reset a whole number of core
+cycles after its last word, and the ring clock's period of 5.003 ns moves its
+phase from job to job. Every job must end either complete (done, no error,
+this job's signatures) or aborted (done low, the start-during-reset error,
+the last completed job's signatures), both must occur, and a reset 15 ns
+after the last word must find the job complete. One of the 16 jobs is
+aborted with every word out, and 15 complete. In ``ring_reset_after_ack``
+STATUS may read busy on the first two served edges after the reset and never
+later, never reads done, and a write of PIPES is either taken or refused with
+the write-while-busy error and PIPES left at 0. Both cases must occur: busy
+read 1 on the first served edge after 3 of 16 resets, and the write was
+refused after 3 of 16. The runs failed on copies of the ring registers
+without ``ack_sync`` in busy (``ring_reset_after_ack``, no reset met a stale
+acknowledge) and without the error bit on an abort
+(``core_reset_after_ack``).
+
+The CI sign-off run (``signoff run signoff/blit_engine.toml --only
+lock,design,bench,coverage,mutants -j 4``, about 5 minutes) gives:
+
+=========================  ==================================================
+Figure                     Result
+=========================  ==================================================
+bench                      16 of 16 items pass (12 runs)
+px_per_kcycle              5,983 (goal at least 5,970)
+line coverage              99.93% (1,455 of 1,456 lines)
+branch coverage            99.86% (725 of 726 branches)
+mutants                    30 of 30 caught, 20 of 20 in control (106 and 108
+                           proved equivalent and replaced)
+=========================  ==================================================
+
+Mutant 109, ``!abort`` stuck in the ring's copy enable, is caught by
+``ack_with_core_reset``. The top testbench alone still catches 19 of 20 in
+control, which is the figure that binds at a release.

@@ -52,7 +52,7 @@ module cout_arbiter #(
     if (rst) begin
       priority_pipe <= PIPES'(1);
     end else if (take) begin
-      priority_pipe <= {grant[PIPES-2:0], grant[PIPES-1]};
+      priority_pipe <= PIPES'({grant, grant} >> (PIPES - 1));
     end
   end
 

@@ -53,7 +53,7 @@ module out_signature #(
   logic        beat;
 
   assign beat    = cout_tvalid && cout_tready;
-  assign current = crc[cout_pipe];
+  assign current = crc[(PIPES == 1) ? 1'b0 : cout_pipe];
 
   // Word update
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : u_bit

@@ -34,6 +34,14 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["tb/models/fakeregfile_64x64.sv"]
 
+# The job handshake with a reset next to the acknowledge, at the block's ports
+[[extra_bench]]
+top = "handshake_tb"
+files = ["tb/bench_pkg.sv", "tb/ring_host.sv", "tb/span_source.sv", "tb/compressed_source.sv",
+         "tb/compressed_sink.sv", "tb/read_return_checker.sv", "tests/handshake_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=ack_with_core_reset", "+test=core_reset_after_ack", "+test=ring_reset_after_ack"]
+
 [[allow]]
 what = "unread_input"
 names = ["span_tlast"]
