@@ -20,8 +20,9 @@ chain_hash = $(shell printf '%s' '$(1)' | cat - $(2) /dev/null | sha256sum | cut
 
 SYNTH_HASH := $(call chain_hash,$(RTL_FILES) $(SYNTH_VT),$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk)
 FLOORPLAN_HASH := $(call chain_hash,$(SYNTH_HASH) $(DONT_USE),flow/config.mk flow/floorplan.tcl flow/scan_query.tcl \
-    flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl)
-PLACE_HASH := $(call chain_hash,$(FLOORPLAN_HASH),flow/pins.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/export.tcl flow/picture.tcl)
+    flow/post_floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pin_plan.csv flow/macros.tcl flow/pdn.tcl)
+PLACE_HASH := $(call chain_hash,$(FLOORPLAN_HASH),flow/spares.tcl flow/global_place.tcl flow/ports.tcl \
+    flow/scan_stitch.tcl flow/place_report.tcl flow/export.tcl flow/picture.tcl)
 CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl \
     flow/scan_restitch.tcl)
 GRT_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/pre_global_route.tcl)
@@ -43,17 +44,18 @@ VIEWS_STAMP := $(STAMPS)/views.$(VIEWS_HASH)
 ORFS_WORK := $(B)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/blit_engine/base
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-# The platform bars every narrow cell (x1p, xp). Of those, the LVT hold
-# buffers HB1xp67 to HB4xp67 are freed: they give two to four times the delay
-# of a BUFx2 on a smaller input pin, so hold repair needs fewer cells.
+# The platform bars every narrow cell (x1p, xp). The LVT delay cells
+# HB1xp67 to HB4xp67 stay barred too, and hold repair alone opens them
+# (flow/ports.tcl): they give two to four times the delay of a BUFx2 on a
+# smaller input pin, so hold repair needs fewer cells.
 NARROW_CELLS := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
-    [A-GI-Z]*xp67_ASAP7* HB*xp67_ASAP7_75t_SL
+    *xp67_ASAP7*
 DONT_USE := $(NARROW_CELLS) SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFF*_ASAP7_75t_R
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) BLIT_BUILD=$(B) \
     NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_TOOL_ARGS)
 
-.PHONY: all synth floorplan place cts grt route final gds views signoff early check-floorplan equivalence \
+.PHONY: all synth floorplan place cts grt route final gds views signoff early check-floorplan equivalence spare-list \
     ir-estimate ci clean
 
 all: place
@@ -151,6 +153,10 @@ equivalence: $(PLACE_STAMP)
 early: $(PLACE_STAMP)
 	signoff run signoff/blit_engine.toml --early $(RESULTS)/3_place.def --out $(B)/signoff/early
 
+# Spare cell list of the routed layout, for the integration notes
+spare-list: $(FINAL_STAMP)
+	$(PYTHON) scripts/spare_cells.py --def $(RESULTS)/6_final.def --out doc/spare_cells.csv
+
 check-floorplan: $(PLACE_STAMP)
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
 	    --platform $(PLATFORM_DIR)
@@ -175,6 +181,8 @@ signoff:
 ci:
 	signoff run signoff/blit_engine.toml --only lock,design,bench,coverage,mutants -j 4
 	$(PYTHON) -m pytest -q tests/model
+	$(MAKE) unit
+	$(MAKE) one-pipe
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -186,3 +194,4 @@ clean:
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/drc.mk
+include scripts/unit.mk

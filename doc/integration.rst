@@ -116,6 +116,14 @@ Release 1.1 had moved 1,149 of the 1,196 signal pins against release 1.0,
 because the flow places the pins after global placement; the chip's
 floorplan should take them from the 1.1 or 1.2 LEF.
 
+From release 1.3 on, the contract is part of the block's own flow. The pin
+plan (``flow/pin_plan.csv``) lists every signal pin of release 1.2's LEF
+with its layer, shape centre, size and edge. The flow places each pin from
+it as a fixed pin before global placement, and the floorplan check in CI
+fails on any pin that differs from the plan (*Floorplan, power grid and clock
+tree*, section Pins). A release whose pins differ from 1.2's therefore needs
+a new plan, and its notes will say so.
+
 Every port has a buffer of its own next to its pin, and none is a delay cell:
 
 ==========  ==========  ================================================

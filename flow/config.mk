@@ -42,7 +42,7 @@ export BLIT_UTILIZATION = 0.53
 export BLIT_ASPECT = 1.2
 export BLIT_CORE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -57,9 +57,14 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+# Spare cell groups are placed as fixed cells before global placement
+# (floorplan document, section Spare cells).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spares.tcl
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+# Every port gets a BUFx2 from placement's port buffering, and
+# flow/global_place.tcl gives the outputs a BUFx4 once they are placed.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
 # Reports

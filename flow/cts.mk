@@ -17,3 +17,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # above, so hold repair keeps 10 ps in hand at both corners. Setup keeps none.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Input ports keep 6 ps more in hold repair
+# Release 1.2 found sign-off's extraction 3 ps below the flow's estimate on
+# the read-return inputs, and the routing of repaired nets cost 2 ps more, so
+# input ports are repaired to 16 ps for every input group to hold 10 ps at
+# the fast corner in sign-off. The margin applies to hold repair alone.
+export BLIT_INPUT_HOLD_MARGIN = 6

@@ -13,6 +13,7 @@ if {$stage ne "1_synth"} {
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     if {[string match {scan_out*} [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 0
         odb::dbBTerm_destroy $bterm
     }
 }

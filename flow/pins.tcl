@@ -1,76 +1,100 @@
-# Pin regions by interface
+# Signal pins from the committed pin plan
 
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 
-proc edge_span {edge from to} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
-    set length [expr {($edge in {west east} ? [$die dy] : [$die dx]) / double($dbu)}]
-    set side [dict get {west left east right north top south bottom} $edge]
-    format "%s:%.2f-%.2f" $side [expr {$from * $length}] [expr {$to * $length}]
+# Plan rows
+if {[info exists ::env(BLIT_PIN_PLAN)] && $::env(BLIT_PIN_PLAN) ne ""} {
+    set plan_path $::env(BLIT_PIN_PLAN)
+} else {
+    set plan_path [file join [file dirname [file normalize [info script]]] pin_plan.csv]
 }
-
-proc port_names {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set name [$bterm getName]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                lappend names $name
-                break
-            }
-        }
-    }
-    return $names
+if {![file readable $plan_path]} {
+    utl::error FLW 950 "pin plan $plan_path cannot be read"
 }
-
-proc bit_range {bus low high} {
-    set names {}
-    for {set bit $low} {$bit <= $high} {incr bit} {
-        lappend names "$bus\[$bit\]"
+set plan_file [open $plan_path]
+set plan {}
+set line_number 0
+while {[gets $plan_file line] >= 0} {
+    incr line_number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#" || [string match "port,*" $line]} {
+        continue
     }
-    return $names
+    set fields [split $line ,]
+    set numbers [lrange $fields 2 5]
+    if {[llength $fields] != 7 || [llength [lsearch -all -not -regexp $numbers {^[0-9]+(\.[0-9]+)?$}]]} {
+        utl::error FLW 951 "pin plan line $line_number cannot be read: $line"
+    }
+    set name [lindex $fields 0]
+    if {[dict exists $plan $name]} {
+        utl::error FLW 952 "pin plan names $name twice"
+    }
+    dict set plan $name [lrange $fields 1 5]
 }
+close $plan_file
 
-# West edge
-# Pipe 0 takes the span bits in the upper half and pipe 1 those in the lower
-# half. The compressed input, the span handshake, the clock and the reset sit
-# in the middle.
-set_io_pin_constraint -region [edge_span west 0.60 0.98] \
-    -pin_names [concat [bit_range span_tdata 0 95] [bit_range span_tstrb 0 11] [bit_range scan_in 8 15]]
-set_io_pin_constraint -region [edge_span west 0.02 0.40] \
-    -pin_names [concat [bit_range span_tdata 96 191] [bit_range span_tstrb 12 23] [bit_range scan_in 0 7]]
-set_io_pin_constraint -region [edge_span west 0.40 0.60] \
-    -pin_names [concat [port_names {cin_* span_tvalid span_tready span_tlast clk rst_n scan_en}] {scan_in[16]}]
-
-# East edge
-# The compressed output sits in the middle, the ring above it.
-set_io_pin_constraint -region [edge_span east 0.40 0.60] -pin_names [port_names cout_*]
-set_io_pin_constraint -region [edge_span east 0.60 0.72] \
-    -pin_names [concat [port_names {ring_* ring_clk ring_rst_n}] {scan_out[16]}]
-set_io_pin_constraint -region [edge_span east 0.72 0.98] -pin_names [bit_range scan_out 8 15]
-set_io_pin_constraint -region [edge_span east 0.02 0.40] -pin_names [bit_range scan_out 0 7]
-
-# North and south edges
-# The read-return bus enters above the channel between the decoder and
-# encoder line stores of pipe 0 and leaves below the same channel of pipe 1.
-set channel_left {}
-set channel_right {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {u_pipe\D*0.*u_dec_line_hi\.} $name]} {
-        set channel_left [expr {[[$inst getBBox] xMax] / double($dbu)}]
+# Ports against rows
+set ports {}
+set unplanned {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
     }
-    if {[regexp {u_pipe\D*0.*u_enc_line_lo\.} $name]} {
-        set channel_right [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    set name [$bterm getName]
+    dict set ports $name 1
+    if {![dict exists $plan $name]} {
+        lappend unplanned $name
     }
 }
-set channel_middle [expr {($channel_left + $channel_right) / 2.0}]
-set bus_half_width 40.0
-set bus_from [expr {max(0.02, ($channel_middle - $bus_half_width) / $die_width)}]
-set bus_to [expr {min(0.98, ($channel_middle + $bus_half_width) / $die_width)}]
-set_io_pin_constraint -region [edge_span north $bus_from $bus_to] -pin_names [port_names rret_in_*]
-set_io_pin_constraint -region [edge_span south $bus_from $bus_to] -pin_names [port_names rret_out_*]
+if {$unplanned ne ""} {
+    utl::error FLW 953 "[llength $unplanned] ports have no row in the pin plan, such as [join [lrange $unplanned 0 4] ", "]"
+}
+set strangers {}
+foreach name [dict keys $plan] {
+    if {![dict exists $ports $name]} {
+        lappend strangers $name
+    }
+}
+if {$strangers ne ""} {
+    utl::error FLW 954 "[llength $strangers] pin plan rows name no port, such as [join [lrange $strangers 0 4] ", "]"
+}
+
+# Placement
+# place_pin centres its shape on a whole database unit, so a pin of odd size
+# (the 69 nm depth of the M6 and M7 pins) comes out one unit deeper than the
+# plan and, on the east and north edges, past the die. Such pins are drawn
+# again from the plan's rectangle.
+set redrawn 0
+dict for {name row} $plan {
+    lassign $row layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+
+    set width_units [expr {round($width * $dbu)}]
+    set height_units [expr {round($height * $dbu)}]
+    set x_twice [expr {round(2 * $x * $dbu)}]
+    set y_twice [expr {round(2 * $y * $dbu)}]
+    if {($x_twice - $width_units) % 2 || ($y_twice - $height_units) % 2} {
+        utl::error FLW 955 "pin plan row of $name has its centre off the half unit of its size"
+    }
+    set planned [list $layer [expr {($x_twice - $width_units) / 2}] [expr {($y_twice - $height_units) / 2}] \
+        [expr {($x_twice + $width_units) / 2}] [expr {($y_twice + $height_units) / 2}]]
+
+    set bterm [$block findBTerm $name]
+    set bpins [$bterm getBPins]
+    set boxes [[lindex $bpins 0] getBoxes]
+    set box [lindex $boxes 0]
+    set placed [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[llength $bpins] == 1 && [llength $boxes] == 1 && $placed eq $planned} {
+        continue
+    }
+    foreach bpin $bpins {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lrange $planned 1 end]
+    $bpin setPlacementStatus FIRM
+    incr redrawn
+}
+utl::info FLW 956 "[dict size $plan] pins placed from [file tail $plan_path], $redrawn of them redrawn at odd size"

@@ -1,5 +1,7 @@
 # Register files onto the tree, then timing repair
 
+source [file join [file dirname [info script]] ports.tcl]
+
 proc leaf_nets {root} {
     # Nets below root through buffers and an even number of inverters that
     # clock at least one flop, each with its driver
@@ -112,9 +114,10 @@ report_clock_latency -digits 1
 # chains that the layout keeps.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 source [file join [file dirname [info script]] scan_restitch.tcl]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 detailed_placement
 check_placement -verbose
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_input_hold

@@ -18,7 +18,8 @@ proc net_driver {net} {
 
 # Clock domains
 # A register's domain is the clock port that its clock pin reaches back
-# through clock gates, buffers and inverters.
+# through clock gates, buffers and inverters. A spare flop, whose clock pin
+# is tied low, has none.
 proc clock_domain {net} {
     global domain_of_net
     if {[info exists domain_of_net($net)]} { return $domain_of_net($net) }

@@ -88,6 +88,8 @@ proc tree_order {entries} {
 }
 
 # Scan flops by clock
+# As at placement, only SDFH flops are stitched and the spare flops
+# (DFFHQN) stay off the chains.
 set block [ord::get_db_block]
 set core_flops {}
 set ring_flops {}

@@ -63,7 +63,7 @@ proc stitch {chain flops} {
         $input disconnect
         $input connect $gated
     } else {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "output_scan_out_$chain"]
         set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
         [$buffer findITerm A] connect $gated
         [$buffer findITerm Y] connect $port_net
@@ -80,6 +80,8 @@ proc stitch {chain flops} {
 }
 
 # Scan flops by clock
+# Only SDFH flops are stitched. The spare flops are plain DFFHQN, inserted
+# after the swap, so they stay off the chains.
 set core_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {

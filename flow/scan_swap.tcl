@@ -65,6 +65,8 @@ foreach inst $first_stages {
 }
 
 # Swap
+# The spare cells are inserted later, at placement, so no spare flop is
+# ever swapped.
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst $plain_flops {
     regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour

@@ -2,6 +2,7 @@
 """Hold a placed blit engine to its floorplan and scan targets."""
 
 import argparse
+import csv
 import re
 import sys
 from collections import defaultdict
@@ -26,6 +27,7 @@ GRID_UM = 0.001
 CORE_CHAINS = 16
 # Detailed placement moves flops a little after the chains are ordered
 LEGALIZATION_UM = 10.0
+PIN_TOLERANCE_UM = 0.001
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
 # DEF orientations whose pins face east for a macro drawn with its pins on the west
 PINS_EAST = {"FN", "S"}
@@ -39,6 +41,7 @@ class Design:
             self.read_lef(lef)
         self.components = {}
         self.pins = {}
+        self.pin_shapes = {}
         self.nets = {}
         self.rows = []
         self.read_def(def_path)
@@ -81,11 +84,26 @@ class Design:
             if layer and place:
                 self.pins[unescape(name)] = (layer.group(1), int(place.group(1)) / self.dbu,
                                              int(place.group(2)) / self.dbu)
+            if place:
+                self.pin_shapes[unescape(name)] = self.pin_shape(rest)
         section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
         for item in re.finditer(r"- (\S+)(.*?);", section, re.S):
             name, rest = item.groups()
             self.nets[unescape(name)] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", rest)]
         self.net_of = {terminal: net for net, terminals in self.nets.items() for terminal in terminals}
+
+    def pin_shape(self, text):
+        """Layer and rectangle in um of a placed pin, or why it cannot be compared"""
+        shapes = re.findall(r"\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", text)
+        if len(shapes) != 1 or text.count("+ PORT") > 1:
+            return f"{len(shapes)} shapes"
+        if place.group(3) != "N":
+            return f"orientation {place.group(3)}"
+        layer, *corners = shapes[0]
+        x, y = int(place.group(1)), int(place.group(2))
+        x1, y1, x2, y2 = (int(value) for value in corners)
+        return (layer, (x + x1) / self.dbu, (y + y1) / self.dbu, (x + x2) / self.dbu, (y + y2) / self.dbu)
 
     def through_buffers(self, net):
         """The nets that a net reaches through buffers and inverters, itself first"""
@@ -144,6 +162,7 @@ def check_outline(design, report):
     report.check("core ring is the frozen margin", all(abs(m - CORE_MARGIN) < 0.0005 for m in margins),
                  " ".join(f"{m:.3f}" for m in margins) + " um")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    # Spare cells count, since they take their sites like any other cell.
     used = sum(design.sizes[m][0] * design.sizes[m][1] for m, *_ in design.components.values())
     utilization = used / core_area
     report.check("utilization at placement from the 53% start at RTL freeze",
@@ -241,6 +260,50 @@ def check_pins(design, report):
                  f"{len(wrong_layers)} off, such as {wrong_layers[:3]}" if wrong_layers else "")
 
 
+def read_pin_plan(path):
+    plan = {}
+    lines = [line for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
+    if not lines or lines[0].split(",") != ["port", "layer", "x", "y", "width", "height", "side"]:
+        raise ValueError(f"{path} has no header row")
+    for fields in csv.reader(lines[1:]):
+        if len(fields) != 7 or fields[0] in plan or fields[6] not in EDGE_LAYERS:
+            raise ValueError(f"{path}: cannot read row {','.join(fields)}")
+        plan[fields[0]] = (fields[1], *(float(value) for value in fields[2:6]), fields[6])
+    return plan
+
+
+def check_pin_plan(design, plan_path, report):
+    try:
+        plan = read_pin_plan(plan_path)
+    except (OSError, ValueError) as error:
+        report.check("signal pins placed as the pin plan", False, str(error))
+        return
+    placed = design.pin_shapes
+    differences = []
+    for name, (layer, x, y, width, height, side) in plan.items():
+        shape = placed.get(name)
+        if shape is None:
+            differences.append(f"{name} missing")
+            continue
+        if isinstance(shape, str):
+            differences.append(f"{name} has {shape}")
+            continue
+        placed_layer, x1, y1, x2, y2 = shape
+        centre = ((x1 + x2) / 2, (y1 + y2) / 2)
+        if placed_layer != layer:
+            differences.append(f"{name} on {placed_layer}, planned {layer}")
+        if abs(centre[0] - x) > PIN_TOLERANCE_UM or abs(centre[1] - y) > PIN_TOLERANCE_UM:
+            differences.append(f"{name} at ({centre[0]:.4f}, {centre[1]:.4f}), planned ({x:.4f}, {y:.4f})")
+        if abs(x2 - x1 - width) > GRID_UM / 2 or abs(y2 - y1 - height) > GRID_UM / 2:
+            differences.append(f"{name} is {x2 - x1:.3f} x {y2 - y1:.3f} um, planned {width:.3f} x {height:.3f} um")
+        if edge_of(design, *centre) != side:
+            differences.append(f"{name} on the {edge_of(design, *centre)} edge, planned {side}")
+    differences += [f"{name} not in the plan" for name in placed if name not in plan]
+    report.check("signal pins placed as the pin plan", not differences,
+                 f"{len(plan)} planned, {len(placed)} placed"
+                 + (f", {len(differences)} differences: " + "; ".join(differences[:5]) if differences else ""))
+
+
 def check_chains(design, report):
     loads = defaultdict(list)
     for net, terminals in design.nets.items():
@@ -254,7 +317,9 @@ def check_chains(design, report):
                 output_net[instance] = net
             if pin == "SI":
                 shift_net[instance] = net
-    scan_flops = {n for n, (m, *_) in design.components.items() if m.startswith("SDFH")}
+    # Spare cells (named spare_) are never scan flops, whatever their master.
+    scan_flops = {n for n, (m, *_) in design.components.items()
+                  if m.startswith("SDFH") and not n.startswith("spare_")}
     port_net = {pin: net for net, terminals in design.nets.items() for instance, pin in terminals if instance == "PIN"}
     visited = set()
     lengths = []
@@ -307,6 +372,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--pin-plan", default=Path(__file__).resolve().parent.parent / "flow" / "pin_plan.csv")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -319,6 +385,7 @@ def main():
     check_macros(design, report)
     check_keepouts(design, report)
     check_pins(design, report)
+    check_pin_plan(design, args.pin_plan, report)
     check_chains(design, report)
     print(f"{report.failures} failed")
     return 1 if report.failures else 0

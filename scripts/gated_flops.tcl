@@ -37,16 +37,23 @@ proc constant_enable {gate} {
 
 # Flops by clock source
 # Edge-triggered registers only: the clock gates' own latches and the
-# register files are not flops.
+# register files are not flops. Unused spare flops (instances named spare_)
+# are left out too, because their clock pins are tied low and they would
+# count as ungated.
 set flops [all_registers -edge_triggered -cells]
 set total 0
 set gated 0
+set spare_flops 0
 set ungated_examples {}
 set open_gates {}
 foreach cell $flops {
     set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     incr total
     set clock_pin [$inst findITerm CLK]
     set source [expr {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" ? "" : [clock_source [$clock_pin getNet]]}]
@@ -68,6 +75,7 @@ set open_gates [lsort -unique $open_gates]
 set share [expr {100.0 * $gated / $total}]
 puts "$check_name: $gated of $total flops behind a clock gate in $check_def"
 puts "$check_name: [llength $open_gates] gates with a constant enable count as ungated"
+puts "$check_name: $spare_flops spare flops left out"
 foreach example $ungated_examples {
     puts "$check_name: ungated $example"
 }

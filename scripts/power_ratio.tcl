@@ -9,6 +9,8 @@ set partial_limit_pct [check_setting CHECK_PARTIAL_LIMIT_PCT 45]
 source [file join [file dirname [info script]] power_runs.tcl]
 
 # Power of each run
+# Spare cells stay in the standard-cell figure. They leak like any cell, and
+# their inputs are tied, so they draw no switching power.
 set power_mw [dict create]
 foreach run {workload partial idle} {
     lassign [read_run_activity $run] start end

@@ -34,6 +34,8 @@ mkdir -p "$out" || fail "cannot make $out"
 [ -s "$report" ] || fail "stitching report $report is missing"
 
 # Chain lengths from the stitching report
+# Spare flops are on no chain, so they never appear here. The netlist holds
+# them with every input tied low, and they take no part in the shift.
 lengths=$(sed -n 's/^Scan chain \([0-9]*\): \([0-9]*\) flops.*/+chain\1_length=\2/p' "$report")
 [ "$(echo "$lengths" | wc -l)" -eq 17 ] || fail "the stitching report names $(echo "$lengths" | grep -c .) chains, not 17"
 echo "$lengths" > "$out/lengths.txt"

@@ -8,15 +8,19 @@ set maximum_pct [check_setting CHECK_MAX_PCT 32]
 # Cells by kind
 # Fill and decap cells (LEF class CORE SPACER) and taps (CORE WELLTAP) are
 # physical only and left out, as are the register files. Tie cells count.
+# Unused spare cells (instances named spare_, their tie cells included) are
+# left out as well. They are all LVT, so counting them would lower the share.
 set counted 0
 set slvt 0
-set excluded [dict create fill_decap 0 tap 0 macro 0]
+set excluded [dict create fill_decap 0 tap 0 macro 0 spare 0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
     set name [$master getName]
     if {[$master isBlock]} {
         dict incr excluded macro
+    } elseif {[string match spare_* [$inst getName]]} {
+        dict incr excluded spare
     } elseif {$type eq "CORE_SPACER" || [string match DECAP* $name] || [string match FILLER* $name]} {
         dict incr excluded fill_decap
     } elseif {$type eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
@@ -33,7 +37,7 @@ if {$counted == 0} {
 set share [expr {100.0 * $slvt / $counted}]
 puts "$check_name: $slvt SLVT cells of $counted standard cells in $check_def"
 puts "$check_name: left out [dict get $excluded fill_decap] fill and decap cells,\
-    [dict get $excluded tap] taps and [dict get $excluded macro] register files"
+    [dict get $excluded tap] taps, [dict get $excluded spare] spare cells and [dict get $excluded macro] register files"
 set figure [format %.1f%% $share]
 if {$share > $maximum_pct} {
     puts "CHECK $check_name FAIL $figure"

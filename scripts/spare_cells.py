@@ -1,0 +1,187 @@
+#!/usr/bin/env python3
+"""List the spare cell groups of a placed or routed layout and check that every spare is unused."""
+
+import argparse
+import hashlib
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+SPARE = re.compile(r"spare_g(\d+)_(\w+)_(\d+)$")
+FLAVOURS = ("R", "L", "SL")
+
+
+def read_pins(lef_paths):
+    """Signal pin directions of every cell, by master and pin"""
+    directions = defaultdict(dict)
+    sizes = {}
+    for path in lef_paths:
+        master = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+            elif master and words[:1] == ["SIZE"]:
+                sizes[master] = (float(words[1]), float(words[3]))
+            elif master and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif master and pin and words[:1] == ["DIRECTION"]:
+                directions[master][pin] = words[1]
+            elif master and pin and words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
+                directions[master].pop(pin, None)
+                pin = None
+            elif master and pin and words[:2] == ["END", pin]:
+                pin = None
+    return directions, sizes
+
+
+def sections(path):
+    """Statements of the COMPONENTS and NETS sections, each as one string"""
+    found = {"COMPONENTS": [], "NETS": []}
+    current = None
+    statement = []
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in found and current is None:
+                current = words[0]
+                continue
+            if current and words[:2] == ["END", current]:
+                current = None
+                continue
+            if current is None:
+                continue
+            statement.append(line.strip())
+            if line.rstrip().endswith(";"):
+                found[current].append(" ".join(statement))
+                statement = []
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    lefs = [Path(args.platform) / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in FLAVOURS]
+    missing = [str(path) for path in lefs + [Path(args.def_path)] if not path.is_file()]
+    if missing:
+        sys.exit(f"spare_cells: {', '.join(missing)} missing")
+    directions, sizes = read_pins(lefs)
+
+    text = sections(args.def_path)
+    if not text["COMPONENTS"] or not text["NETS"]:
+        sys.exit(f"spare_cells: {args.def_path} has no COMPONENTS or no NETS section")
+    units = None
+    with open(args.def_path) as stream:
+        for line in stream:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+                break
+    if units is None:
+        sys.exit(f"spare_cells: {args.def_path} gives no distance units")
+
+    # Spare instances
+    spares = {}
+    for statement in text["COMPONENTS"]:
+        match = re.match(r"- (\S+) (\S+)", statement)
+        if not match:
+            sys.exit(f"spare_cells: unread component: {statement[:80]}")
+        name, master = match.groups()
+        if not SPARE.match(name):
+            continue
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if master not in directions or master not in sizes:
+            sys.exit(f"spare_cells: {name} is a {master}, which the cell libraries do not hold")
+        spares[name] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else "",
+        }
+    if not spares:
+        sys.exit(f"spare_cells: no spare cells in {args.def_path}")
+
+    # Connections of the spares
+    pin_net = {}
+    net_pins = {}
+    for statement in text["NETS"]:
+        match = re.match(r"- (\S+)", statement)
+        if not match:
+            sys.exit(f"spare_cells: unread net: {statement[:80]}")
+        head = statement.split("+")[0]
+        terminals = [(instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+        if any(instance in spares for instance, _ in terminals):
+            net_pins[match.group(1)] = terminals
+            for terminal in terminals:
+                pin_net[terminal] = match.group(1)
+
+    # Checks
+    problems = []
+    tie_drivers = {}
+    for name, cell in spares.items():
+        if SPARE.match(name).group(2) == "tielo":
+            for pin, direction in directions[cell["master"]].items():
+                if direction == "OUTPUT" and (name, pin) in pin_net:
+                    tie_drivers[pin_net[(name, pin)]] = name
+    for net, driver in tie_drivers.items():
+        for instance, pin in net_pins[net]:
+            if instance not in spares:
+                problems.append(f"tie net {net} of {driver} reaches {instance}/{pin}, which is no spare")
+    for name, cell in sorted(spares.items()):
+        if cell["status"] not in ("FIXED", "FIRM"):
+            problems.append(f"{name} is {cell['status']}, not FIXED")
+        if SPARE.match(name).group(2) == "tielo":
+            continue
+        for pin, direction in sorted(directions[cell["master"]].items()):
+            net = pin_net.get((name, pin))
+            if direction == "OUTPUT" and net is not None:
+                problems.append(f"output {name}/{pin} drives net {net}")
+            elif direction == "INPUT" and net is None:
+                problems.append(f"input {name}/{pin} is on no net")
+            elif direction == "INPUT" and net not in tie_drivers:
+                problems.append(f"input {name}/{pin} is on {net}, which no spare tie cell drives")
+    for message in problems[:20]:
+        print(f"spare_cells: {message}")
+    if problems:
+        print(f"spare_cells: FAIL, {len(problems)} problem{'' if len(problems) == 1 else 's'} in {args.def_path}")
+        return 1
+
+    # Groups
+    groups = defaultdict(list)
+    for name, cell in spares.items():
+        groups[int(SPARE.match(name).group(1))].append(name)
+    area = sum(sizes[cell["master"]][0] * sizes[cell["master"]][1] for cell in spares.values())
+    digest = hashlib.sha256(Path(args.def_path).read_bytes()).hexdigest()[:16]
+    lines = [
+        f"# Spare cell groups, generated by scripts/spare_cells.py from {args.def_path} (sha256 {digest})",
+        f"# {len(groups)} groups, {len(spares)} cells, {area:.1f} um2. Every input is tied low by the"
+        " group's tie cells and no output is connected.",
+        "# Coordinates in um, lower left corner of each cell; the centre is that of the group's bounding box.",
+        "group,centre_x,centre_y,instance,master,role,x,y,orient",
+    ]
+    for number in sorted(groups):
+        names = sorted(groups[number], key=lambda name: (spares[name]["y"], spares[name]["x"]))
+        boxes = [(spares[name]["x"], spares[name]["y"], spares[name]["x"] + sizes[spares[name]["master"]][0],
+                  spares[name]["y"] + sizes[spares[name]["master"]][1]) for name in names]
+        centre_x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
+        centre_y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
+        for name in names:
+            cell = spares[name]
+            role = "tie" if SPARE.match(name).group(2) == "tielo" else "spare"
+            lines.append(f"g{number},{centre_x:.3f},{centre_y:.3f},{name},{cell['master']},{role},"
+                         f"{cell['x']:.3f},{cell['y']:.3f},{cell['orient']}")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"spare_cells: {len(groups)} groups, {len(spares)} cells, {area:.1f} um2, all unused, written to {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
