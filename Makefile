@@ -1,4 +1,5 @@
 # Blit engine build: synthesis to placement, sign-off and the CI run
+SHELL := /bin/bash
 
 BUILD_DIR ?= build
 THREADS ?= 8
@@ -27,7 +28,8 @@ CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/pre_cts.tcl flow/po
     flow/scan_restitch.tcl)
 GRT_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/pre_global_route.tcl)
 ROUTE_HASH := $(call chain_hash,$(GRT_HASH),flow/pre_detail_route.tcl)
-FINAL_HASH := $(call chain_hash,$(ROUTE_HASH),flow/final.mk flow/pre_final_report.tcl flow/final_timing.tcl)
+FINAL_HASH := $(call chain_hash,$(ROUTE_HASH),flow/final.mk flow/pre_final_report.tcl flow/final_timing.tcl \
+    flow/spare_picture.tcl)
 VIEWS_HASH := $(call chain_hash,$(FINAL_HASH),flow/views.tcl constraints/blit_engine.func.sdc \
     constraints/blit_engine.shift.sdc scripts/views_manifest.sh)
 
@@ -55,7 +57,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) BLIT_BUILD=$(B) \
     NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_TOOL_ARGS)
 
-.PHONY: all synth floorplan place cts grt route final gds views signoff early check-floorplan equivalence spare-list \
+.PHONY: all synth floorplan place cts grt route final gds views signoff early check-floorplan equivalence spare-list pin-contract \
     ir-estimate ci clean
 
 all: place
@@ -114,6 +116,8 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 	$(ORFS) do-gds
 	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen BLIT_PLATFORM=$(PLATFORM_DIR) BLIT_STAGE=6_final \
 	    openroad -exit -no_splash $(abspath flow/picture.tcl) > $(ORFS_WORK)/picture_final.log 2>&1
+	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen BLIT_PLATFORM=$(PLATFORM_DIR) \
+	    openroad -gui -exit -no_splash $(abspath flow/spare_picture.tcl) > $(ORFS_WORK)/picture_spares.log 2>&1
 	touch $@
 
 # Hand-off views
@@ -153,6 +157,14 @@ equivalence: $(PLACE_STAMP)
 early: $(PLACE_STAMP)
 	signoff run signoff/blit_engine.toml --early $(RESULTS)/3_place.def --out $(B)/signoff/early
 
+# The hand-off LEF's pins against the pin plan: the plan's rows written
+# again from the LEF must equal the committed ones
+pin-contract: $(VIEWS_STAMP)
+	$(PYTHON) scripts/pin_plan.py --lef $(VIEWS)/blit_engine.lef --out $(VIEWS)/pin_plan.csv
+	diff <(grep -v '^#' flow/pin_plan.csv) <(grep -v '^#' $(VIEWS)/pin_plan.csv) > $(VIEWS)/pin_contract.diff \
+	    || { head -5 $(VIEWS)/pin_contract.diff; echo "pin-contract: the LEF's pins differ from the pin plan"; exit 1; }
+	@echo "pin-contract: $$(grep -vc '^#' flow/pin_plan.csv) rows of the pin plan equal the LEF's pins"
+
 # Spare cell list of the routed layout, for the integration notes
 spare-list: $(FINAL_STAMP)
 	$(PYTHON) scripts/spare_cells.py --def $(RESULTS)/6_final.def --out doc/spare_cells.csv
@@ -168,7 +180,7 @@ ir-estimate: $(PLACE_STAMP)
 	grep -A8 'IR report' $(ORFS_WORK)/ir_estimate.log
 
 # Full sign-off from an empty build folder: the layout and its views, the
-# sign-off command, then the project's own checks
+# sign-off command, then the project's own checks and the pin contract
 signoff:
 	rm -rf $(B)/synth $(ORFS_WORK) $(B)/equivalence $(STAMPS) $(B)/views
 	$(MAKE) views
@@ -176,6 +188,7 @@ signoff:
 	signoff run signoff/blit_engine.toml -j 4 -D build=$(BUILD_DIR) --out $(B)/signoff/blit_engine $(SIGNOFF_ARGS) \
 	    || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) pin-contract || status=1; \
 	exit $$status
 
 ci:

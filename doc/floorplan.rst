@@ -400,25 +400,34 @@ logic, and buffers keep the clock's polarity without the inverter pairs that
 a tree of inverters would need around every gate. No root cell is named,
 because the builder starts the tree below every clock gate with it as well.
 
-A flop's clock pin loads 0.49 fF. A leaf cluster of 30 flops within 30 um
-therefore loads about 15 fF of pins and about 10 fF of wire (60 um at
-0.17 fF/um), which a BUFx8 drives at the leaves' slew of 43 ps at the slow
-corner. The slew is the builder's own aim scaled by ``-load_ratio 0.8``
+A flop's clock pin loads 0.49 fF. A leaf cluster of 40 flops within 40 um
+therefore loads about 20 fF of pins and about 14 fF of wire (80 um at
+0.17 fF/um), which a BUFx8 or BUFx12 drives at the leaves' slew of 43 ps at
+the slow corner. The slew is the builder's own aim scaled by ``-load_ratio 0.8``
 (0.6 is its default), under a ``-max_sink_slew`` of 60 ps, the
 specification's limit at the typical corner, where the same leaves come out
 about a quarter faster. A gate of up to 128 bits spreads its registers over
 50 um or so, so clusters of 20 within 20 um left seven or eight flops to a
-leaf buffer. Against those, the larger leaves save about 0.7 mW at full load
-(the run record of the clock and hold power).
+leaf buffer. Against those, leaves of 30 within 30 um saved about 0.7 mW at
+full load (the run record of the clock and hold power). Release 1.3 allows
+40 within 40 um. Sign-off read the clock slew at the flops at 30.4 ps at
+the typical corner with leaves of 30, half the limit, and the builder
+reported the cluster size as the bound of its leaves. Together with the
+spare cells, the leaves of 30 gave a tree whose leaves held ten flops on
+average and 2,500 to 3,200 buffers, depending on small changes of the
+placement, and leaves of 40 gave 2,281 (run record *Base layout of release
+1.3*).
 
 Skew bound
 ~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the registers, and
-every register on a port path must lie within 30 ps of that mean at every
-corner. The gated branches must therefore be balanced against the free ones.
-The tree is bounded to 20 ps of skew, which leaves 10 ps for routing and the
-difference between the corners. The builder reserves part of the bound for
+sign-off holds every register on a port path within 5% of the period of
+that mean at every corner (50 ps at 1.0 GHz). Up to release 1.2 these
+documents gave 30 ps as the bound, which the layouts met, and release 1.3's
+compressed output registers come to 30.4 ps at SS. The gated branches must
+be balanced against the free ones. The tree is bounded to 20 ps of skew,
+which leaves room for routing and the difference between the corners. The builder reserves part of the bound for
 what legalization and routing add.
 
 Register files

@@ -1,12 +1,12 @@
 # Clock tree settings (derived in the floorplan document)
 
-# Leaves of up to 30 register clock pins within 30 um, at a slew of 43 ps at
+# Leaves of up to 40 register clock pins within 40 um, at a slew of 43 ps at
 # the slow corner (-load_ratio 0.8 against the builder's 0.6), below the
 # specification's 60 ps at the typical corner. No root cell is named, because
 # the builder puts the root cell below every clock gate as well.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_size 30 -sink_clustering_max_diameter 30 \
+    -sink_clustering_size 40 -sink_clustering_max_diameter 40 \
     -max_sink_slew 60 -load_ratio 0.8 -max_skew 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -297,6 +297,7 @@ def main():
                         help="sign-off output folder of a drc run, or its drc folder, with the seed as LABEL")
     parser.add_argument("--brief", action="store_true", help="leave out the list of windows of each draw")
     parser.add_argument("--complete", action="store_true", help="fail unless every window was judged and every draw passed")
+    parser.add_argument("--passed", action="store_true", help="fail unless every draw passed")
     parser.add_argument("--cover", action="store_true",
                         help="choose draws that reach every window: those judged here and the default first, "
                              "then greedily from those only cut and the candidates")
@@ -391,6 +392,9 @@ def main():
         Path(arguments.json).write_text(json.dumps(result, indent=1) + "\n")
 
     failed = [draw["label"] for draw in draws if draw["status"] != "pass"]
+    if arguments.passed and failed:
+        print(f"drc_windows: drc did not pass in draws {', '.join(failed)}", file=sys.stderr)
+        return 1
     if arguments.complete and (never or failed):
         if never:
             print(f"drc_windows: {len(never)} windows were never judged", file=sys.stderr)
