@@ -407,6 +407,27 @@ from that reading (*Hand-off reports*). In the slow view, for example,
 it. ``rret_out_data[0]`` changes 533.5 to 553.9 ps after that edge at a
 light load (*Hand-off reports*, zero input slew).
 
+Spare cells
+-----------
+
+The block carries 153 groups of spare cells for metal-only changes, 2,448
+cells in all (243.2 um2), fixed in place and unused. A group holds two
+INVx1, a BUFx2, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1,
+an OAI22x1, an AO22x1 with an INVx1 that together serve as a 2:1
+multiplexer, and a DFFHQNx1, on two rows, with a TIELOx1 in each row that
+holds every input of that row low. No output is connected, and the spare
+flops are on no scan chain. The groups stand at the centres of a lattice of
+16.6 x 16.2 um tiles, with more of them in the control band and the two
+encoder loops (*Floorplan, power grid and clock tree*, section Spare cells).
+
+A change that uses a spare disconnects the inputs it needs from the tie
+net, connects them and the output in metal, and renames the cell, so that
+the project's checks count it as logic. ``doc/spare_cells.csv`` lists every
+group of the release layout with its centre, and every cell with its master,
+role and place (lower left corner, um). It is written by
+``scripts/spare_cells.py`` from the routed DEF (``make spare-list``), which
+also fails if a spare output is connected or an input is not tied.
+
 Resets
 ------
 

@@ -51,6 +51,16 @@ proc driver_of {net} {
 # into the register files keep over 300 ps of setup slack at the slow corner.
 set block [ord::get_db_block]
 set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+# The clock pins of the line-store pairs lie in the top or bottom rows of the
+# channel between the two macros, whose rails reach the grid through few
+# straps. Sign-off read 21 mV of ground bounce there with both buffers in the
+# top rows, against 8 mV 10 um lower, so a buffer stands at least 10 um from
+# the core's top and bottom edges.
+set core [$block getCoreArea]
+set edge_distance [expr {10 * [$block getDbUnitsPerMicron]}]
+set core_low [expr {[$core yMin] + $edge_distance}]
+set core_high [expr {[$core yMax] - $edge_distance}]
 set register_files {}
 foreach entry $::register_file_clocks {
     lassign $entry iterm root
@@ -91,7 +101,7 @@ dict for {name entries} $register_files {
     foreach entry $entries {
         [lindex $entry 0] connect $net
     }
-    $buffer setLocation $pin_x $pin_y
+    $buffer setLocation $pin_x [expr {max($core_low, min($core_high, $pin_y))}]
     $buffer setPlacementStatus PLACED
     puts [format "Register file %s clocked from %s, %d levels above the leaf beside %s" $name [$parent getName] \
         $levels [$nearest getName]]
