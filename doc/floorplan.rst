@@ -424,8 +424,9 @@ Skew bound
 The port budgets count from the mean clock arrival at the registers, and
 sign-off holds every register on a port path within 5% of the period of
 that mean at every corner (50 ps at 1.0 GHz). Up to release 1.2 these
-documents gave 30 ps as the bound, which the layouts met, and release 1.3's
-compressed output registers come to 30.4 ps at SS. The gated branches must
+documents gave 30 ps as the bound, which the layouts met. In release 1.3
+sign-off reads 31.8 ps at SS, and the project's own check 34.3 ps on the
+compressed input registers (*Final sign-off of release 1.3*). The gated branches must
 be balanced against the free ones. The tree is bounded to 20 ps of skew,
 which leaves room for routing and the difference between the corners. The builder reserves part of the bound for
 what legalization and routing add.

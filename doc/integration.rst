@@ -9,43 +9,37 @@ read-return bus from its north edge to its south edge. These notes give what
 the chip needs to place, connect and time the macro. The ports themselves
 and their protocols are specified in :doc:`interface`.
 
-These notes describe release 1.2, which adds the output signatures
-(registers SIGNATURE0 and SIGNATURE1) to the routed layout of release 1.1 as
-an ECO, gives every port a buffer of its stated drive and keeps the pins of
-release 1.1. The sign-off command passed both the ECO configuration and the
-1.1 configuration in every check, but the block is not signed off, because
-the partial-load share misses its target. The open items are listed at the
-end, each with its figure. The figures come from *Final sign-off of release
-1.2*, the ``make signoff`` that built both layouts from a clean checkout, and
-from the hand-off views and reports of its ECO layout (*Hand-off reports*).
-Release 1.1's figures (*Final sign-off of release 1.1*, commit 12f0696) are
-given beside them where they differ. Each table names its source.
-
-The figures of release 1.2 that the chip plans with, from *Final sign-off of
-release 1.2* and *Hand-off reports*; the sections below give the rest, some
-of them still from release 1.1 where the ECO did not change them:
+These notes describe release 1.3, the base layout that carries the output
+signatures (registers SIGNATURE0 and SIGNATURE1) in its RTL, spare cells for
+metal-only changes and the pins of release 1.2. The sign-off command passed
+in every check, but the block is not signed off, because the partial-load
+share misses its target. The open items are listed at the end, each with its
+figure. The figures come from *Final sign-off of release 1.3*, the ``make
+signoff`` that built the layout from a clean checkout, and from the hand-off
+views and reports of that build (*Hand-off reports*). Where a section below
+still gives an earlier release's figure, it says so.
 
 ==============================  ==============================================
-Figure                          Release 1.2
+Figure                          Release 1.3
 ==============================  ==============================================
-Setup, func, SS / TT / FF       +27.5 / +210.8 / +288.2 ps
-Hold, func, SS / TT / FF        +27.3 / +16.5 / +10.5 ps; every input group
-                                at least +10.5 ps at FF
-Port register clock             23.3 ps (SS) and 15.9 ps (FF) from the mean
-Full load, standard cells, TT   58.197 mW (release 1.1: 57.116 mW)
+Setup, func, SS / TT / FF       +51.4 / +212.1 / +291.0 ps
+Hold, func, SS / TT / FF        +18.0 / +12.6 / +8.8 ps; every input group
+                                at least +16.5 ps at FF
+Port register skew              31.8 ps at SS from the mean arrival
+Full load, standard cells, TT   58.172 mW (release 1.2: 58.197 mW)
 Power, workload at TT           129.0 mW (72.8 mW register files, an estimate)
-Static drop                     2.58% VDD (18.1 mV), 2.47% VSS (17.3 mV)
-Pins                            those of release 1.1, held by the frozen check
-Scan                            17 chains; chains 7 and 8 end with 32 signature
-                                registers each, chain 16 with the 64 ring copies
+Static drop                     2.54% VDD (17.8 mV), 2.59% VSS (18.1 mV)
+Pins                            those of release 1.2, from the pin plan; the
+                                LEF is byte for byte release 1.2's
+Spare cells                     153 groups, 2,448 cells (``doc/spare_cells.csv``)
+Scan                            17 chains; 16 of 1,805 or 1,806 flops on
+                                ``clk``, one of 199 on ``ring_clk``
 ==============================  ==============================================
 
 Views
 -----
 
-``make eco-views`` writes the hand-off views of the ECO layout into
-``build/eco/views/`` (``make views`` those of the release 1.1 layout into
-``build/views/``). ``MANIFEST`` beside them lists every file with its
+``make views`` writes the hand-off views into ``build/views/``. ``MANIFEST`` beside them lists every file with its
 checksum, the commit it was built from and whether the tree was clean, and
 the build stages that made it.
 
@@ -137,8 +131,13 @@ outputs     BUFx4       drives the chip's long wires: at SS its output
                         5.8 fF
 ==========  ==========  ================================================
 
-Release 1.1 had delay cells as 423 of its 688 input buffers and 469 of its
-470 output drivers. The clock ports keep their tree's root buffers.
+The flow places these buffers itself. Input buffers are named ``input<n>``
+or ``input_<port>`` and output buffers ``output<n>`` or ``output_<port>``,
+and both they and the ports' own nets are closed to repair, so hold delay
+stands behind an input's buffer. Release 1.1 had delay cells as 423 of its
+688 input buffers and 469 of its 470 output drivers, and release 1.2's output
+drivers were BUFx4 cells named like hold buffers. The clock ports keep their
+tree's root buffers.
 
 The table gives the pins of the routed layout, from *Hand-off reports*. West
 and east pins are on M4 and M6, north and south pins on M5 and M7. Positions
@@ -196,27 +195,28 @@ We take the specification's 3% of static drop on each rail as the budget
 from the chip's bumps to the block's cells. The drops of the levels add, so
 the block's own drop is part of that 3% and the chip's grid gets what is
 left.
-The sign-off command measured release 1.2's block fed at all its M9
+The sign-off command measured release 1.3's block fed at all its M9
 straps, at the workload's power at TT (129.0 mW, of which 72.8 mW is the
-register files' estimate). VDD is the worse rail:
+register files' estimate). VSS is the worse rail:
 
 ======================  ======================  ================================
 Share                   Drop                    Source
 ======================  ======================  ================================
 whole chip, limit       3% (21 mV at 0.70 V)    specification
-block, measured         2.58% (18.1 mV)         *Final sign-off of release 1.2*
-chip above the M9 pins  0.42% (2.9 mV)          what is left
+block, measured         2.59% (18.1 mV)         *Final sign-off of release 1.3*
+chip above the M9 pins  0.41% (2.9 mV)          what is left
 ======================  ======================  ================================
 
 The chip's grid must therefore hold the drop from its bumps to the block's
-M9 straps to 0.42% at the same load. On VSS the block drops 2.47% (17.3 mV),
-which leaves the chip 0.53%. The worst drop of both rails is in the top core
-row at (61.1, 179.0) um, at the clock buffer of a pipe-0 decoder line store
-and the read-return input buffers beside it. That 20 um of the row draws six
-times the current of the row elsewhere, under a supply stripe, so it is the
-cells' own current and not the grid's reach (run record *Signature ECO on
-the release 1.1 layout*). Release 1.1 dropped 2.52% on VDD and 2.58% on VSS
-at the same place, and release 1.0, with the same grid, 1.60% and 1.40%.
+M9 straps to 0.41% at the same load. On VDD the block drops 2.54% (17.8 mV),
+which leaves the chip 0.46%. The worst drop of both rails is in the top core
+row at (61.3, 180.1) um, in the channel between the two decoder line stores
+of pipe 0, at the read-return input buffers, where the bus enters from the
+north and the rails reach the grid through few straps (*Final sign-off of
+release 1.3*). The register-file clock buffers that stood there in releases
+1.1 and 1.2 now stand 9 um lower. Release 1.2 dropped 2.58% on VDD and 2.47%
+on VSS at the same place, and release 1.0, with the same grid, 1.60% and
+1.40%.
 
 Clocks
 ------
@@ -251,14 +251,15 @@ clk         277 to 471      202 to 342      158 to 268
 ring_clk    107 to 191      78 to 136       62 to 105
 ==========  ==============  ==============  ==============
 
-The late ends are release 1.2's new registers. The signature registers sit
-two buffer levels below their gates, so that they are clocked beside the
-compressed output port register they capture from, and the ring copies
-behind their own gate and leaf buffer. Release 1.1's ranges were 277 to 426
-ps (``clk``) and 106 to 116 ps (``ring_clk``) at SS. No port register moved.
+These ranges are release 1.2's, whose late ends were its ECO's new
+registers. Release 1.3 builds one tree for all registers: the tree builder
+reported 382 to 424 ps from the ``clk`` pin to its flops at SS, and
+sign-off's mean arrival at SS is 393 ps (*Base layout of release 1.3*,
+*Final sign-off of release 1.3*). The chip takes the latency from the views
+of release 1.3, which carry it.
 
-The sign-off command found a clock slew of at most 30.8 ps at TT (*Final
-sign-off of release 1.1*).
+The sign-off command found a clock slew of at most 34.9 ps at TT (*Final
+sign-off of release 1.3*).
 
 The early end of ``clk`` is a register file's clock pin. The register files
 are clocked from higher in their gated tree, ahead of the flops that write
@@ -533,8 +534,8 @@ Open items
 ==========================================  ==========================================  ====================================
 Item                                        Figure                                      Source
 ==========================================  ==========================================  ====================================
-Partial-load share of standard-cell power   51.3% at TT in the own check (51.1% to      *Final sign-off of release 1.2*,
-                                            52.9% over the corners), limit 45%.         *Hand-off reports*, *Final
+Partial-load share of standard-cell power   51.0% at TT in the own check (50.8% to      *Final sign-off of release 1.3*,
+                                            52.7% over the corners), limit 45%.         *Hand-off reports*, *Final
                                             Release 1.1 gave 51.0% and release 1.0      sign-off of release 1.1*,
                                             51.5% in their own checks. The design       *Partial load: blend-only state
                                             before any attempt gave 51.7%. The          held in raster-op mode*,
@@ -547,23 +548,20 @@ Partial-load share of standard-cell power   51.3% at TT in the own check (51.1% 
                                             carried as such), release 1.1's clock
                                             tree, hold repair and RTL savings 50.3%,
                                             then 51.0% once every port buffer was kept
-                                            (carried), and 51.3% with release 1.2's
-                                            signature logic and port drivers
-Hold in the chip's flat timing              +10.5 ps at FF in sign-off, the closest of  *Final sign-off of release 1.2*
-                                            the block; flat timing with the chip has
-                                            not been run
-Delay cells inside the block                802 of release 1.1's rebuffers are delay    *Signature ECO on the release
-                                            cells, which the ECO keeps; the next full   1.1 layout*
-                                            rebuild should free the delay cells for
-                                            hold repair only
+                                            (carried), 51.3% with release 1.2's
+                                            signature logic and port drivers, and
+                                            51.0% in release 1.3
+Hold in the chip's flat timing              +8.8 ps at FF inside the block and 16.5 ps  *Final sign-off of release 1.3*
+                                            or more on every input group in sign-off;
+                                            flat timing with the chip has not been run
 Register-file power                         55.3 mW from a typical-only view, planned   *Hand-off reports*, *Final
                                             18.4 mW, 73.0 mW in sign-off's own run of   sign-off of release 1.1*
                                             release 1.1
-Static drop at the register files' power    2.58% at sign-off's estimate on release     *Final sign-off of release 1.2*
-                                            1.2, limit 3%, not measured with
+Static drop at the register files' power    2.59% at sign-off's estimate on release     *Final sign-off of release 1.3*
+                                            1.3, limit 3%, not measured with
                                             characterized macros
-DRC windows touched by the ECO              302 of 384 judged by 7 draws, all clean;    *DRC windows of the sign-off
-                                            82 never drawn                              draws*
+DRC windows                                 375 of 418 judged by 17 draws, all clean;   *DRC windows of the sign-off
+                                            a record, not a target                      draws*
 Extraction corners                          one set of rules, so one SPEF for every     *Hand-off reports*
                                             corner
 Register-file layout                        all ten instances empty cells in the GDS    *Hand-off reports*

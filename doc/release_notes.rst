@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of the blit engine is commit f5bc46a. It is the next base
+layout: the output signatures of release 1.2 are part of the RTL, and the
+whole block is laid out again from it, with spare cells for the next
+metal-only change. Its function and pins are release 1.2's.
+The commits after it add the records, reports and documents, and change no
+design, constraint or flow file.
+Releases 1.2 (8663bfb), 1.1 (12f0696) and 1.0 (f620011) stay buildable from
+their commits with ``make signoff``. Release 1.2's ECO, its patch and its
+sign-off configuration are in its commit only.
+
+What changed
+~~~~~~~~~~~~
+
+- The signature patch of release 1.2 is applied to RTL, model, bench and
+  cases (specification, section "RTL freeze"). CI runs the locked release
+  1.2 bench on these sources.
+- The pins are placed from a committed pin plan, which ``scripts/pin_plan.py``
+  wrote once from release 1.2's LEF. The floorplan check fails on any pin
+  that differs from the plan, and ``make signoff`` compares the new LEF's
+  pins with it (``make pin-contract``). The LEF of release 1.3 is byte for
+  byte the one of release 1.2.
+- 153 spare cell groups (2,448 cells, 1.45% of the standard-cell area) are
+  placed as fixed cells before global placement, and listed for integration
+  in ``doc/spare_cells.csv``.
+- Placement gives every input a BUFx2 and every output a BUFx4, and repair
+  leaves them alone. The delay cells HB1xp67 to HB4xp67 serve hold repair
+  alone, and the flow fails if one stands anywhere else. Input ports are
+  repaired to 6 ps beyond the 10 ps hold margin, a setting of the flow.
+- The clock tree's leaves hold up to 40 flops within 40 um, and the
+  register-file clock buffers stand at least 10 um from the core's top and
+  bottom edges.
+- CI runs the unit testbenches and a handshake testbench of the top (``make
+  unit``), which also counts for the sign-off command's coverage and
+  mutants, and a one-pipe build (``make one-pipe``).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+In the final sign-off run (*Final sign-off of release 1.3*) the sign-off
+command gave SIGNOFF PASS with 28 checks, and the own checks and the pin
+contract passed except the partial-load share. The block is not signed off,
+because that share is 51.0% against the specification's 45%; it stands in
+``signoff/pending``. The main figures, against release 1.2:
+
+=============================  ==========================  ==========================
+Item                           Release 1.3                 Release 1.2
+=============================  ==========================  ==========================
+Setup at SS / TT / FF          +51.4 / +212.1 / +291.0 ps  +27.5 / +210.8 / +288.2 ps
+Hold at SS / TT / FF           +18.0 / +12.6 / +8.8 ps     +27.3 / +16.5 / +10.5 ps
+Input hold at FF               16.5 ps or more             10.5 ps or more
+Full load, standard cells      58.172 mW                   58.197 mW
+Partial load, idle             51.0%, 2.8%                 51.3%, 2.9%
+Static drop VDD / VSS          2.54% / 2.59%               2.58% / 2.47%
+Delay cells                    5,288 hold buffers, no      802 rebuffers and 892 at
+                               other                       the ports (from 1.1)
+Spare cells                    153 groups, 2,448 cells     none
+Mutants, control               20 of 20 (19 of 20 by the   19 of 20
+                               top bench alone)
+=============================  ==========================  ==========================
+
+What is open
+~~~~~~~~~~~~
+
+- The partial-load share (51.0% against 45%), with every attempt in
+  ``signoff/pending``.
+- The DRC draws beside the sign-off draw judged 375 of the 418 windows, all
+  clean; one of the 17 committed seeds (9) was not run (*DRC windows*).
+- Mutant 109 counts only through the handshake testbench, an extra bench,
+  which the sign-off command does not count at a release.
+- The one-pipe build is synthesized and runs two top-bench runs, without a
+  layout or timing.
+
 Release 1.2
 -----------
 

@@ -305,6 +305,13 @@ passed, 5,983 px per 1,000 cycles, 99.93% of lines (1,437 of 1,438) and
 control. In release 1.1 the four-state check passed on the RTL and on the
 final netlist, with 0 of 523 samples unknown.
 
+The final sign-off run of release 1.3 (commit f5bc46a, *Final sign-off of
+release 1.3*), with the signatures in the RTL and the locked release 1.2
+bench, gave 16 of 16 bench items and 24 of 24 gate-level items, 5,983 px
+per 1,000 cycles, 99.93% of lines and 99.86% of branches, and 30 of 30
+mutants with 20 of 20 in control, mutant 109 by the handshake testbench. The
+four-state check passed on the RTL and the final netlist (0 of 523).
+
 Mutants 7 (``ob_wen`` of pipe 1's output buffer stuck at 1) and 23 (the
 write clock of pipe 1's encoder line-store macro ``u_enc_line_hi`` inverted)
 survived every test at the ports. The register-file models now catch both,

@@ -321,6 +321,28 @@ Not checked on 1.2:
   in five windows that nothing else touched (15, 16, 288, 406 and 414). They
   are not counted as touched.
 
+On release 1.3
+--------------
+
+Release 1.3 is a new layout, so the committed seeds draw other windows than
+on release 1.1, and their union is a record, not a target: no seeds were
+sought for the windows left over. The default draw of the final sign-off run
+and 16 of the 17 committed seeds, each with its own ``--out`` and two cores,
+three and four at a time beside the sign-off run and after it, on the
+release build (``/var/cache/blit_rel13c``)::
+
+    scripts/drc_windows.py --brief --passed --json runs/drc_draws_1_3.json \
+        default=.../signoff/blit_engine 26=... 4=... 32=... 13=... 27=... 31=... \
+        19=... 6=... 7=... 205=... 1=... 3=... 8=... 10=... 11=... 16=...
+    union: 375 of 418 windows judged by 17 draws
+    never judged: 43
+
+Every draw passed, with no violation beyond the stock block's markers.
+Seed 9 was left out of the runs by mistake, so it is not in the union. Of
+the 43 windows never judged, 23 lie on the die's edge and 20 inside it. ``runs/drc_draws_1_3.json`` holds the draws and the union, as the
+script wrote it. ``--passed`` failed (exit 1) on a copy of one draw whose
+report was set to fail.
+
 What was not checked
 --------------------
 

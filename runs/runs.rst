@@ -31,6 +31,10 @@ Raster-op and token queue  final       21.6      0         5.6        5         
 Release 1.1 sign-off       sign-off    27.2      0         5.1        5         0    17,669
 Signature ECO              final       12.0      0         11.2       2         0    18,043
 Release 1.2 sign-off       sign-off    27.5      0         10.5       2         0    18,043
+Base 1.3, leaves of 30     sign-off    16.9      0         9.5        6         0    18,230
+Base 1.3, leaves of 40     sign-off    40.3      0         8.3        6         n/a  n/a
+Release 1.3 base           final       39.0      0         9.4        6         0    18,179
+Release 1.3 sign-off       sign-off    51.4      0         8.8        6         0    18,179
 =========================  ==========  ========  ========  =========  ========  ===  =============
 
 The CI run (``.ci/run``) took 9 min 56 s from an empty build folder with 4
@@ -43,7 +47,10 @@ check. The same run took 21 min 25 s at 1df8828 on the slower machine of
 that time. From release 1.2 on CI also applies the ECO's patch to a copy and
 runs its model tests and the ECO configuration's lock, design, bench,
 coverage and mutants; it took 24 min 44 s on 3c01393 beside a full sign-off
-run and two DRC draws, and 16 min 55 s on 464ea29 beside the ECO configuration's sign-off run.
+run and two DRC draws, and 16 min 55 s on 464ea29 beside the ECO configuration's sign-off run. From release 1.3 on
+CI runs the unit and handshake testbenches and the one-pipe build in place of
+the ECO's copy; it took 10 min 17 s on afe3b17 and 9 min 52 s on 0f55644,
+each beside a full sign-off run.
 
 Records:
 
@@ -62,6 +69,8 @@ Records:
 - :doc:`partial_load`: why the partial-load power share stays above its limit.
 - :doc:`eco_signature`: the signature ECO of release 1.2 on the routed 1.1 layout, its steps, cells, timing, power and failed attempts.
 - :doc:`signoff_1_2`: the final sign-off of release 1.2, both configurations and the own checks on both layouts.
+- :doc:`base_1_3`: the base layout of release 1.3: flow changes, spare cells, hold buffers, power by unit against 1.2, and every attempt that failed.
+- :doc:`signoff_1_3`: the final sign-off of release 1.3, the flow's timing against sign-off's, and the static drop's worst point.
 - :doc:`handoff_reports`: timing by clock and interface in both modes at SS, TT and FF, and power of the three activity runs at each corner, for the hand-off.
 - :doc:`power_by_unit`: standard-cell power of the three power runs by unit and class, and what a change could gain.
 - :doc:`hold_buffers`: the hold buffers by class, and the scan chains stitched again along the clock tree (flow's final report, not sign-off).

@@ -1,24 +1,24 @@
 name,figure,value
-blit_engine,bench_idle_end_ns,3175
-blit_engine,bench_idle_start_ns,175
-blit_engine,bench_load_end_ns,12467
-blit_engine,bench_load_start_ns,146
-blit_engine,bench_partial_end_ns,12456
-blit_engine,bench_partial_start_ns,143
+blit_engine,bench_idle_end_ns,3195
+blit_engine,bench_idle_start_ns,195
+blit_engine,bench_load_end_ns,12487
+blit_engine,bench_load_start_ns,166
+blit_engine,bench_partial_end_ns,12476
+blit_engine,bench_partial_start_ns,163
 blit_engine,bench_px_per_kcycle,5983
-blit_engine,cell_area_um2,17669
+blit_engine,cell_area_um2,18178.7
 blit_engine,core_area_um2,38492
 blit_engine,die_area_um2,40213.2
-blit_engine,excepted_endpoints,180
+blit_engine,excepted_endpoints,436
 blit_engine,exceptions,8
-blit_engine,hold_slack_ns,0.005066
+blit_engine,hold_slack_ns,0.008759
 blit_engine,max_delays_ns,1
 blit_engine,period_ns,1
-blit_engine,power_mw,128.268
-blit_engine,setup_slack_ns,0.027159
-blit_engine,synth_cells,84067
-blit_engine,timed_endpoints,119257
-blit_engine,wire_length_um,733715
+blit_engine,power_mw,128.961
+blit_engine,setup_slack_ns,0.051384
+blit_engine,synth_cells,84897
+blit_engine,timed_endpoints,119775
+blit_engine,wire_length_um,767998
 blit_engine_eco,bench_idle_end_ns,3195
 blit_engine_eco,bench_idle_start_ns,195
 blit_engine_eco,bench_load_end_ns,12487
