@@ -519,3 +519,113 @@ random beats. It ran no synthesis, layout or full-block simulation.
      - none found
      - none needed
      - equivalence of the ECO netlist with the patched RTL's synthesis
+
+Review of the release 1.4 start rules
+-------------------------------------
+
+The release 1.4 change (done cleared by every start on an idle block, ERROR
+bit 5 for a refused start, ID revision 02) was reviewed before the ECO work,
+against the specification, the interface and the change alone. The review
+worked each case ring cycle by ring cycle. The change itself stayed as
+proposed, and each finding became a rule in the interface's section
+"Registers" with a test in the patched bench. The bench checks named below
+run inside the ``resets``, ``ring`` and ``tagerr`` runs, in the groups
+``start_rules``, ``reset_rules`` and ``error_edges``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - A start refused because the block is busy neither clears done nor
+       sets bit 5, so done then rises for the running job, and software that
+       reads neither busy nor ERROR still takes it for its own.
+     - serious
+     - Interface rule: a start while busy is refused with bit 3, and
+       software reads ERROR after every start. Setting bit 5 on every refusal
+       was not taken, because the change fixes bit 5 to refusals for a
+       pending error.
+     - start while a job runs: bit 3 set, bit 5 clear, done rises for the old
+       job (``start_rules``)
+   * - RR-2
+     - The busy that a start finds is not defined in the cycle in which
+       done rises, nor in the stale-acknowledge cycles after a ring reset.
+     - moderate
+     - A start is judged on the STATUS busy that a read in the same cycle
+       returns. A start in the cycle in which done rises is a start while busy.
+     - start in the cycle done rises (done 1, bit 3, no bit 5); start in the
+       stale-acknowledge window gives ERROR 0x08, not 0x28
+   * - RR-3
+     - After a ring reset during a job, a new start can be completed by the
+       acknowledge of the job that the reset cut off (a property of 1.3).
+     - serious
+     - No metal-only fix. Interface rule: after a ring reset during a job,
+       software applies a core reset before the next start.
+     - ring reset mid-job, core reset, new job completes with its own
+       signatures (``reset_rules``)
+   * - RR-4
+     - Bit 5 blocks starts, so a driver that clears ERROR with the 1.3 mask
+       0x1F stays locked out.
+     - moderate
+     - Interface rule: ERROR is cleared with the value read or with all
+       ones. The change is visible to 1.3 drivers, as the release notes say.
+     - write 0x1F leaves bit 5 and the next start is refused; 0x20 clears it
+       and the start is accepted
+   * - RR-5
+     - After a refused start done stays 0, so a driver that polls only done
+       never ends.
+     - moderate
+     - Interface rule: after a start, poll until done is 1 or ERROR is not 0.
+     - after a refused start, done 0 and bit 5 read 1 in the next read
+   * - RR-6
+     - Whether bits set on the start's own edge (geometry, start during core
+       reset, a core error arriving) count as "an error bit set" is open.
+     - moderate
+     - A start sees ERROR as registered before its edge. Bits set on that
+       edge neither refuse it nor set bit 5.
+     - ERROR exactly 0x10 and 0x04 for those refusals; a start beside an
+       arriving core error is accepted with that error bit set
+       (``error_edges``)
+   * - RR-7
+     - A core error and a clear of the same bit on one edge have no stated
+       outcome.
+     - moderate
+     - The set wins, as the RTL already gives. Bit 5 cannot meet its clear,
+       since a CONTROL and an ERROR write never reach the node in one cycle.
+     - clear of a bit in the cycle its core error arrives reads 1 after
+   * - RR-8
+     - The outcome of a start after a core reset with no job, and bit 5 and
+       done across a core reset, are not given.
+     - moderate
+     - A core reset alone sets no error bit and leaves bit 5 and done. A
+       start counts as out of core reset from the first cycle in which STATUS
+       bit 2 reads 0.
+     - core reset with bit 5 set; start in the first cycle after the core
+       reset ends, with and without a pending error
+   * - RR-9
+     - A spare flop on a gated clock leaf would miss its set or its clear.
+     - moderate
+     - The flop takes the ungated ring-clock leaf of the ring registers
+       (``clknet_leaf_7_ring_clk``). Its reset is the synchronous ring reset
+       through its data input, as for the other ring registers.
+     - bit 5 set, cleared by a write of 0x20 and by a ring reset, on the ECO
+       netlist in the sign-off command's gate-level runs
+   * - RR-10
+     - The ring scan chain becomes one flop longer, and patterns of 1.3
+       no longer fit it.
+     - minor
+     - The integration notes give the new length and the flop's place in the
+       chain.
+     - scan shift check on the ECO layout with the ring chain one flop longer
+   * - RR-11
+     - The ID's revision field is not defined, and "every register resets
+       to 0" would make a reset test expect ID 0.
+     - minor
+     - Bits 31:8 read 0x424C54 and bits 7:0 are the register-map revision
+       (01 up to release 1.3, 02 from 1.4). ID is a constant and has no reset.
+     - ID reads 0x424C5402 before and after a ring reset
