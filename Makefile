@@ -163,7 +163,7 @@ pin-contract: $(VIEWS_STAMP)
 	$(PYTHON) scripts/pin_plan.py --lef $(VIEWS)/blit_engine.lef --out $(VIEWS)/pin_plan.csv
 	diff <(grep -v '^#' flow/pin_plan.csv) <(grep -v '^#' $(VIEWS)/pin_plan.csv) > $(VIEWS)/pin_contract.diff \
 	    || { head -5 $(VIEWS)/pin_contract.diff; echo "pin-contract: the LEF's pins differ from the pin plan"; exit 1; }
-	@echo "pin-contract: $$(grep -vc '^#' flow/pin_plan.csv) rows of the pin plan equal the LEF's pins"
+	@echo "pin-contract: $$(grep -v '^#' flow/pin_plan.csv | tail -n +2 | wc -l) pins compared, all equal to the pin plan"
 
 # Spare cell list of the routed layout, for the integration notes
 spare-list: $(FINAL_STAMP)
@@ -179,20 +179,33 @@ ir-estimate: $(PLACE_STAMP)
 	    BLIT_ACTIVITY=0.2 $(call layout_script,$(abspath flow/ir_estimate.tcl),$(ORFS_WORK)/ir_estimate.log)
 	grep -A8 'IR report' $(ORFS_WORK)/ir_estimate.log
 
-# Full sign-off from an empty build folder: the layout and its views, the
-# sign-off command, then the project's own checks and the pin contract
+# Full sign-off from an empty build folder: the release 1.3 layout, its
+# views, the sign-off command, the project's own checks and the pin contract;
+# then the same for the release 1.4 ECO on that layout, and the masks that
+# the ECO changed. The two sign-off runs go one after the other, since both
+# together do not fit in memory.
 signoff:
-	rm -rf $(B)/synth $(ORFS_WORK) $(B)/equivalence $(STAMPS) $(B)/views
+	rm -rf $(B)/synth $(ORFS_WORK) $(B)/equivalence $(STAMPS) $(B)/views $(B)/eco
 	$(MAKE) views
 	status=0; \
 	signoff run signoff/blit_engine.toml -j 4 -D build=$(BUILD_DIR) --out $(B)/signoff/blit_engine $(SIGNOFF_ARGS) \
 	    || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) pin-contract || status=1; \
+	$(MAKE) eco-views eco-synth || exit 1; \
+	signoff run signoff/blit_engine_eco.toml -j 4 -D build=$(BUILD_DIR) --out $(B)/signoff/blit_engine_eco \
+	    $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-pin-contract || status=1; \
+	$(MAKE) eco-masks || status=1; \
 	exit $$status
 
 ci:
 	signoff run signoff/blit_engine.toml --only lock,design,bench,coverage,mutants -j 4
+	$(MAKE) eco-source
+	signoff run signoff/blit_engine_eco.toml --only lock,design,bench,coverage,mutants -j 4 -D build=$(BUILD_DIR) \
+	    --out $(B)/signoff/blit_engine_eco_ci
+	$(MAKE) eco-mutants
 	$(PYTHON) -m pytest -q tests/model
 	$(MAKE) unit
 	$(MAKE) one-pipe
@@ -208,3 +221,4 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/drc.mk
 include scripts/unit.mk
+include eco/eco.mk
