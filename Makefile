@@ -186,8 +186,9 @@ ir-estimate: $(PLACE_STAMP)
 # together do not fit in memory.
 signoff:
 	rm -rf $(B)/synth $(ORFS_WORK) $(B)/equivalence $(STAMPS) $(B)/views $(B)/eco
-	$(MAKE) views
+	$(MAKE) views eco-source
 	status=0; \
+	$(MAKE) eco-mutants > $(B)/eco_mutants.log 2>&1 & mutants=$$!; \
 	signoff run signoff/blit_engine.toml -j 4 -D build=$(BUILD_DIR) --out $(B)/signoff/blit_engine $(SIGNOFF_ARGS) \
 	    || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -198,6 +199,8 @@ signoff:
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) eco-pin-contract || status=1; \
 	$(MAKE) eco-masks || status=1; \
+	wait $$mutants || status=1; \
+	cat $(B)/eco_mutants.log; \
 	exit $$status
 
 ci:
@@ -205,7 +208,6 @@ ci:
 	$(MAKE) eco-source
 	signoff run signoff/blit_engine_eco.toml --only lock,design,bench,coverage,mutants -j 4 -D build=$(BUILD_DIR) \
 	    --out $(B)/signoff/blit_engine_eco_ci
-	$(MAKE) eco-mutants
 	$(PYTHON) -m pytest -q tests/model
 	$(MAKE) unit
 	$(MAKE) one-pipe
