@@ -9,31 +9,36 @@ read-return bus from its north edge to its south edge. These notes give what
 the chip needs to place, connect and time the macro. The ports themselves
 and their protocols are specified in :doc:`interface`.
 
-These notes describe release 1.3, the base layout that carries the output
+These notes describe release 1.4, a metal-only revision of release 1.3. Its
+base layers, placement, pins and outline are release 1.3's, and only the
+masks M2 to M5 and V1 to V4 differ (section *Release 1.4: the register change
+and its masks*). Release 1.3 is the base layout that carries the output
 signatures (registers SIGNATURE0 and SIGNATURE1) in its RTL, spare cells for
-metal-only changes and the pins of release 1.2. The sign-off command passed
-in every check, but the block is not signed off, because the partial-load
-share misses its target. The open items are listed at the end, each with its
-figure. The figures come from *Final sign-off of release 1.3*, the ``make
-signoff`` that built the layout from a clean checkout, and from the hand-off
-views and reports of that build (*Hand-off reports*). Where a section below
-still gives an earlier release's figure, it says so.
+metal-only changes and the pins of release 1.2. The block is not signed off,
+because the partial-load share misses its target, and the sign-off command's
+check of the frozen layers counts every new via onto an M1 pin as an M1
+change. The open items are listed at the end, each with its figure. The
+figures come from *Final sign-off of release 1.4*, the ``make signoff`` that
+built release 1.3's layout and the ECO from a clean checkout, and from the
+hand-off views of that build. Where a section below still gives an earlier
+release's figure, it says so.
 
 ==============================  ==============================================
-Figure                          Release 1.3
+Figure                          Release 1.4
 ==============================  ==============================================
-Setup, func, SS / TT / FF       +51.4 / +212.1 / +291.0 ps
+Setup, func, SS / TT / FF       +51.4 / +212.7 / +290.9 ps
 Hold, func, SS / TT / FF        +18.0 / +12.6 / +8.8 ps; every input group
-                                at least +16.5 ps at FF
+                                at least +16.4 ps at FF
 Port register skew              31.8 ps at SS from the mean arrival
-Full load, standard cells, TT   58.172 mW (release 1.2: 58.197 mW)
-Power, workload at TT           129.0 mW (72.8 mW register files, an estimate)
-Static drop                     2.54% VDD (17.8 mV), 2.59% VSS (18.1 mV)
-Pins                            those of release 1.2, from the pin plan; the
-                                LEF is byte for byte release 1.2's
-Spare cells                     153 groups, 2,448 cells (``doc/spare_cells.csv``)
+Full load, standard cells, TT   58.173 mW (release 1.3: 58.172 mW)
+Power, workload at TT           not run by sign-off at release 1.4 (release 1.3: 129.0 mW)
+Static drop                     not measured at release 1.4 (release 1.3: 2.54% VDD, 2.59% VSS)
+Pins                            those of release 1.3 and 1.2, from the pin
+                                plan
+Spare cells                     153 groups, 2,448 cells, 22 of them used by
+                                release 1.4 (``doc/spare_cells_1_4.csv``)
 Scan                            17 chains; 16 of 1,805 or 1,806 flops on
-                                ``clk``, one of 199 on ``ring_clk``
+                                ``clk``, one of 200 on ``ring_clk``
 ==============================  ==============================================
 
 Views
@@ -422,12 +427,51 @@ flops are on no scan chain. The groups stand at the centres of a lattice of
 encoder loops (*Floorplan, power grid and clock tree*, section Spare cells).
 
 A change that uses a spare disconnects the inputs it needs from the tie
-net, connects them and the output in metal, and renames the cell, so that
-the project's checks count it as logic. ``doc/spare_cells.csv`` lists every
-group of the release layout with its centre, and every cell with its master,
-role and place (lower left corner, um). It is written by
+net and connects them and the output in metal. The cell keeps its name, since
+a renamed cell would count as one removed and one added. ``doc/spare_cells.csv``
+lists every group of the release 1.3 layout with its centre, and every cell
+with its master, role and place (lower left corner, um). It is written by
 ``scripts/spare_cells.py`` from the routed DEF (``make spare-list``), which
 also fails if a spare output is connected or an input is not tied.
+``doc/spare_cells_1_4.csv`` is the same list of the release 1.4 layout (``make
+eco-spare-list``, with ``--used``), in which the 22 cells that release 1.4
+uses have the role ``used``. Groups g83, g84, g96 and g97 keep their other
+cells, tied as before: 2,120 logic spares remain unused in all.
+
+Release 1.4: the register change and its masks
+----------------------------------------------
+
+Release 1.4 changes the ring registers alone (:doc:`interface`, section
+"Registers"). Software sees three differences:
+
+==================  ===============================  ===============================
+Register            Release 1.3                      Release 1.4
+==================  ===============================  ===============================
+STATUS bit 1, done  cleared by an accepted start     cleared by every start that
+                                                     finds the block not busy
+ERROR bit 5         reads 0                          start refused (RW1C), set by a
+                                                     start on an idle block with an
+                                                     ERROR bit set; refuses later
+                                                     starts until cleared
+ID                  0x424C5401                       0x424C5402 (bits 7:0 are the
+                                                     register-map revision)
+==================  ===============================  ===============================
+
+A driver of release 1.3 that clears ERROR with the mask 0x1F leaves bit 5
+set and every later start refused. Software clears ERROR with the value it
+read, or with all ones, and polls after a start until done is 1 or ERROR is
+not 0.
+
+The change is made from 22 spare cells of groups g83, g84, g96 and g97, next
+to the ring registers at about (184 to 210, 100 to 108) um, with 45 nets
+routed again on M2 to M5. The masks that differ from release 1.3, and that a
+fab cuts again, are M2, V1, M3, V2, M4, V3, M5 and V4 (GDS layers 20, 21,
+30, 25, 40, 35, 50 and 45). Every base layer, M1, and V5 to M9 with the upper
+power grid are release 1.3's, as the XOR of the two GDS files shows (``make
+eco-masks``). The LEF's pins equal release 1.3's (``make
+eco-pin-contract``). The ring chain (chain 16) is one flop longer, 200
+flops, with the new ERROR bit 5 flop ``spare_g96_dff_0`` after ``done``, so
+scan patterns of release 1.3 do not fit it.
 
 Resets
 ------
@@ -478,16 +522,16 @@ while the chains shift.
 
 Each scan flop drives the next from its inverting output, so a chain of odd
 length returns its pattern inverted. The lengths come from the stitch of
-release 1.1's layout (*Hand-off reports*) and equal those of release 1.0.
-Release 1.1's shift check passed all 17 chains (*Final sign-off of release
-1.1*), as release 1.0's did (*Final sign-off*).
+release 1.3's layout, with the ring chain one flop longer in release 1.4.
+The shift check passed all 17 chains of release 1.4 (*Final sign-off of
+release 1.4*).
 
 =======================================  =======  =============
 Chains                                   Length   Returns
 =======================================  =======  =============
-1 to 4, 6 to 9, 11 to 15                 1,802    as shifted in
-0, 5, 10                                 1,801    inverted
-16 (``ring_clk``)                        135      inverted
+1 to 4, 6 to 9, 11 to 15                 1,806    as shifted in
+0, 5, 10                                 1,805    inverted
+16 (``ring_clk``)                        200      as shifted in
 =======================================  =======  =============
 
 Chain 0 takes the southernmost band of core flops and chain 15 the
@@ -565,4 +609,10 @@ DRC windows                                 375 of 418 judged by 17 draws, all c
 Extraction corners                          one set of rules, so one SPEF for every     *Hand-off reports*
                                             corner
 Register-file layout                        all ten instances empty cells in the GDS    *Hand-off reports*
+Frozen M1 of the ECO                        the sign-off command counts 44 new VIA12    *Final sign-off of release 1.4*
+                                            as M1 changes; the M1 mask is unchanged
+                                            (tool fault, pending)
+Power and drop of the ECO layout            not run at the release: the configuration  *Final sign-off of release 1.4*
+                                            named the wrong workload run; corrected
+                                            after it
 ==========================================  ==========================================  ====================================

@@ -1,6 +1,82 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of the blit engine is commit 9cd9771. It is a metal-only
+revision of release 1.3: the base layers, placement, pins and outline are
+release 1.3's, and the masks M2 to M5 and V1 to V4 differ. The commits after
+it add the records and documents, and change the ECO's record script alone
+(``eco/record.py``, which now also lists the DRC windows that the change
+reaches). Releases 1.3 (f5bc46a), 1.2 (8663bfb), 1.1 (12f0696) and 1.0
+(f620011) stay buildable from their commits with ``make signoff``, and
+``make`` at this commit still rebuilds release 1.3's database.
+
+What changed
+~~~~~~~~~~~~
+
+- Done is cleared by every start that finds the block not busy, accepted or
+  refused. ERROR bit 5 (start refused, RW1C) is set by a start that finds
+  the block not busy with an ERROR bit set, and refuses later starts until it
+  is cleared. ID reads 0x424C5402, whose bits 7:0 are the register-map
+  revision. A release 1.3 driver that clears ERROR with the mask 0x1F stays
+  locked out once bit 5 is set: clear with the value read or all ones.
+- The interface gives the outcome of every request that meets another on
+  one ring edge, and the software rules that the design review asked for
+  (:doc:`design_review`, section "Review of the release 1.4 start rules").
+- The change is the patch ``eco/start_refused.patch`` (RTL, bench,
+  interface, specification), applied to a copy of the sources, and an ECO on
+  the routed release 1.3 database from 22 spare cells of groups g83, g84,
+  g96 and g97, with 45 nets routed again on M2 to M5 (run record
+  *Start-refused ECO on the release 1.3 layout*).
+- ``make signoff`` runs release 1.3's configuration and then the ECO's
+  (``signoff/blit_engine_eco.toml``), each with its own checks and pin
+  contract, the masks that the ECO changed and the 17 mutants of the new
+  terms.
+- ``make pin-contract`` states the number of pins it compared (1,196).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+In the final sign-off run (*Final sign-off of release 1.4*) release 1.3's
+configuration gave SIGNOFF PASS with 28 checks, and the ECO configuration
+SIGNOFF FAIL: 26 checks passed, ``power`` and ``ir`` did not run because the
+configuration named the workload run ``test=workload`` where the patched
+bench's run is ``test=workload,cases=cases`` (corrected after the release
+commit), and ``frozen`` stays open on its M1 item, which counts each new
+VIA12 as an M1 change although the M1 mask is unchanged (pending, a fault of
+the command). The block is not signed off. The main figures:
+
+=============================  ==========================  ==========================
+Item                           Release 1.4                 Release 1.3
+=============================  ==========================  ==========================
+Setup at SS / TT / FF          +51.4 / +212.7 / +290.9 ps  +51.4 / +212.1 / +291.0 ps
+Hold at SS / TT / FF           +18.0 / +12.6 / +8.8 ps     +18.0 / +12.6 / +8.8 ps
+Input hold at FF               16.4 ps or more             16.5 ps or more
+Full load, standard cells      58.173 mW                   58.172 mW
+Partial load, idle             51.0%, 2.8%                 51.0%, 2.8%
+Static drop VDD / VSS          not measured                2.54% / 2.59%
+Cells added, removed, moved,   0, 0, 0, 0                  n/a
+resized
+Nets rerouted                  45 (goal at most 45)        n/a
+Masks that differ              M2 to M5, V1 to V4          n/a
+Scan                           17 of 17, 29,093 flops      17 of 17, 29,092 flops
+Mutants of the new terms       17 of 17                    n/a
+=============================  ==========================  ==========================
+
+What is open
+~~~~~~~~~~~~
+
+- The ECO configuration's power and static drop, not run at the release
+  (wrong workload name, corrected after it).
+- The frozen check's M1 item (``signoff/pending``, a fault of the command).
+- The partial-load share (51.0% against 45%), with every attempt in
+  ``signoff/pending``.
+- DRC draws of the ECO layout judged 318 of 418 windows in 8 draws, all
+  clean, and 9 of the 10 windows that the change reaches; window 260 is drawn
+  by no committed seed, and 10 of the 17 committed seeds were not run.
+
 Release 1.3
 -----------
 

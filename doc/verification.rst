@@ -278,6 +278,77 @@ output's pipe bit. The two-pipe netlist is identical byte for byte before and
 after the change (``make synth`` on both). With the old arbiter the target
 fails in elaboration, on four warnings at the rotation.
 
+Start rules (release 1.4)
+-------------------------
+
+The release 1.4 change to the ring registers (done cleared by every start on
+an idle block, ERROR bit 5, ID revision 02) is verified on the patched copy of
+the sources, with the ECO's sign-off configuration. The patch changes three
+checks of the locked bench, where the new interface says so: the ID checks
+expect 0x424C5402, the clear-all writes clear bit 5 (``ERROR_ALL`` is 0x3F),
+and in ``tagerr`` the start refused for a pending error now clears done and
+sets bit 5 (STATUS reads 0 and ERROR 0x21). The sign-off command allows at
+most 12 bench runs, and the bench has 12, so the new checks run at the end of
+three of them, in groups that can also run alone (``+test=start_rules``,
+``reset_rules``, ``error_edges``):
+
+=============  =======  ==================================================================
+Group          Run      Checks
+=============  =======  ==================================================================
+start_rules    ring     a refused start clears done; a start with ERROR not 0 gives 0x24
+                        and STATUS 0; a write of 0x1F leaves bit 5, a start with only bit
+                        5 set is refused; 0x20 clears it and the next job runs; writing
+                        back the value read clears ERROR; two starts while busy give
+                        exactly 0x08 and done rises for the running job; a start in the
+                        cycle done rises gives STATUS 0x2 and ERROR 0x08; ID 0x424C5402
+                        before a ring reset and in the first served cycle after it
+reset_rules    resets   a core reset alone keeps done and sets no bit; a core reset with
+                        bit 5 set keeps it; a start in the first cycle in which STATUS
+                        bit 2 reads 0 is accepted (swept over 8 offsets), or gives 0x24
+                        with an error pending; a ring reset alone with bit 5 set in
+                        mid-traffic reads ERROR 0 in the first served cycle; a start
+                        there gives 0x04; ring reset mid-job, core reset, then a job that
+                        completes with its own output and signatures; a start in the
+                        stale-acknowledge window gives 0x08 or 0x04, never bit 5
+error_edges    tagerr   a clear in the cycle of a core error's edge, swept over 25 delays
+                        with hits before, on and after the edge: the set wins; a start on
+                        the edge of an arriving core error is accepted with only that
+                        bit set
+=============  =======  ==================================================================
+
+Seventeen hand-made mutants of the new terms (``eco/mutants``, each marked as
+a deliberate test bug) are run by ``make eco-mutants`` on the patched top
+testbench alone, through ``eco/run_mutants.sh``, which fails when the clean
+copy fails, a mutant does not apply or a mutant survives. It was seen to fail
+on a mutant that changes only a comment. In the final sign-off run of release 1.4 the clean copy passed and all 17 mutants were caught by the top testbench.
+
+=====================================  ======================================
+Mutant                                 Caught by
+=====================================  ======================================
+done kept by a refused start           resets, ring, tagerr
+done cleared while busy                ring (start in the cycle done rises)
+bit 5 never set                        resets, ring, tagerr
+bit 5 set with ERROR 0                 every run with a job (all but idle)
+bit 5 set while busy                   ring
+bit 5 not cleared                      resets, ring, tagerr
+bit 5 cleared by a write of 0          resets, ring, tagerr
+bit 5 left out of the start rule       resets, ring
+bit 5 left out of the geometry term    ring
+bit 5 left out of the start-reset term resets
+bit 5 not reset by the ring reset      resets
+ID bit 0 back to 1                     ring
+ID bit 1 back to 0                     ring
+ERROR read without bit 5               resets, ring, tagerr
+clear wins over set                    tagerr
+start judged without the stale ack     resets
+core error refuses a start on its edge tagerr
+=====================================  ======================================
+
+The unit testbench ``top_ring_tb`` has exact checks for a set and a clear of
+one bit on one edge and for a start on a core error's edge. The stale-
+acknowledge sweep reaches the busy case in one of its 16 delays, which is
+deterministic but leaves little margin.
+
 Results
 -------
 

@@ -8,6 +8,7 @@ shape differs, which are the masks that a fab would cut again.
 
 import argparse
 import json
+import math
 import re
 import sys
 from collections import defaultdict
@@ -43,7 +44,7 @@ def sections(path):
     return found, units
 
 
-def wiring(text, units):
+def wiring(text, units, points_out=None):
     """Wire length by metal layer in um, and the layers and vias that the wiring uses"""
     lengths, layers = defaultdict(float), set()
     routing = text.split('+ ROUTED', 1)
@@ -70,6 +71,8 @@ def wiring(text, units):
                 index += 1
         for (x1, y1), (x2, y2) in zip(points, points[1:]):
             lengths[layer] += (abs(x2 - x1) + abs(y2 - y1)) / units
+        if points_out is not None:
+            points_out.extend((x / units, y / units) for x, y in points)
     return lengths, layers
 
 
@@ -113,20 +116,31 @@ def main():
     moved = sorted(n for n in start_cells.keys() & eco_cells.keys() if start_cells[n][1:] != eco_cells[n][1:])
 
     # Nets
-    rerouted, layers, nets = [], set(), {}
+    rerouted, layers, nets, points = [], set(), {}, []
     for name in sorted(start['NETS'].keys() | eco['NETS'].keys()):
         old, new = start['NETS'].get(name, ''), eco['NETS'].get(name, '')
         if old == new:
             continue
         rerouted.append(name)
-        old_lengths, old_layers = wiring(old, units)
-        new_lengths, new_layers = wiring(new, units)
+        old_lengths, old_layers = wiring(old, units, points)
+        new_lengths, new_layers = wiring(new, units, points)
         layers |= masks(old_layers | new_layers)
         nets[name] = {'new': not old, 'pins_changed': name in changed,
                       'wire_um': round(sum(new_lengths.values()), 2),
                       'start_wire_um': round(sum(old_lengths.values()), 2),
                       'layers': sorted(new_layers)}
     unexpected = sorted(set(rerouted) - changed)
+
+    # DRC windows of the sign-off command's grid (10 um or a little less, over
+    # the die) that any changed wire reaches
+    die = re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', open(args.eco).read(20000))
+    x0, y0, x1, y1 = (int(v) / units for v in die.groups())
+    columns = math.ceil(round((x1 - x0) / 10.0, 6))
+    rows = math.ceil(round((y1 - y0) / 10.0, 6))
+    pitch_x, pitch_y = (x1 - x0) / columns, (y1 - y0) / rows
+    windows = sorted({min(int((y - y0) // pitch_y), rows - 1) * columns + min(int((x - x0) // pitch_x), columns - 1)
+                      for x, y in points})
+    boxes = [(x0 + (w % columns) * pitch_x, y0 + (w // columns) * pitch_y) for w in windows]
 
     record = {
         'cells_added': len(added), 'cells_removed': len(removed), 'cells_resized': len(resized),
@@ -136,6 +150,8 @@ def main():
         'groups': sorted({c['group'] for c in plan['cells']}, key=lambda g: int(g[1:])),
         'nets': nets,
         'new_wire_um': round(sum(n['wire_um'] for n in nets.values()), 2),
+        'drc_windows_touched': windows,
+        'drc_window_corners_um': [[round(x, 3), round(y, 3)] for x, y in boxes],
     }
     json.dump(record, open(args.out, 'w'), indent=1)
     print(f"record: cells added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}; "

@@ -35,6 +35,8 @@ Base 1.3, leaves of 30     sign-off    16.9      0         9.5        6         
 Base 1.3, leaves of 40     sign-off    40.3      0         8.3        6         n/a  n/a
 Release 1.3 base           final       39.0      0         9.4        6         0    18,179
 Release 1.3 sign-off       sign-off    51.4      0         8.8        6         0    18,179
+Release 1.4 ECO            final       39.0      0         9.4        0         0    18,179
+Release 1.4 sign-off       sign-off    51.4      0         8.8        0         0    18,179
 =========================  ==========  ========  ========  =========  ========  ===  =============
 
 The CI run (``.ci/run``) took 9 min 56 s from an empty build folder with 4
@@ -50,7 +52,10 @@ coverage and mutants; it took 24 min 44 s on 3c01393 beside a full sign-off
 run and two DRC draws, and 16 min 55 s on 464ea29 beside the ECO configuration's sign-off run. From release 1.3 on
 CI runs the unit and handshake testbenches and the one-pipe build in place of
 the ECO's copy; it took 10 min 17 s on afe3b17 and 9 min 52 s on 0f55644,
-each beside a full sign-off run.
+each beside a full sign-off run. From release 1.4 on CI applies the ECO's
+patch to a copy and runs the ECO configuration's lock, design, bench,
+coverage and mutants too; it took 20 min 12 s on 28916da beside the final
+sign-off run and three DRC draws.
 
 Records:
 
@@ -69,6 +74,8 @@ Records:
 - :doc:`partial_load`: why the partial-load power share stays above its limit.
 - :doc:`eco_signature`: the signature ECO of release 1.2 on the routed 1.1 layout, its steps, cells, timing, power and failed attempts.
 - :doc:`signoff_1_2`: the final sign-off of release 1.2, both configurations and the own checks on both layouts.
+- :doc:`eco_1_4`: the start-refused ECO of release 1.4 from the 1.3 spares: plan, gates, changed paths, nets, masks and the attempts that failed.
+- :doc:`signoff_1_4`: the final sign-off of release 1.4, both configurations, flow against sign-off and the DRC draws of the ECO layout.
 - :doc:`base_1_3`: the base layout of release 1.3: flow changes, spare cells, hold buffers, power by unit against 1.2, and every attempt that failed.
 - :doc:`signoff_1_3`: the final sign-off of release 1.3, the flow's timing against sign-off's, and the static drop's worst point.
 - :doc:`handoff_reports`: timing by clock and interface in both modes at SS, TT and FF, and power of the three activity runs at each corner, for the hand-off.

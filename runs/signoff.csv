@@ -26,16 +26,15 @@ blit_engine_eco,bench_load_start_ns,166
 blit_engine_eco,bench_partial_end_ns,12476
 blit_engine_eco,bench_partial_start_ns,163
 blit_engine_eco,bench_px_per_kcycle,5983
-blit_engine_eco,cell_area_um2,18042.6
+blit_engine_eco,cell_area_um2,18178.7
 blit_engine_eco,core_area_um2,38492
 blit_engine_eco,die_area_um2,40213.2
 blit_engine_eco,excepted_endpoints,436
 blit_engine_eco,exceptions,8
-blit_engine_eco,hold_slack_ns,0.010549
+blit_engine_eco,hold_slack_ns,0.008759
 blit_engine_eco,max_delays_ns,1
 blit_engine_eco,period_ns,1
-blit_engine_eco,power_mw,128.983
-blit_engine_eco,setup_slack_ns,0.027533
-blit_engine_eco,synth_cells,84897
-blit_engine_eco,timed_endpoints,119775
-blit_engine_eco,wire_length_um,755756
+blit_engine_eco,setup_slack_ns,0.051384
+blit_engine_eco,synth_cells,85185
+blit_engine_eco,timed_endpoints,119777
+blit_engine_eco,wire_length_um,768271

@@ -136,4 +136,4 @@ max = 45
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,cases=cases"

@@ -1,0 +1,122 @@
+Final sign-off of release 1.4
+=============================
+
+``make signoff THREADS=4 SIGNOFF_ARGS=--record
+CHECKS_DIR=/var/cache/blit_rel14_checks`` from a clean checkout of commit
+9cd9771 into an empty build folder (``/var/cache/blit_rel14``): synthesis to
+GDS of release 1.3, its views, the sign-off command on
+``signoff/blit_engine.toml``, its own checks and pin contract; then the
+release 1.4 ECO on that database, its views, the sign-off command on
+``signoff/blit_engine_eco.toml``, its own checks, pin contract and masks,
+and beside them the 17 mutants of the new terms. The whole run took 129 min
+23 s, with DRC draws and a CI run beside it, and ended with status 2.
+
+The rebuilt release 1.3 layout is release 1.3's (its final stage has the
+same content hash), and the ECO layout's final DEF and netlist are byte for
+byte those of the development build that the DRC draws used (SHA-256
+edc0e813 and 41ff0ec7).
+
+Release 1.3 configuration::
+
+    SIGNOFF PASS blit_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its own checks passed except the partial-load share (51.0%, pending), and
+the pin contract compared 1,196 pins, all equal to the plan.
+
+Release 1.4 configuration::
+
+    ERROR power        0 of 1 items passed, 255 s
+    ERROR ir           0 of 1 items passed, 255 s
+    OPEN  frozen       16 of 17 items passed, 298 s
+            fail layer/M1: 44 changes: _016939_ (VIA12 new at 192.483 107.541), ...
+    SIGNOFF FAIL blit_engine_eco (not signed off): 26 passed; failed: power, ir; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+Two faults of the configuration at the release commit, and one of the
+command:
+
+- ``power`` and ``ir`` did not run: the configuration named the workload
+  ``test=workload``, but the patched copy's bench runs carry the cases'
+  folder and are named ``test=workload,cases=cases`` (as release 1.2's ECO
+  configuration had it). The configuration is corrected after the release
+  commit. The static drop of the ECO layout was therefore not measured by
+  the sign-off command at the release; the own check's power figures below
+  come from the same run.
+- ``frozen`` item ``layer/M1`` counts each of the 44 new VIA12 as an M1
+  change, while the M1 mask is unchanged (``make eco-masks``: only layers
+  20, 21, 25, 30, 35, 40, 45 and 50, that is M2 to M5 and V1 to V4, differ).
+  It stands in ``signoff/pending`` with a reason that begins with 'tool:'.
+
+Every other check passed: equivalence with every register proved (ERROR bit
+5 paired with ``spare_g96_dff_0`` through the reference netlist's name),
+rtl, gatesim (24 of 24, the patched bench on the ECO netlist), bench 16 of
+16, coverage 99.93% / 99.86%, mutants 100% / 100%, slack 42 of 42, clocks,
+electrical, sdc, constrained, exceptions, crossings, structure, placement,
+grid, routing, DRC (the default draw, 0 violations), LVS and goals
+(cells added, removed, moved and resized 0, nets rerouted 45 of at most 45).
+
+Own checks of the ECO layout, its pin contract and masks::
+
+    CHECK four_state PASS 0/523
+    CHECK four_state_netlist PASS 0/523
+    CHECK gated_flops PASS 97.6%
+    CHECK vt_share PASS 2.1%
+    CHECK scan_shift PASS 17/17
+    CHECK power_ratio FAIL idle=2.8%,partial=51.0%
+    CHECK port_clock_slow PASS 34.3ps
+    CHECK port_clock_fast PASS 14.3ps
+    pin-contract: 1196 pins compared, all equal to the pin plan
+    mask_diff: 8 of 48 layers differ: 20/0 21/0 25/0 30/0 35/0 40/0 45/0 50/0
+
+The 17 mutants of the new terms were all caught by the top testbench, and
+the clean copy passed.
+
+Figures
+-------
+
+==============================  ==================================  ===============  ==================================
+Item                            Release 1.4                         Limit            Release 1.3
+==============================  ==================================  ===============  ==================================
+Setup, func, SS / TT / FF       +51.4 / +212.7 / +290.9 ps          0                +51.4 / +212.1 / +291.0 ps
+Hold, func, SS / TT / FF        +18.0 / +12.6 / +8.8 ps             0                +18.0 / +12.6 / +8.8 ps
+Input hold at FF, by group      span 16.4, ring 16.9, scan 17.2,    10 ps            span 16.5, ring 16.9, scan 17.3,
+                                rret 19.0, cout 19.6, cin 20.1                       rret 19.1, cout 19.7, cin 20.2
+Port register skew, SS          31.8 ps (own check 34.3 ps)         50 ps            31.8 ps (34.3 ps)
+Full load, standard cells, TT   58.173 mW (own check)               58.2 mW          58.172 mW
+Partial load, idle              51.0% (29.670 mW), 2.8%             45%, 15%         51.0%, 2.8%
+Gated flops, SLVT share         97.6%, 2.1%                         90%, 32%         97.6%, 2.1%
+Static drop                     not measured at the release         3%               2.54% / 2.59%
+Cells added, removed, moved,    0, 0, 0, 0; 45 nets rerouted        0; 45            n/a
+resized; nets
+Scan                            17 of 17 chains, 29,093 flops                        17 of 17, 29,092
+Pins                            equal to the plan (1,196)                            equal to the plan
+==============================  ==================================  ===============  ==================================
+
+The input groups come from the sign-off command's own hold paths at FF
+(``timing/func/FF/sta.tsv``), the least slack of any path that starts at a
+port of the group.
+
+Flow against sign-off
+---------------------
+
+The flow's final report of the ECO layout gives setup +39.0 ps at SS and
++288.9 ps at FF on ``clk``, and hold +9.4 ps at FF, its figures for the
+release 1.3 layout too (``ring_clk`` setup 2,196.8 ps against 2,212.4, from
+the ECO's own paths). Against sign-off the gaps are 12.4 ps of setup at SS,
+2.0 ps of setup at FF and 0.6 ps of hold at FF. The flow has no typical
+corner. The SS gap is above 5 ps for the reason that release 1.3's record
+gives: the worst paths differ (the flow's is the encoder loop, sign-off's
+pipe 1's blend mix), and on the same paths the extractions differ by 6 to
+13 ps. The ECO changed none of these paths.
+
+DRC draws of the ECO layout
+---------------------------
+
+Beside the sign-off draw, the default draw and seeds 26, 4, 31, 19, 7, 32 and
+27 of ``scripts/drc.mk`` ran on the ECO layout (``make drc-windows
+DRC_CONFIG=signoff/blit_engine_eco.toml``): all eight passed, 0 violations,
+and together judged 318 of the 418 windows. Each seed drew the same windows
+as on release 1.3. The change reaches windows 217, 218, 238 to 241 and 260
+to 263 (``eco/record.py``), and the draws judged all of them but 260, which
+no committed seed draws. Seeds 13, 6 and 9 were started and stopped when the
+disk filled, and seeds 205, 1, 3, 8, 10, 11 and 16 were not run. This is a
+record, not a target.

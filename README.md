@@ -14,57 +14,57 @@ chip's register ring. It is hardened in ASAP7 as one flat macro,
 
 ## Status
 
-Release 1.3 is commit f5bc46a. It is the next base layout after release
-1.2: the output signatures (readable on the register ring at 0x09 and 0x0A)
-are now part of the RTL, and the whole block is laid out again from it, with
-153 groups of spare cells for the next metal-only change, the pins of release
-1.2 placed from a committed pin plan, a buffer of its stated drive on every
-port from the flow itself, and the delay cells kept for hold repair
-([runs/base_1_3.rst](runs/base_1_3.rst)). Its function and pins equal
-release 1.2's. The figures below come from the final sign-off run of release
-1.3, a `make signoff` from a clean checkout of commit f5bc46a into an empty
-build folder ([runs/signoff_1_3.rst](runs/signoff_1_3.rst)). The commits
-after it change only records and documents. Releases 1.2 (8663bfb), 1.1
-(12f0696) and 1.0 (f620011) stay buildable from their commits with `make
-signoff` ([doc/release_notes.rst](doc/release_notes.rst)).
+Release 1.4 is commit 9cd9771. It is a metal-only revision of release 1.3
+(f5bc46a): done is cleared by every start that finds the block not busy,
+ERROR bit 5 records a start refused for a pending error, and ID reads
+0x424C5402 (interface, section "Registers"). The change is an ECO on the
+routed release 1.3 database made from 22 of its spare cells, with nothing
+added, removed, moved or resized, and 45 nets routed again on M2 to M5; only
+the masks M2 to M5 and V1 to V4 differ from release 1.3
+([runs/eco_1_4.rst](runs/eco_1_4.rst)). The 1.3 sources, flow and scripts are
+unchanged, so `make` rebuilds the 1.3 database, and the change to RTL, bench,
+interface and specification is the patch `eco/start_refused.patch`. The
+figures below come from the final sign-off run of release 1.4, a `make
+signoff` from a clean checkout of commit 9cd9771 into an empty build folder,
+which rebuilt release 1.3 and then the ECO
+([runs/signoff_1_4.rst](runs/signoff_1_4.rst)). The commits after it change
+only records, documents and the record script of the ECO. Releases 1.3
+(f5bc46a), 1.2 (8663bfb), 1.1 (12f0696) and 1.0 (f620011) stay buildable
+from their commits with `make signoff`
+([doc/release_notes.rst](doc/release_notes.rst)).
 
-The sign-off command passed (SIGNOFF PASS, 28 checks). The block is **not
-signed off**: the project's own check of the partial-load power share gives
-51.0% of full load against the specification's 45%. Release 1.3 keeps it
-below release 1.2's 51.3%, and the item stands in
-[signoff/pending](signoff/pending) with every attempt and what limits it.
-Every other target is met. The full-load power is 58.172 mW against release
-1.3's bar of 58.2 mW, by 28 uW, and the static drop on VSS is 2.59% against
-3%. The register files are the platform's stand-in macros with typical views
-only, so every figure that rests on them is an estimate.
+The block is **not signed off**. In the final run release 1.3's
+configuration gave SIGNOFF PASS (28 checks). The ECO configuration gave
+SIGNOFF FAIL: 26 checks passed, `power` and `ir` did not run because the
+configuration named the workload run `test=workload` where the patched
+bench's run is `test=workload,cases=cases` (corrected after the release
+commit, not yet run again), and `frozen` stays open on its M1 item, which
+counts each of the 44 new VIA12 as an M1 change although the M1 mask is
+unchanged (a fault of the command, in [signoff/pending](signoff/pending),
+with the project's mask comparison standing in). The partial-load share
+stays at 51.0% against the specification's 45% (pending). The register
+files are the platform's stand-in macros with typical views only, so every
+figure that rests on them is an estimate.
+
+<img src="runs/eco_1_4.png" alt="The ECO: used spares and rerouted nets" width="420">
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Function | the locked release 1.2 bench with 0 errors in every run | 16 of 16 bench items, gate-level runs 24 of 24 | final sign-off 1.3 |
-| Sign-off | SIGNOFF PASS on `signoff/blit_engine.toml` | SIGNOFF PASS, 28 checks | final sign-off 1.3 |
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +51.4 / +212.1 / +291.0 ps, hold +18.0 / +12.6 / +8.8 ps at SS / TT / FF | final sign-off 1.3 |
-| Input port hold at FF | at least +10 ps on every input group | +16.5 ps or more (span 16.5, ring 16.9, scan 17.3, rret 19.1, cout 19.7, cin 20.2) | final sign-off 1.3 |
-| Pins | equal to release 1.2, by the committed plan and the LEF | all 1,196 placed from the plan; the LEF's pins equal the plan (`make pin-contract`), and the LEF is byte for byte release 1.2's | final sign-off 1.3 |
-| Spare cells | 1 to 2% of standard-cell area, listed for integration | 153 groups, 2,448 cells, 243.2 um2 (1.45%), in [doc/spare_cells.csv](doc/spare_cells.csv) | final sign-off 1.3, `make spare-list` |
-| Delay cells | hold buffers only | 5,288, every one a hold buffer; the repair steps fail on one elsewhere | final sign-off 1.3, flow log |
-| Port drivers | BUFx2 on inputs, BUFx4 on outputs, named by role | 1,194 ports, each with its stated buffer (`input*`, `output*`) | final sign-off 1.3, flow log |
-| Throughput | at least 5,970 px per 1,000 cycles | 5,983 | final sign-off 1.3, bench run workload |
-| Outline | 219.672 x 183.060 um (frozen) | 40,213 um2 | final sign-off 1.3 |
-| Cells | 102,000 at most (sign-off allows 1.5 times in synthesis) | 84,897 in synthesis; 101,351 placed, 18,178.7 um2 | final sign-off 1.3 |
-| SLVT share | 32% at most | 2.1% | final sign-off 1.3, own check vt_share |
-| Gated flops | 90% at least | 97.6% | final sign-off 1.3, own check gated_flops |
-| Port register clock | within 5% of the period (50 ps) of the mean arrival | 31.8 ps at SS (own check 34.3 ps) | final sign-off 1.3 |
-| Full-load power | not above 58.2 mW (1.3) | 58.172 mW of standard cells at TT, spares included | final sign-off 1.3, own check power_ratio |
-| Idle power | 15% of full load at most | 2.8% (1.63 of 58.17 mW) | final sign-off 1.3, own check power_ratio |
-| Partial load | 45% of full load at most (1.3: not above 51.3%) | 51.0% (29.7 of 58.2 mW), **45% missed** | final sign-off 1.3, own check power_ratio |
-| Power | workload at TT | 129.0 mW (72.8 mW register files, an estimate) | final sign-off 1.3 |
-| Static IR drop | 3% per rail | 2.54% VDD, 2.59% VSS, worst at (61.3, 180.1) um, read-return input buffers in the top row | final sign-off 1.3 |
-| Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, grid to M9 with pins on M9 | final sign-off 1.3 |
-| DRC, LVS | clean | 0 violations in the sign-off draw; LVS clean; 17 draws judged 375 of 418 windows, all clean (a record, [runs/drc_windows.rst](runs/drc_windows.rst)) | final sign-off 1.3 |
-| Scan | 16 chains on clk, one on ring_clk | 17 of 17 chains shift, 29,092 flops; spare flops on no chain | final sign-off 1.3, own check scan_shift |
-| Four-state reset | no unknown control output after reset | 0 of 523 samples, RTL and final netlist | final sign-off 1.3, own checks four_state |
-| Coverage | 90% of lines and branches | 99.93% / 99.86% | final sign-off 1.3 |
-| Mutants | every mutant killed or listed | 30 of 30; control 20 of 20 (109 by the handshake testbench, an extra bench that does not count at a release; the top bench alone 19 of 20) | final sign-off 1.3 |
+| Function | patched bench 0 errors in every run, RTL and ECO netlist | bench 16 of 16, gate-level 24 of 24 on the ECO netlist; the locked bench passes on the 1.3 sources (lock and bench of the 1.3 configuration) | final sign-off 1.4 |
+| Sign-off | SIGNOFF PASS on both configurations | 1.3: SIGNOFF PASS, 28 checks; ECO: SIGNOFF FAIL (power, ir not run; frozen M1 open) | final sign-off 1.4 |
+| Change | only spares and wires | 22 spares of groups g83, g84, g96, g97; 0 cells added, removed, moved or resized; 45 nets rerouted (415.5 um) | final sign-off 1.4, `eco/record.py` |
+| Masks | only the named metal and via layers differ | M2 to M5 and V1 to V4 (GDS 20, 21, 25, 30, 35, 40, 45, 50); M1, base layers, M6 to M9 equal | final sign-off 1.4, `make eco-masks` |
+| Clock | 1.0 GHz at SS, every corner and mode | setup +51.4 / +212.7 / +290.9 ps, hold +18.0 / +12.6 / +8.8 ps at SS / TT / FF | final sign-off 1.4 |
+| Input port hold at FF | at least +10 ps on every input group | +16.4 ps or more (span 16.4, ring 16.9, scan 17.2, rret 19.0, cout 19.6, cin 20.1) | final sign-off 1.4 |
+| Changed paths | setup and hold met with spare buffers only | every new path met, no buffer used; least hold +24.4 ps (scan path into the new flop, FF) | `make eco-paths` on the final build |
+| Scan | 17 of 17 with the new flop on the ring chain | 17 of 17 chains, 29,093 flops; ring chain 200 | final sign-off 1.4, own check scan_shift |
+| Full-load power | not above 58.2 mW | 58.173 mW of standard cells at TT | final sign-off 1.4, own check power_ratio |
+| Partial load | not above 51.0% (45% stays pending) | 51.0% (29.670 of 58.173 mW), **45% missed** | final sign-off 1.4, own check power_ratio |
+| Idle, gated flops, SLVT | within the specification | 2.8%, 97.6%, 2.1% | final sign-off 1.4, own checks |
+| Static IR drop | 3% or less | **not measured** at release 1.4 (release 1.3: 2.54% / 2.59%) | final sign-off 1.4 |
+| Pins, outline | unchanged | 1,196 pins equal to the plan (`make eco-pin-contract`); 40,213 um2 | final sign-off 1.4 |
+| Coverage, mutants | as before, on the patched sources | 99.93% / 99.86%; 100% / 100%; 17 of 17 mutants of the new terms | final sign-off 1.4 |
+| DRC, LVS | clean | 0 violations in the sign-off draw, LVS clean; 8 draws judged 318 of 418 windows, 9 of the 10 that the change reaches (a record) | final sign-off 1.4 |
 
 The RTL was frozen at commit 16ce929, as the specification declares. The
 changes since, each with its reason and run record, are listed in the
@@ -83,7 +83,7 @@ notes in [doc/release_notes.rst](doc/release_notes.rst).
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pins, supply, clocks and budgets by mode, resets and scan, for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/verification.rst](doc/verification.rst) | model, testbench, coverage and mutants |
-| [doc/release_notes.rst](doc/release_notes.rst) | what releases 1.0 to 1.3 contain, what is signed off and what is missed |
+| [doc/release_notes.rst](doc/release_notes.rst) | what releases 1.0 to 1.4 contain, what is signed off and what is missed |
 | [runs/runs.rst](runs/runs.rst) | every run that decided something, with its record |
 | [tools/README.rst](tools/README.rst) | the tools of each step and their versions |
 
@@ -100,7 +100,9 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make` | synthesis, floorplan and placement |
 | `make gds views` | the routed block and its hand-off views in `build/views/` |
 | `make reports` | timing by clock and interface in both modes at SS, TT and FF, and power of the three activity runs, in `build/reports/` |
-| `make signoff` | the block from a clean checkout to GDS, the sign-off command, the project's own checks and the pin contract |
+| `make signoff` | the release 1.3 block from a clean checkout to GDS, the sign-off command, the project's own checks and the pin contract; then the release 1.4 ECO on it, its sign-off configuration, own checks, pin contract, masks and the mutants of the new terms |
+| `make eco`, `make eco-views` | the release 1.4 ECO on the routed 1.3 database, and its hand-off views in `build/eco/views/` |
+| `make eco-paths`, `make eco-masks`, `make eco-spare-list` | slack of the ECO's changed paths in both modes at SS, TT and FF; the masks that differ from 1.3; the spare list of the 1.4 layout |
 | `make unit`, `make one-pipe` | the unit and handshake testbenches; the one-pipe build and its two runs |
 | `make spare-list` | the spare cell list of the routed layout, `doc/spare_cells.csv` |
 | `make pin-contract` | the hand-off LEF's pins against the pin plan |
