@@ -44,7 +44,7 @@ configuration gave SIGNOFF PASS with 28 checks, and the ECO configuration
 SIGNOFF FAIL: 26 checks passed, ``power`` and ``ir`` did not run because the
 configuration named the workload run ``test=workload`` where the patched
 bench's run is ``test=workload,cases=cases`` (corrected after the release
-commit), and ``frozen`` stays open on its M1 item, which counts each new
+commit; both then passed on the same build, 2.544% / 2.588% of drop), and ``frozen`` stays open on its M1 item, which counts each new
 VIA12 as an M1 change although the M1 mask is unchanged (pending, a fault of
 the command). The block is not signed off. The main figures:
 
@@ -56,7 +56,7 @@ Hold at SS / TT / FF           +18.0 / +12.6 / +8.8 ps     +18.0 / +12.6 / +8.8 
 Input hold at FF               16.4 ps or more             16.5 ps or more
 Full load, standard cells      58.173 mW                   58.172 mW
 Partial load, idle             51.0%, 2.8%                 51.0%, 2.8%
-Static drop VDD / VSS          not measured                2.54% / 2.59%
+Static drop VDD / VSS          2.544% / 2.588% (rerun)     2.54% / 2.59%
 Cells added, removed, moved,   0, 0, 0, 0                  n/a
 resized
 Nets rerouted                  45 (goal at most 45)        n/a
@@ -68,8 +68,9 @@ Mutants of the new terms       17 of 17                    n/a
 What is open
 ~~~~~~~~~~~~
 
-- The ECO configuration's power and static drop, not run at the release
-  (wrong workload name, corrected after it).
+- The ECO configuration's power and static drop did not run in the release
+  run (wrong workload name); they passed in a rerun of those two checks on
+  the same build after the fix, and a whole run at one commit is still owed.
 - The frozen check's M1 item (``signoff/pending``, a fault of the command).
 - The partial-load share (51.0% against 45%), with every attempt in
   ``signoff/pending``.

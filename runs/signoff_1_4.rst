@@ -38,9 +38,11 @@ command:
   ``test=workload``, but the patched copy's bench runs carry the cases'
   folder and are named ``test=workload,cases=cases`` (as release 1.2's ECO
   configuration had it). The configuration is corrected after the release
-  commit. The static drop of the ECO layout was therefore not measured by
-  the sign-off command at the release; the own check's power figures below
-  come from the same run.
+  commit. With the name corrected, ``signoff run signoff/blit_engine_eco.toml
+  --only power,ir -j 4`` on the same build passed both: workload power
+  128.96 mW (72.8 mW register files, an estimate), static drop 2.544% on VDD
+  (17.8 mV) and 2.588% on VSS (18.1 mV), worst at ``input1489`` and
+  ``input1578`` near (61.3, 180.1) um, as in release 1.3.
 - ``frozen`` item ``layer/M1`` counts each of the 44 new VIA12 as an M1
   change, while the M1 mask is unchanged (``make eco-masks``: only layers
   20, 21, 25, 30, 35, 40, 45 and 50, that is M2 to M5 and V1 to V4, differ).
@@ -84,7 +86,7 @@ Port register skew, SS          31.8 ps (own check 34.3 ps)         50 ps       
 Full load, standard cells, TT   58.173 mW (own check)               58.2 mW          58.172 mW
 Partial load, idle              51.0% (29.670 mW), 2.8%             45%, 15%         51.0%, 2.8%
 Gated flops, SLVT share         97.6%, 2.1%                         90%, 32%         97.6%, 2.1%
-Static drop                     not measured at the release         3%               2.54% / 2.59%
+Static drop VDD / VSS           2.544% / 2.588% (power, ir rerun)   3%               2.54% / 2.59%
 Cells added, removed, moved,    0, 0, 0, 0; 45 nets rerouted        0; 45            n/a
 resized; nets
 Scan                            17 of 17 chains, 29,093 flops                        17 of 17, 29,092

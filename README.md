@@ -37,8 +37,9 @@ The block is **not signed off**. In the final run release 1.3's
 configuration gave SIGNOFF PASS (28 checks). The ECO configuration gave
 SIGNOFF FAIL: 26 checks passed, `power` and `ir` did not run because the
 configuration named the workload run `test=workload` where the patched
-bench's run is `test=workload,cases=cases` (corrected after the release
-commit, not yet run again), and `frozen` stays open on its M1 item, which
+bench's run is `test=workload,cases=cases`; with the name corrected after the
+release commit, `signoff run signoff/blit_engine_eco.toml --only power,ir` on
+the same build passed both (128.96 mW, drop 2.544% VDD / 2.588% VSS), and `frozen` stays open on its M1 item, which
 counts each of the 44 new VIA12 as an M1 change although the M1 mask is
 unchanged (a fault of the command, in [signoff/pending](signoff/pending),
 with the project's mask comparison standing in). The partial-load share
@@ -51,7 +52,7 @@ figure that rests on them is an estimate.
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Function | patched bench 0 errors in every run, RTL and ECO netlist | bench 16 of 16, gate-level 24 of 24 on the ECO netlist; the locked bench passes on the 1.3 sources (lock and bench of the 1.3 configuration) | final sign-off 1.4 |
-| Sign-off | SIGNOFF PASS on both configurations | 1.3: SIGNOFF PASS, 28 checks; ECO: SIGNOFF FAIL (power, ir not run; frozen M1 open) | final sign-off 1.4 |
+| Sign-off | SIGNOFF PASS on both configurations | 1.3: SIGNOFF PASS, 28 checks; ECO: SIGNOFF FAIL in the run (power, ir not run for a wrong workload name; both PASS once corrected, on the same build); frozen M1 open (tool) | final sign-off 1.4 |
 | Change | only spares and wires | 22 spares of groups g83, g84, g96, g97; 0 cells added, removed, moved or resized; 45 nets rerouted (415.5 um) | final sign-off 1.4, `eco/record.py` |
 | Masks | only the named metal and via layers differ | M2 to M5 and V1 to V4 (GDS 20, 21, 25, 30, 35, 40, 45, 50); M1, base layers, M6 to M9 equal | final sign-off 1.4, `make eco-masks` |
 | Clock | 1.0 GHz at SS, every corner and mode | setup +51.4 / +212.7 / +290.9 ps, hold +18.0 / +12.6 / +8.8 ps at SS / TT / FF | final sign-off 1.4 |
@@ -61,7 +62,7 @@ figure that rests on them is an estimate.
 | Full-load power | not above 58.2 mW | 58.173 mW of standard cells at TT | final sign-off 1.4, own check power_ratio |
 | Partial load | not above 51.0% (45% stays pending) | 51.0% (29.670 of 58.173 mW), **45% missed** | final sign-off 1.4, own check power_ratio |
 | Idle, gated flops, SLVT | within the specification | 2.8%, 97.6%, 2.1% | final sign-off 1.4, own checks |
-| Static IR drop | 3% or less | **not measured** at release 1.4 (release 1.3: 2.54% / 2.59%) | final sign-off 1.4 |
+| Static IR drop | 3% or less | 2.544% VDD, 2.588% VSS at (61.3, 180.1) um, read-return input buffers (power, ir PASS) | `--only power,ir` on the final build with the corrected workload name |
 | Pins, outline | unchanged | 1,196 pins equal to the plan (`make eco-pin-contract`); 40,213 um2 | final sign-off 1.4 |
 | Coverage, mutants | as before, on the patched sources | 99.93% / 99.86%; 100% / 100%; 17 of 17 mutants of the new terms | final sign-off 1.4 |
 | DRC, LVS | clean | 0 violations in the sign-off draw, LVS clean; 8 draws judged 318 of 418 windows, 9 of the 10 that the change reaches (a record) | final sign-off 1.4 |
