@@ -604,14 +604,13 @@ Register-file power                         55.3 mW from a typical-only view, pl
 Static drop at the register files' power    2.59% at sign-off's estimate on release     *Final sign-off of release 1.3*
                                             1.3, limit 3%, not measured with
                                             characterized macros
-DRC windows                                 375 of 418 judged by 17 draws, all clean;   *DRC windows of the sign-off
-                                            a record, not a target                      draws*
+DRC windows                                 377 of 418 judged by 18 draws of the 1.4    *Final sign-off of release 1.4*
+                                            layout, all clean; window 260, which the
+                                            ECO reaches, in no draw; a record
 Extraction corners                          one set of rules, so one SPEF for every     *Hand-off reports*
                                             corner
 Register-file layout                        all ten instances empty cells in the GDS    *Hand-off reports*
 Frozen M1 of the ECO                        the sign-off command counts 44 new VIA12    *Final sign-off of release 1.4*
                                             as M1 changes; the M1 mask is unchanged
                                             (tool fault, pending)
-Power and drop of the ECO layout            passed only in a rerun of power and ir      *Final sign-off of release 1.4*
-                                            after the workload name was corrected
 ==========================================  ==========================================  ====================================

@@ -4,14 +4,13 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 of the blit engine is commit 9cd9771. It is a metal-only
+Release 1.4 of the blit engine is commit c5f6c4f. It is a metal-only
 revision of release 1.3: the base layers, placement, pins and outline are
 release 1.3's, and the masks M2 to M5 and V1 to V4 differ. The commits after
-it add the records and documents, and change the ECO's record script alone
-(``eco/record.py``, which now also lists the DRC windows that the change
-reaches). Releases 1.3 (f5bc46a), 1.2 (8663bfb), 1.1 (12f0696) and 1.0
-(f620011) stay buildable from their commits with ``make signoff``, and
-``make`` at this commit still rebuilds release 1.3's database.
+it add records and documents alone. Releases 1.3 (f5bc46a), 1.2 (8663bfb),
+1.1 (12f0696) and 1.0 (f620011) stay buildable from their commits with
+``make signoff``, and ``make`` at this commit still rebuilds release 1.3's
+database.
 
 What changed
 ~~~~~~~~~~~~
@@ -41,12 +40,11 @@ What is signed off
 
 In the final sign-off run (*Final sign-off of release 1.4*) release 1.3's
 configuration gave SIGNOFF PASS with 28 checks, and the ECO configuration
-SIGNOFF FAIL: 26 checks passed, ``power`` and ``ir`` did not run because the
-configuration named the workload run ``test=workload`` where the patched
-bench's run is ``test=workload,cases=cases`` (corrected after the release
-commit; both then passed on the same build, 2.544% / 2.588% of drop), and ``frozen`` stays open on its M1 item, which counts each new
-VIA12 as an M1 change although the M1 mask is unchanged (pending, a fault of
-the command). The block is not signed off. The main figures:
+SIGNOFF OPEN: 28 checks passed, and ``frozen`` is open on its M1 item alone,
+which counts each new VIA12 as an M1 change although the M1 mask is
+unchanged (pending, a fault of the command). An earlier run of 9cd9771 had
+left the ECO configuration's power and drop unrun for a wrong workload
+name, corrected since. The block is not signed off. The main figures:
 
 =============================  ==========================  ==========================
 Item                           Release 1.4                 Release 1.3
@@ -56,7 +54,7 @@ Hold at SS / TT / FF           +18.0 / +12.6 / +8.8 ps     +18.0 / +12.6 / +8.8 
 Input hold at FF               16.4 ps or more             16.5 ps or more
 Full load, standard cells      58.173 mW                   58.172 mW
 Partial load, idle             51.0%, 2.8%                 51.0%, 2.8%
-Static drop VDD / VSS          2.544% / 2.588% (rerun)     2.54% / 2.59%
+Static drop VDD / VSS          2.544% / 2.588%             2.54% / 2.59%
 Cells added, removed, moved,   0, 0, 0, 0                  n/a
 resized
 Nets rerouted                  45 (goal at most 45)        n/a
@@ -68,15 +66,13 @@ Mutants of the new terms       17 of 17                    n/a
 What is open
 ~~~~~~~~~~~~
 
-- The ECO configuration's power and static drop did not run in the release
-  run (wrong workload name); they passed in a rerun of those two checks on
-  the same build after the fix, and a whole run at one commit is still owed.
 - The frozen check's M1 item (``signoff/pending``, a fault of the command).
 - The partial-load share (51.0% against 45%), with every attempt in
   ``signoff/pending``.
-- DRC draws of the ECO layout judged 318 of 418 windows in 8 draws, all
-  clean, and 9 of the 10 windows that the change reaches; window 260 is drawn
-  by no committed seed, and 10 of the 17 committed seeds were not run.
+- DRC draws of the ECO layout: the default draw and every committed seed,
+  18 draws, all clean, judged 377 of 418 windows and 9 of the 10 windows
+  that the change reaches; window 260 came up in none of 80 draws seen on
+  this placement, so only the router's own check covers it.
 
 Release 1.3
 -----------

@@ -343,6 +343,29 @@ the 43 windows never judged, 23 lie on the die's edge and 20 inside it. ``runs/d
 script wrote it. ``--passed`` failed (exit 1) on a copy of one draw whose
 report was set to fail.
 
+On release 1.4
+--------------
+
+Release 1.4 keeps release 1.3's placement, and every seed drew the same
+windows on it as on release 1.3. The default draw of the final sign-off run
+of the ECO configuration and all 17 committed seeds, seed 9 included, each
+with its own ``--out`` and two cores, on the release build
+(``/var/cache/blit_rel14b``)::
+
+    scripts/drc_windows.py --brief --passed --expect runs/drc_draws_1_3.json \
+        --json runs/drc_draws_1_4.json default=.../signoff/blit_engine_eco \
+        26=... 4=... 32=... 13=... 27=... 31=... 19=... 6=... 7=... 9=... \
+        205=... 1=... 3=... 8=... 10=... 11=... 16=...
+    union: 377 of 418 windows judged by 18 draws
+    never judged: 41
+
+Every draw passed. Of the ten windows that the ECO reaches, only 260 was
+not judged. 63 further seeds were started on the same placement and stopped
+once their windows were cut (``runs/drc_stopped_1_4.json``, from
+``--unfinished``); none drew window 260, nor 8, 10, 43, 52, 87, 109, 131,
+153, 360, 373, 401 or 404, which no draw of the 80 seen on this placement
+reached. The run record *Final sign-off of release 1.4* gives the list.
+
 What was not checked
 --------------------
 

@@ -54,8 +54,9 @@ CI runs the unit and handshake testbenches and the one-pipe build in place of
 the ECO's copy; it took 10 min 17 s on afe3b17 and 9 min 52 s on 0f55644,
 each beside a full sign-off run. From release 1.4 on CI applies the ECO's
 patch to a copy and runs the ECO configuration's lock, design, bench,
-coverage and mutants too; it took 20 min 12 s on 28916da beside the final
-sign-off run and three DRC draws.
+coverage and mutants too; it took 20 min 12 s on 28916da beside the
+first sign-off run of release 1.4 and three DRC draws, and 18 min 59 s on
+c5f6c4f, on a newly set-up machine, beside the final sign-off run.
 
 Records:
 

@@ -34,6 +34,7 @@ blit_engine_eco,exceptions,8
 blit_engine_eco,hold_slack_ns,0.008759
 blit_engine_eco,max_delays_ns,1
 blit_engine_eco,period_ns,1
+blit_engine_eco,power_mw,128.962
 blit_engine_eco,setup_slack_ns,0.051384
 blit_engine_eco,synth_cells,85185
 blit_engine_eco,timed_endpoints,119777

@@ -14,7 +14,7 @@ chip's register ring. It is hardened in ASAP7 as one flat macro,
 
 ## Status
 
-Release 1.4 is commit 9cd9771. It is a metal-only revision of release 1.3
+Release 1.4 is commit c5f6c4f. It is a metal-only revision of release 1.3
 (f5bc46a): done is cleared by every start that finds the block not busy,
 ERROR bit 5 records a start refused for a pending error, and ID reads
 0x424C5402 (interface, section "Registers"). The change is an ECO on the
@@ -25,24 +25,22 @@ the masks M2 to M5 and V1 to V4 differ from release 1.3
 unchanged, so `make` rebuilds the 1.3 database, and the change to RTL, bench,
 interface and specification is the patch `eco/start_refused.patch`. The
 figures below come from the final sign-off run of release 1.4, a `make
-signoff` from a clean checkout of commit 9cd9771 into an empty build folder,
+signoff` from a clean checkout of commit c5f6c4f into an empty build folder,
 which rebuilt release 1.3 and then the ECO
 ([runs/signoff_1_4.rst](runs/signoff_1_4.rst)). The commits after it change
-only records, documents and the record script of the ECO. Releases 1.3
+only records and documents. Releases 1.3
 (f5bc46a), 1.2 (8663bfb), 1.1 (12f0696) and 1.0 (f620011) stay buildable
 from their commits with `make signoff`
 ([doc/release_notes.rst](doc/release_notes.rst)).
 
 The block is **not signed off**. In the final run release 1.3's
-configuration gave SIGNOFF PASS (28 checks). The ECO configuration gave
-SIGNOFF FAIL: 26 checks passed, `power` and `ir` did not run because the
-configuration named the workload run `test=workload` where the patched
-bench's run is `test=workload,cases=cases`; with the name corrected after the
-release commit, `signoff run signoff/blit_engine_eco.toml --only power,ir` on
-the same build passed both (128.96 mW, drop 2.544% VDD / 2.588% VSS), and `frozen` stays open on its M1 item, which
-counts each of the 44 new VIA12 as an M1 change although the M1 mask is
-unchanged (a fault of the command, in [signoff/pending](signoff/pending),
-with the project's mask comparison standing in). The partial-load share
+configuration gave SIGNOFF PASS (28 checks), and the ECO configuration
+SIGNOFF OPEN: 28 checks passed, and `frozen` is open on its M1 item alone,
+which counts each of the 44 new VIA12 as an M1 change although the M1 mask
+is unchanged (a fault of the command, tried again in this run, in
+[signoff/pending](signoff/pending), with the project's mask comparison
+standing in). An earlier run of 9cd9771 had left the ECO configuration's
+power and drop unrun for a wrong workload name, corrected since. The partial-load share
 stays at 51.0% against the specification's 45% (pending). The register
 files are the platform's stand-in macros with typical views only, so every
 figure that rests on them is an estimate.
@@ -52,7 +50,7 @@ figure that rests on them is an estimate.
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Function | patched bench 0 errors in every run, RTL and ECO netlist | bench 16 of 16, gate-level 24 of 24 on the ECO netlist; the locked bench passes on the 1.3 sources (lock and bench of the 1.3 configuration) | final sign-off 1.4 |
-| Sign-off | SIGNOFF PASS on both configurations | 1.3: SIGNOFF PASS, 28 checks; ECO: SIGNOFF FAIL in the run (power, ir not run for a wrong workload name; both PASS once corrected, on the same build); frozen M1 open (tool) | final sign-off 1.4 |
+| Sign-off | SIGNOFF PASS on both configurations | 1.3: SIGNOFF PASS, 28 checks; ECO: SIGNOFF OPEN, 28 checks passed, frozen M1 open (tool) | final sign-off 1.4 |
 | Change | only spares and wires | 22 spares of groups g83, g84, g96, g97; 0 cells added, removed, moved or resized; 45 nets rerouted (415.5 um) | final sign-off 1.4, `eco/record.py` |
 | Masks | only the named metal and via layers differ | M2 to M5 and V1 to V4 (GDS 20, 21, 25, 30, 35, 40, 45, 50); M1, base layers, M6 to M9 equal | final sign-off 1.4, `make eco-masks` |
 | Clock | 1.0 GHz at SS, every corner and mode | setup +51.4 / +212.7 / +290.9 ps, hold +18.0 / +12.6 / +8.8 ps at SS / TT / FF | final sign-off 1.4 |
@@ -62,10 +60,10 @@ figure that rests on them is an estimate.
 | Full-load power | not above 58.2 mW | 58.173 mW of standard cells at TT | final sign-off 1.4, own check power_ratio |
 | Partial load | not above 51.0% (45% stays pending) | 51.0% (29.670 of 58.173 mW), **45% missed** | final sign-off 1.4, own check power_ratio |
 | Idle, gated flops, SLVT | within the specification | 2.8%, 97.6%, 2.1% | final sign-off 1.4, own checks |
-| Static IR drop | 3% or less | 2.544% VDD, 2.588% VSS at (61.3, 180.1) um, read-return input buffers (power, ir PASS) | `--only power,ir` on the final build with the corrected workload name |
+| Static IR drop | 3% or less | 2.544% VDD, 2.588% VSS at (61.3, 180.1) um, read-return input buffers (power, ir PASS) | final sign-off 1.4 |
 | Pins, outline | unchanged | 1,196 pins equal to the plan (`make eco-pin-contract`); 40,213 um2 | final sign-off 1.4 |
 | Coverage, mutants | as before, on the patched sources | 99.93% / 99.86%; 100% / 100%; 17 of 17 mutants of the new terms | final sign-off 1.4 |
-| DRC, LVS | clean | 0 violations in the sign-off draw, LVS clean; 8 draws judged 318 of 418 windows, 9 of the 10 that the change reaches (a record) | final sign-off 1.4 |
+| DRC, LVS | clean | 0 violations in the sign-off draw, LVS clean; the default draw and all 17 committed seeds judged 377 of 418 windows, all clean, 9 of the 10 that the change reaches (window 260 in none of 80 draws seen; a record) | final sign-off 1.4 and its DRC draws |
 
 The RTL was frozen at commit 16ce929, as the specification declares. The
 changes since, each with its reason and run record, are listed in the
