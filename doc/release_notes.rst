@@ -4,7 +4,7 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 of the blit engine is commit c5f6c4f. It is a metal-only
+Release 1.4 of the blit engine is commit 93385d5. It is a metal-only
 revision of release 1.3: the base layers, placement, pins and outline are
 release 1.3's, and the masks M2 to M5 and V1 to V4 differ. The commits after
 it add records and documents alone. Releases 1.3 (f5bc46a), 1.2 (8663bfb),

@@ -349,8 +349,9 @@ On release 1.4
 Release 1.4 keeps release 1.3's placement, and every seed drew the same
 windows on it as on release 1.3. The default draw of the final sign-off run
 of the ECO configuration and all 17 committed seeds, seed 9 included, each
-with its own ``--out`` and two cores, on the release build
-(``/var/cache/blit_rel14b``)::
+with its own ``--out`` and two cores, on the build of c5f6c4f
+(``/var/cache/blit_rel14b``), whose ECO layout is byte for byte that of the
+release run of 93385d5::
 
     scripts/drc_windows.py --brief --passed --expect runs/drc_draws_1_3.json \
         --json runs/drc_draws_1_4.json default=.../signoff/blit_engine_eco \

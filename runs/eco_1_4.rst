@@ -14,7 +14,7 @@ under ``build/eco/src``.
 
 The figures below come from the final sign-off run of release 1.4 (run
 record *Final sign-off of release 1.4*), a ``make signoff`` from a clean
-checkout of c5f6c4f, which rebuilt the 1.3 database and then the ECO. The
+checkout of 93385d5, which rebuilt the 1.3 database and then the ECO. The
 development runs on the database of release 1.3's own sign-off gave the same
 ECO layout.
 

@@ -56,7 +56,14 @@ each beside a full sign-off run. From release 1.4 on CI applies the ECO's
 patch to a copy and runs the ECO configuration's lock, design, bench,
 coverage and mutants too; it took 20 min 12 s on 28916da beside the
 first sign-off run of release 1.4 and three DRC draws, and 18 min 59 s on
-c5f6c4f, on a newly set-up machine, beside the final sign-off run.
+c5f6c4f, on a newly set-up machine, beside that commit's sign-off run. On a
+machine whose first ``python3`` on PATH is a version manager's interpreter
+without pytest, CI stopped at the reference model's tests (the system
+packages that it installs serve the system interpreter alone); from 93385d5
+on it takes the first interpreter that imports pytest and numpy and passes
+it to make. With such a PATH and an empty HOME it took 13 min 51 s on
+93385d5, partly beside the final sign-off run, and picked the system
+interpreter.
 
 Records:
 

@@ -14,7 +14,7 @@ chip's register ring. It is hardened in ASAP7 as one flat macro,
 
 ## Status
 
-Release 1.4 is commit c5f6c4f. It is a metal-only revision of release 1.3
+Release 1.4 is commit 93385d5. It is a metal-only revision of release 1.3
 (f5bc46a): done is cleared by every start that finds the block not busy,
 ERROR bit 5 records a start refused for a pending error, and ID reads
 0x424C5402 (interface, section "Registers"). The change is an ECO on the
@@ -25,10 +25,11 @@ the masks M2 to M5 and V1 to V4 differ from release 1.3
 unchanged, so `make` rebuilds the 1.3 database, and the change to RTL, bench,
 interface and specification is the patch `eco/start_refused.patch`. The
 figures below come from the final sign-off run of release 1.4, a `make
-signoff` from a clean checkout of commit c5f6c4f into an empty build folder,
+signoff` from a clean checkout of commit 93385d5 into an empty build folder,
 which rebuilt release 1.3 and then the ECO
-([runs/signoff_1_4.rst](runs/signoff_1_4.rst)). The commits after it change
-only records and documents. Releases 1.3
+([runs/signoff_1_4.rst](runs/signoff_1_4.rst)); the earlier run of c5f6c4f,
+which differs from it only in CI's choice of interpreter, gave the same
+layouts and figures. The commits after it change only records and documents. Releases 1.3
 (f5bc46a), 1.2 (8663bfb), 1.1 (12f0696) and 1.0 (f620011) stay buildable
 from their commits with `make signoff`
 ([doc/release_notes.rst](doc/release_notes.rst)).
