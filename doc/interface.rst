@@ -125,15 +125,18 @@ Registers
 ---------
 
 Addresses are word addresses on the ring. Reads of unused addresses return 0
-and writes to them are ignored. Every register resets to 0 on the ring reset.
+and writes to them are ignored. Every register except ID resets to 0 on the
+ring reset.
 
 =====  ==========  ======  =====================================================
 Addr   Name        Access  Fields
 =====  ==========  ======  =====================================================
-0x00   ID          RO      0x424C5401
+0x00   ID          RO      bits 31:8 0x424C54, bits 7:0 register-map revision
 0x01   CONTROL     WO      bit 0: start a job (reads return 0)
 0x02   STATUS      RO      bit 0 busy, bit 1 done, bit 2 core in reset
-0x03   ERROR       RW1C    bit 0 tag, bit 1 tile end, bit 2 geometry, bit 3 write while busy, bit 4 start during core reset
+0x03   ERROR       RW1C    bit 0 tag, bit 1 tile end, bit 2 geometry, bit 3 write
+                           while busy, bit 4 start during core reset, bit 5
+                           start refused
 0x04   PIPES       RW      bits 1:0 pipe enables
 0x05   OP          RW      bit 4 blend, bits 3:0 raster op code
 0x06   WIDTH       RW      bits 7:0 W
@@ -143,32 +146,112 @@ Addr   Name        Access  Fields
 0x0A   SIGNATURE1  RO      CRC-32 of pipe 1's output words in the last completed job
 =====  ==========  ======  =====================================================
 
-Writing 1 to CONTROL bit 0 starts a job when the block is idle, no error bit is
-set, the geometry is legal and the core is out of reset. Otherwise:
+ID is a constant and has no reset. Its low byte tells software which register
+map it is talking to:
 
-==============================================  ====================================
-Case                                            Outcome
-==============================================  ====================================
-start while busy                                ignored, write-while-busy error set
-start with an error bit set                     ignored
-start with an illegal geometry                  ignored, geometry error set
-start while the core is in reset                ignored, start-during-reset error set
-write to PIPES, OP, WIDTH, HEIGHT or ROWS       ignored, write-while-busy error set
-while busy
-core reset during a job                         job aborted, busy falls, done stays
-                                                low, start-during-reset error set
-ring reset during a job                         job completes in the core, not reported
-==============================================  ====================================
+=============  ==========  ==================================================
+Release        ID          Register map
+=============  ==========  ==================================================
+1.0 to 1.3     0x424C5401  ERROR bits 4:0, done cleared by an accepted start
+1.4            0x424C5402  ERROR bit 5 added, done cleared by every start that
+                           finds the block idle
+=============  ==========  ==================================================
 
-STATUS busy is high from an accepted start until the core reports the job
-complete, which is after the last output word of every enabled pipe has left
-on ``cout``. Done is set then and cleared by the next accepted start. A read of
-STATUS in the same ring cycle as a start returns the state before the start.
+Release 1.4 changed done and added ERROR bit 5. Up to release 1.3 a start that
+was refused because an error bit was set left done standing from the last job,
+so software that polled done took the last job's completion for the new job's.
+
+Starting a job
+~~~~~~~~~~~~~~
+
+Writing 1 to CONTROL bit 0 is a start. A start on an idle block (STATUS busy
+reads 0) is accepted when ERROR is 0, the geometry is legal and STATUS bit 2
+is 0. Busy is then high until the core reports the job complete, which is
+after the last output word of every enabled pipe has left on ``cout``, and
+done is set then. Every start on an idle block clears done, accepted or not.
+
+A start is judged on the registers as they stood before its ring edge, which
+is what a read of STATUS and ERROR in the same ring cycle would return. A read
+of STATUS in the same cycle as a start therefore returns the state before the
+start. The first condition in the table that holds decides the outcome.
+
+=======================================================  ====================================
+Start                                                    Outcome
+=======================================================  ====================================
+block busy                                               ignored, write-while-busy error set,
+                                                         done and bit 5 unchanged
+idle, an error bit set                                   ignored, done cleared, start-refused
+                                                         error set
+idle, ERROR 0, illegal geometry                          ignored, done cleared, geometry error
+                                                         set
+idle, ERROR 0, core in reset                             ignored, done cleared,
+                                                         start-during-reset error set
+idle, ERROR 0, legal geometry, core out of reset         accepted, busy set, done cleared
+=======================================================  ====================================
+
+Software must read ERROR after a start, because STATUS alone does not show a
+refused start. After a start it polls until done reads 1 or ERROR is not 0. A
+start refused on an idle block leaves done at 0, and its error bit reads 1 in
+the next read of ERROR. A start refused while busy only sets the
+write-while-busy error. It does not clear done, which then reports the job
+that was already running.
+
 ERROR bits are set by the core or the ring and cleared by writing 1 to them.
-A core error is reported on the rising edge of its level, so an error of the
-same kind that recurs in one job after its bit was cleared is not reported
-again.
-The core's errors cross as synchronized levels and are held in the ring domain.
+Software clears ERROR by writing back the value it read, or all ones. A driver
+that clears with the mask 0x1F of release 1.3 leaves bit 5 set, and every
+later start is refused. Bit 5 is an error bit like the others, so a start with
+only bit 5 set is refused and sets bit 5 again, and no other bit. A core error
+is reported on the rising edge of its level, so an error of the same kind that
+recurs in one job after its bit was cleared is not reported again. The core's
+errors cross as synchronized levels and are held in the ring domain.
+
+Other requests and events:
+
+=======================================================  ====================================
+Case                                                     Outcome
+=======================================================  ====================================
+write to PIPES, OP, WIDTH, HEIGHT or ROWS while busy     ignored, write-while-busy error set
+core reset during a job                                  job aborted, busy falls, done stays
+                                                         low, start-during-reset error set
+core reset with no job                                   STATUS bit 2 reads 1, done and ERROR
+                                                         unchanged
+ring reset                                               every register except ID reads 0,
+                                                         bit 5 and done included
+ring reset during a job                                  job completes in the core, not
+                                                         reported
+=======================================================  ====================================
+
+After a ring reset during a job, software must apply a core reset before the
+next start. The job goes on in the core, and its acknowledge can otherwise be
+taken as that of the next job. Release 1.3 behaves the same, and a metal
+change cannot remove it.
+
+Requests that meet on one ring edge resolve as follows. ERROR values are given
+for ERROR 0 before the edge.
+
+=======================================================  ====================================
+Requests on one ring edge                                Outcome
+=======================================================  ====================================
+start on the edge on which done rises                    start while busy: ignored, ERROR
+                                                         0x08, done rises for the running job
+start in the stale-acknowledge cycles (see below)        start while busy: ignored, ERROR
+                                                         0x08
+start on the edge on which a core error arrives          accepted, the core's error bit set,
+                                                         no start-refused error
+start with an illegal geometry                           ERROR 0x04, no start-refused error
+start while the core is in reset                         ERROR 0x10, no start-refused error
+core error and a clear of the same bit                   bit set (the set wins)
+start in the first ring cycle in which bit 2 reads 0     judged out of core reset: accepted,
+                                                         or refused with bit 5 if an error
+                                                         bit is set
+start in the first ring cycle after a ring reset         judged on the cleared registers:
+                                                         geometry error (ERROR 0x04), or
+                                                         0x08 in the stale-acknowledge cycles
+=======================================================  ====================================
+
+A start never sees what its own edge sets. Bits that the start itself, the
+geometry check, the core reset check or an arriving core error set on that
+edge neither refuse it nor set bit 5.
 
 SIGNATURE0 and SIGNATURE1 are new in release 1.2 (before it both addresses
 read 0). Each holds the CRC-32 of zlib (reflected, initial value all ones,
@@ -182,8 +265,8 @@ ignored.
 
 After a ring reset, STATUS busy can read 1 for up to two ring cycles while an
 acknowledge that the core raised before the reset is still seen, and a write
-in those cycles counts as a write while busy. This keeps a stale acknowledge
-from being taken as that of the next job.
+or start in those cycles counts as one while busy. This keeps a stale
+acknowledge from being taken as that of the next job.
 
 ==============================================  ====================================
 Case                                            SIGNATURE0 and SIGNATURE1 read

@@ -320,6 +320,17 @@ and it waits for the stream whose turn it is, even when the other stream has
 a word ready. With both pipes enabled, the first word of a job belongs to
 pipe 0. This keeps the lead of one pipe inside the FIFO depth derived above.
 
+A job is started over the register ring, and software learns its end from
+STATUS done and its faults from ERROR. Done is set when the core reports the
+job complete and cleared by every start that finds the block idle, whether
+the start is accepted or refused. A start refused because an error bit is set
+sets an error bit of its own (ERROR bit 5, start refused), so a refused start
+never leaves the done of the last job standing. These two rules are new in
+release 1.4, whose ID reads 0x424C5402. Its low byte is the revision of the
+register map, which was 0x01 up to release 1.3. :doc:`interface` gives the
+start rules and the outcome of every request that can meet another on one
+ring edge.
+
 Output signatures
 -----------------
 
@@ -371,16 +382,21 @@ is forced on while its domain's reset is asserted, so gated flops see it.
 
 A core reset alone stops the pipes, empties every FIFO and queue, lowers
 ``span_tready``, ``cin_tready`` and ``cout_tvalid``, and aborts any job. The
-ring then reports the core as in reset, withdraws a pending start and sets the
-error bit for a start during core reset. After the core reset ends, the core
-ignores the start request until it has seen it low, so a request from before
-the reset can never start a job. The pass-through stages have no reset and
-keep flowing.
+ring then reports the core as in reset, and if a job was running it withdraws
+the start and sets the error bit for a start during core reset. With no job
+the core reset leaves done and ERROR as they were. After the core reset ends,
+the core ignores the start request until it has seen it low, so a request
+from before the reset can never start a job. The ring judges a start as out
+of core reset from the first ring cycle in which STATUS bit 2 reads 0. The
+pass-through stages have no reset and keep flowing.
 
-A ring reset alone clears the ring registers. Words addressed to this node are
+A ring reset alone clears the ring registers, done and every error bit
+included. ID is a constant and is not reset. Words addressed to this node are
 dropped during the reset, and all others are forwarded with their hop count
 decremented. A running job completes on the configuration the core captured
-at start, and its completion is not reported.
+at start, and its completion is not reported. Software must apply a core
+reset before the next start, because the ring keeps no record of that job and
+could take its acknowledge for that of the next one.
 
 Test and clock gating
 ---------------------
@@ -470,3 +486,13 @@ carry in its own synthesis. The signature logic is exactly release 1.2's,
 including the balanced parity form of the CRC update. Release 1.2 itself is
 built from its commit (8663bfb) with ``make signoff``; the patch, the ECO's
 scripts and its sign-off configuration stay in that commit.
+
+Release 1.4 is a metal-only ECO of the routed release 1.3 layout, made from
+its spare cells. Its RTL, model, bench, case, interface and specification
+changes are kept as a patch in ``eco/``, so the sources of release 1.3 stay as
+they are. The model and the cases need no change, because the model does not
+hold the register map. The reason is that a start refused for a pending error
+left done standing from the last job, so software that polled done took the
+last job's completion for the new job's. The ECO changes the ring registers
+alone. Done is cleared by every start that finds the block idle, ERROR bit 5
+records a start refused for a set error bit, and ID reads 0x424C5402.

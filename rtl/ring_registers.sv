@@ -3,9 +3,11 @@
 // An accepted start copies the job registers into a held set, which crosses
 // into the core as data qualified by start_request. The request is lowered
 // once the core acknowledges, and busy falls and done is set when the
-// acknowledge has fallen again. Core status (acknowledge, core reset, tag and
-// tile-end errors) arrives as levels through two-flop synchronizers. The
-// output signatures are copied from the core when the acknowledge is seen.
+// acknowledge has fallen again. Every start that finds the block idle clears
+// done, accepted or not, and one refused for a pending error sets an error bit
+// of its own. Core status (acknowledge, core reset, tag and tile-end errors)
+// arrives as levels through two-flop synchronizers. The output signatures are
+// copied from the core when the acknowledge is seen.
 
 module ring_registers (
   input  logic        clk,
@@ -43,13 +45,14 @@ module ring_registers (
   localparam logic [7:0] ADDR_SIGNATURE0 = 8'h09;
   localparam logic [7:0] ADDR_SIGNATURE1 = 8'h0A;
 
-  localparam logic [31:0] ID_VALUE = 32'h424C_5401;
+  localparam logic [31:0] ID_VALUE = 32'h424C_5402;
 
-  localparam int ERR_TAG         = 0;
-  localparam int ERR_TILE_END    = 1;
-  localparam int ERR_GEOMETRY    = 2;
-  localparam int ERR_WRITE_BUSY  = 3;
-  localparam int ERR_START_RESET = 4;
+  localparam int ERR_TAG           = 0;
+  localparam int ERR_TILE_END      = 1;
+  localparam int ERR_GEOMETRY      = 2;
+  localparam int ERR_WRITE_BUSY    = 3;
+  localparam int ERR_START_RESET   = 4;
+  localparam int ERR_START_REFUSED = 5;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -59,7 +62,7 @@ module ring_registers (
 
   handshake_t  state;
   logic        done;
-  logic [4:0]  error;
+  logic [5:0]  error;
   logic [1:0]  cfg_pipes;
   logic [4:0]  cfg_op;
   logic [7:0]  cfg_w;
@@ -111,7 +114,7 @@ module ring_registers (
   assign write_error   = reg_write && (reg_addr == ADDR_ERROR);
   assign write_job     = reg_write && (reg_addr >= ADDR_PIPES) && (reg_addr <= ADDR_ROWS);
   assign start_write   = write_control && reg_wdata[0];
-  assign start_accept  = start_write && !busy && (error == 5'd0) && geometry_legal && !core_reset_sync;
+  assign start_accept  = start_write && !busy && (error == 6'd0) && geometry_legal && !core_reset_sync;
 
   // Job registers
   always_ff @(posedge clk) begin
@@ -156,10 +159,12 @@ module ring_registers (
     end else begin
       case (state)
         IDLE: begin
+          if (start_write && !busy) begin
+            done <= 1'b0;
+          end
           if (start_accept) begin
             state         <= REQUEST;
             start_request <= 1'b1;
-            done          <= 1'b0;
           end
         end
         REQUEST: begin
@@ -195,20 +200,21 @@ module ring_registers (
   );
 
   // Error bits
-  logic [4:0] error_set;
-  logic [4:0] error_clear;
+  logic [5:0] error_set;
+  logic [5:0] error_clear;
 
   always_comb begin
-    error_set                  = '0;
-    error_set[ERR_TAG]         = tag_sync && !tag_last;
-    error_set[ERR_TILE_END]    = tile_end_sync && !tile_end_last;
-    error_set[ERR_GEOMETRY]    = start_write && !busy && (error == 5'd0) && !geometry_legal;
-    error_set[ERR_WRITE_BUSY]  = (start_write || write_job) && busy;
-    error_set[ERR_START_RESET] = abort
-                              || (start_write && !busy && (error == 5'd0) && geometry_legal && core_reset_sync);
+    error_set                    = '0;
+    error_set[ERR_TAG]           = tag_sync && !tag_last;
+    error_set[ERR_TILE_END]      = tile_end_sync && !tile_end_last;
+    error_set[ERR_GEOMETRY]      = start_write && !busy && (error == 6'd0) && !geometry_legal;
+    error_set[ERR_WRITE_BUSY]    = (start_write || write_job) && busy;
+    error_set[ERR_START_RESET]   = abort
+                                || (start_write && !busy && (error == 6'd0) && geometry_legal && core_reset_sync);
+    error_set[ERR_START_REFUSED] = start_write && !busy && (error != 6'd0);
   end
 
-  assign error_clear = write_error ? reg_wdata[4:0] : 5'd0;
+  assign error_clear = write_error ? reg_wdata[5:0] : 6'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -223,7 +229,7 @@ module ring_registers (
     case (reg_addr)
       ADDR_ID:     reg_rdata = ID_VALUE;
       ADDR_STATUS: reg_rdata = {29'd0, core_reset_sync, done, busy};
-      ADDR_ERROR:  reg_rdata = {27'd0, error};
+      ADDR_ERROR:  reg_rdata = {26'd0, error};
       ADDR_PIPES:  reg_rdata = {30'd0, cfg_pipes};
       ADDR_OP:     reg_rdata = {27'd0, cfg_op};
       ADDR_WIDTH:  reg_rdata = {24'd0, cfg_w};

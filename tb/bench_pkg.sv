@@ -17,7 +17,7 @@ package bench_pkg;
   localparam logic [7:0] ADDR_SIGNATURE1 = 8'h0A;
   localparam logic [7:0] ADDR_LAST    = 8'h0A;
 
-  localparam logic [31:0] ID_VALUE = 32'h424C5401;
+  localparam logic [31:0] ID_VALUE = 32'h424C5402;
 
   localparam int STATUS_BUSY       = 0;
   localparam int STATUS_DONE       = 1;
@@ -28,7 +28,8 @@ package bench_pkg;
   localparam logic [31:0] ERROR_GEOMETRY    = 32'h04;
   localparam logic [31:0] ERROR_WRITE_BUSY  = 32'h08;
   localparam logic [31:0] ERROR_START_RESET = 32'h10;
-  localparam logic [31:0] ERROR_ALL         = 32'h1F;
+  localparam logic [31:0] ERROR_START_REFUSED = 32'h20;
+  localparam logic [31:0] ERROR_ALL         = 32'h3F;
 
   // Ring commands
   localparam logic [1:0] CMD_NONE     = 2'd0;

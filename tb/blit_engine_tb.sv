@@ -618,10 +618,11 @@ module blit_engine_tb;
     load_case("single1");
     configure(job);
     begin_traffic(100, 100, 100);
-    expect_start_ignored(32'd2, "start with the tag error set");
+    expect_start_ignored(32'd0, "start with the tag error set");
     expect_signatures("start with the tag error set");
     core_cycles(300);
-    ring.write_register(ADDR_ERROR, ERROR_TAG);
+    ring.expect_register(ADDR_ERROR, ERROR_TAG | ERROR_START_REFUSED, "start with the tag error set");
+    ring.write_register(ADDR_ERROR, ERROR_TAG | ERROR_START_REFUSED);
     ring.expect_register(ADDR_ERROR, 32'd0, "tag error cleared");
 
     // Disabled-pipe word and a wrong tlast, both on a pipe 1 job
@@ -912,6 +913,550 @@ module blit_engine_tb;
     run_case("narrow", 100, 100, 100);
   endtask
 
+  // Start rules of release 1.4
+  // A start that finds the block idle clears done whether it is accepted or
+  // not, and one refused for a set error bit sets the start-refused error.
+  task automatic wait_core_out_of_reset(input string what);
+    logic [31:0] status;
+    status = 32'h4;
+    for (int tries = 0; tries < 40 && status[STATUS_CORE_RESET]; tries++) begin
+      ring.read_register(ADDR_STATUS, status);
+    end
+    if (status[STATUS_CORE_RESET]) begin
+      fail($sformatf("%s: the ring still sees the core in reset", what));
+    end
+  endtask
+
+  // A start, then reads of ERROR and STATUS in the two ring cycles after it
+  task automatic start_and_read(output logic [31:0] status, output logic [31:0] errors, input string what);
+    ring_word_t response;
+    ring.transfer(CMD_WRITE, 4'd0, ADDR_CONTROL, 32'd1, response);
+    if (!response.valid) begin
+      fail($sformatf("%s: no response to the start", what));
+    end
+    ring.read_next(ADDR_ERROR, response);
+    errors = response.data;
+    ring.read_next(ADDR_STATUS, response);
+    status = response.data;
+    ring.release_bus();
+  endtask
+
+  task automatic run_start_rules();
+    ring_word_t  response;
+    logic [31:0] status;
+    logic [31:0] errors;
+    logic [31:0] value;
+    job_t        illegal;
+    int          tries;
+
+    // Refused start after a completed job
+    run_case("rop_1", 100, 100, 100);
+    illegal = job;
+    illegal.width = 23;
+    configure(illegal);
+    expect_start_ignored(32'd0, "illegal geometry after a completed job");
+    ring.expect_register(ADDR_ERROR, ERROR_GEOMETRY, "illegal geometry after a completed job");
+
+    // Start refused for a set error bit
+    load_case("rop_2");
+    configure(job);
+    begin_traffic(100, 100, 100);
+    job_expected = 1'b0;
+    start_and_read(status, errors, "start with the geometry error set");
+    if (status !== 32'd0 || errors !== (ERROR_GEOMETRY | ERROR_START_REFUSED)) begin
+      fail($sformatf("start with the geometry error set: STATUS %08x and ERROR %08x in the next reads, expected 00000000 and %08x",
+                     status, errors, ERROR_GEOMETRY | ERROR_START_REFUSED));
+    end
+
+    // A clear with the mask of release 1.3 leaves bit 5, which still refuses starts
+    ring.write_register(ADDR_ERROR, 32'h1F);
+    ring.expect_register(ADDR_ERROR, ERROR_START_REFUSED, "ERROR after a write of 0x1F");
+    expect_start_ignored(32'd0, "start with the start-refused error set");
+    ring.expect_register(ADDR_ERROR, ERROR_START_REFUSED, "start with the start-refused error set");
+    configure(illegal);
+    expect_start_ignored(32'd0, "illegal geometry with the start-refused error set");
+    ring.expect_register(ADDR_ERROR, ERROR_START_REFUSED, "illegal geometry with the start-refused error set");
+    ring.write_register(ADDR_ERROR, ERROR_START_REFUSED);
+    ring.expect_register(ADDR_ERROR, 32'd0, "start-refused error cleared");
+    configure(job);
+    start_job();
+    watch_job_end("rop_2 after the start-refused error");
+    check_job_end("rop_2 after the start-refused error", 32'd0);
+
+    // ERROR written back as read
+    configure(illegal);
+    expect_start_ignored(32'd0, "illegal geometry");
+    expect_start_ignored(32'd0, "start with the geometry error set");
+    ring.read_register(ADDR_ERROR, value);
+    if (value !== (ERROR_GEOMETRY | ERROR_START_REFUSED)) begin
+      fail($sformatf("ERROR reads %08x after two refused starts, expected %08x", value, ERROR_GEOMETRY | ERROR_START_REFUSED));
+    end
+    ring.write_register(ADDR_ERROR, value);
+    ring.expect_register(ADDR_ERROR, 32'd0, "ERROR written back as read");
+
+    // Starts while a job runs
+    load_case("rop_4");
+    configure(job);
+    begin_traffic(100, 100, 30);
+    start_job();
+    ring.write_register(ADDR_CONTROL, 32'd1);
+    ring.write_register(ADDR_CONTROL, 32'd1);
+    ring.expect_register(ADDR_ERROR, ERROR_WRITE_BUSY, "two starts while busy");
+    ring.expect_register(ADDR_STATUS, 32'd1, "two starts while busy");
+    wait_until_idle("rop_4 after two starts while busy");
+    check_job_end("rop_4 after two starts while busy", ERROR_WRITE_BUSY);
+    ring.write_register(ADDR_ERROR, ERROR_WRITE_BUSY);
+
+    // Start on the ring edge on which done rises
+    // The signatures load on the edge on which the ring sees the acknowledge,
+    // and done rises three ring edges later, after the request has fallen in
+    // the core and the acknowledge has fallen back through the synchronizer.
+    // SIGNATURE0 is read on every cycle until it changes (one edge after the
+    // load), a read of it follows, and the start lands on the edge after that.
+    // Only a start on the done edge leaves STATUS = done in the next cycle.
+    load_case("rop_6");
+    if (job.signature[0] === signature_reported[0]) begin
+      fail("rop_6 has the SIGNATURE0 of the job before it");
+    end
+    configure(job);
+    begin_traffic(100, 100, 100);
+    start_job();
+    tries = 0;
+    response.data = signature_reported[0];
+    while (response.data !== job.signature[0] && tries < job_timeout_cycles() / 5) begin
+      ring.read_next(ADDR_SIGNATURE0, response);
+      tries++;
+    end
+    ring.transfer(CMD_WRITE, 4'd0, ADDR_CONTROL, 32'd1, response);
+    ring.read_next(ADDR_STATUS, response);
+    ring.release_bus();
+    if (response.data !== 32'd2) begin
+      fail($sformatf("start on the edge on which done rises: STATUS reads %08x in the next cycle, expected 00000002",
+                     response.data));
+    end
+    check_job_end("rop_6 with a start as done rises", ERROR_WRITE_BUSY);
+    ring.expect_register(ADDR_STATUS, 32'd2, "done kept after a start as done rises");
+    ring.write_register(ADDR_ERROR, ERROR_WRITE_BUSY);
+
+    // ID before and after a ring reset
+    ring.expect_register(ADDR_ID, ID_VALUE, "ID before a ring reset");
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    signature_reported = '{32'd0, 32'd0};
+    ring.idle(4);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    for (tries = 0; tries < 8; tries++) begin
+      ring.read_next(ADDR_ID, response);
+      if (response.valid) begin
+        break;
+      end
+    end
+    ring.release_bus();
+    if (!response.valid || response.data !== ID_VALUE) begin
+      fail($sformatf("ID reads %08x, valid %0d, in the first ring cycle after a ring reset", response.data, response.valid));
+    end
+    if (response.data[31:8] !== 24'h424C54 || response.data[7:0] !== 8'h02) begin
+      fail($sformatf("ID fields read %06x and %02x, expected 424c54 and 02", response.data[31:8], response.data[7:0]));
+    end
+  endtask
+
+  // Resets with the start rules of release 1.4
+  task automatic run_reset_rules();
+    ring_word_t  response;
+    ring_word_t  status_before;
+    logic [31:0] status;
+    logic [31:0] errors;
+    job_t        illegal;
+    int          hits;
+    int          early;
+    int          late;
+    int          refused;
+    int          cut;
+
+    // Core reset with no job keeps done and sets no error
+    run_case("rop_10", 100, 100, 100);
+    begin_traffic(100, 100, 100);
+    assert_core_reset();
+    ring.idle(8);
+    ring.expect_register(ADDR_STATUS, 32'h6, "core reset with no job");
+    ring.expect_register(ADDR_ERROR, 32'd0, "core reset with no job");
+    release_core_reset();
+    wait_core_out_of_reset("core reset with no job");
+    ring.expect_register(ADDR_STATUS, 32'h2, "after a core reset with no job");
+    ring.expect_register(ADDR_ERROR, 32'd0, "after a core reset with no job");
+    expect_signatures("after a core reset with no job");
+
+    // Core reset alone with the start-refused error set, data offered
+    illegal = job;
+    illegal.height = 3;
+    configure(illegal);
+    expect_start_ignored(32'd0, "illegal geometry");
+    expect_start_ignored(32'd0, "start with the geometry error set");
+    ring.write_register(ADDR_ERROR, ERROR_GEOMETRY);
+    ring.expect_register(ADDR_ERROR, ERROR_START_REFUSED, "before a core reset");
+    load_case("rop_11");
+    configure(job);
+    begin_traffic(100, 100, 100);
+    assert_core_reset();
+    begin_traffic(100, 100, 100);
+    ring.idle(8);
+    ring.expect_register(ADDR_STATUS, 32'h4, "core reset with the start-refused error set");
+    ring.expect_register(ADDR_ERROR, ERROR_START_REFUSED, "core reset with the start-refused error set");
+    expect_start_ignored(32'h4, "start in a core reset with the start-refused error set");
+    ring.expect_register(ADDR_ERROR, ERROR_START_REFUSED, "start in a core reset with the start-refused error set");
+    @(negedge ring_clk);
+    #(RING_HALF_PERIOD_NS - 0.6);
+    release_core_reset();
+    wait_core_out_of_reset("core reset with the start-refused error set");
+    ring.expect_register(ADDR_STATUS, 32'd0, "after a core reset with the start-refused error set");
+    ring.expect_register(ADDR_ERROR, ERROR_START_REFUSED, "after a core reset with the start-refused error set");
+    expect_start_ignored(32'd0, "start after a core reset with the start-refused error set");
+    ring.expect_register(ADDR_ERROR, ERROR_START_REFUSED, "start after a core reset with the start-refused error set");
+    ring.write_register(ADDR_ERROR, ERROR_ALL);
+    span_driver.halt();
+    compressed_driver.halt();
+
+    // Start in the first ring cycle after a core reset ends
+    // STATUS is read in the cycle before the start and again in the cycle
+    // after it. With the core reset still seen before the start and the start
+    // accepted, the start fell in the first cycle in which bit 2 reads 0.
+    // The offset of the start is swept over eight ring cycles.
+    hits  = 0;
+    early = 0;
+    late  = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      string what;
+      what = $sformatf("start %0d ring cycles after a core reset", offset);
+      load_case((offset % 2 == 0) ? "rop_12" : "rop_13");
+      configure(job);
+      assert_core_reset();
+      core_cycles(20);
+      @(negedge ring_clk);
+      #(RING_HALF_PERIOD_NS - 0.6);
+      release_core_reset();
+      begin_traffic(100, 100, 100);
+      job_expected = 1'b1;
+      ring.idle(offset + 1);
+      fork
+        ring.read_next(ADDR_STATUS, status_before);
+        ring.transfer(CMD_WRITE, 4'd0, ADDR_CONTROL, 32'd1, response);
+      join
+      ring.read_next(ADDR_STATUS, response);
+      ring.release_bus();
+      if (!status_before.valid || !response.valid) begin
+        fail($sformatf("%s: no response", what));
+      end else if (response.data[STATUS_BUSY]) begin
+        if (status_before.data[STATUS_CORE_RESET]) begin
+          hits++;
+        end else begin
+          late++;
+        end
+        watch_job_end(what);
+        check_job_end(what, 32'd0);
+      end else begin
+        early++;
+        job_expected = 1'b0;
+        if (!status_before.data[STATUS_CORE_RESET]) begin
+          fail($sformatf("%s: start refused after STATUS read %08x", what, status_before.data));
+        end
+        ring.expect_register(ADDR_ERROR, ERROR_START_RESET, what);
+        ring.write_register(ADDR_ERROR, ERROR_START_RESET);
+        span_driver.halt();
+        compressed_driver.halt();
+      end
+    end
+    note($sformatf("starts after a core reset: %0d in the first cycle out of it, %0d in reset, %0d later",
+                   hits, early, late));
+    if (hits == 0) begin
+      fail("no start fell in the first ring cycle after a core reset");
+    end
+
+    // The same start with an error bit set is refused with bit 5 in every cycle
+    configure(illegal);
+    expect_start_ignored(32'd0, "illegal geometry");
+    load_case("rop_14");
+    configure(job);
+    for (int offset = 0; offset < 4; offset++) begin
+      assert_core_reset();
+      core_cycles(20);
+      @(negedge ring_clk);
+      #(RING_HALF_PERIOD_NS - 0.6);
+      release_core_reset();
+      begin_traffic(100, 100, 100);
+      ring.idle(offset + 2);
+      start_and_read(status, errors, "start after a core reset with the geometry error set");
+      if (status[STATUS_BUSY] || status[STATUS_DONE] || errors !== (ERROR_GEOMETRY | ERROR_START_REFUSED)) begin
+        fail($sformatf("start %0d ring cycles after a core reset with the geometry error set: STATUS %08x, ERROR %08x",
+                       offset + 2, status, errors));
+      end
+      span_driver.halt();
+      compressed_driver.halt();
+    end
+    wait_core_out_of_reset("after the starts with the geometry error set");
+    ring.write_register(ADDR_ERROR, ERROR_ALL);
+
+    // Ring reset alone with the start-refused error set, in mid-traffic
+    configure(illegal);
+    expect_start_ignored(32'd0, "illegal geometry");
+    expect_start_ignored(32'd0, "start with the geometry error set");
+    ring.write_register(ADDR_ERROR, ERROR_GEOMETRY);
+    ring.expect_register(ADDR_ERROR, ERROR_START_REFUSED, "before a ring reset");
+    begin_traffic(100, 100, 100);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    signature_reported = '{32'd0, 32'd0};
+    ring.idle(3);
+    for (int i = 0; i < 4; i++) begin
+      ring.transfer(CMD_READ, 4'd0, ADDR_ERROR, 32'd0, response);
+      ring.transfer(CMD_WRITE, 4'd0, ADDR_CONTROL, 32'h1, response);
+      ring.transfer(CMD_READ, 4'd3, ADDR_ERROR, 32'd0, response);
+    end
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    for (int tries = 0; tries < 8; tries++) begin
+      ring.read_next(ADDR_ERROR, response);
+      if (response.valid) begin
+        break;
+      end
+    end
+    ring.release_bus();
+    if (!response.valid || response.data !== 32'd0) begin
+      fail($sformatf("ERROR reads %08x, valid %0d, in the first ring cycle after a ring reset",
+                     response.data, response.valid));
+    end
+    ring.expect_register(ADDR_STATUS, 32'd0, "after a ring reset with the start-refused error set");
+    expect_signatures("after a ring reset with the start-refused error set");
+
+    // Start in the first ring cycle after a ring reset, which finds the job
+    // registers cleared
+    configure(illegal);
+    expect_start_ignored(32'd0, "illegal geometry");
+    expect_start_ignored(32'd0, "start with the geometry error set");
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring.idle(4);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring.idle(3);
+    fork
+      ring.read_next(ADDR_STATUS, status_before);
+      ring.transfer(CMD_WRITE, 4'd0, ADDR_CONTROL, 32'd1, response);
+    join
+    ring.release_bus();
+    if (status_before.valid || !response.valid) begin
+      fail($sformatf("the ring served ring cycle 4 (%0d) or not 5 (%0d) after a ring reset", status_before.valid, response.valid));
+    end
+    ring.expect_register(ADDR_ERROR, ERROR_GEOMETRY, "start in the first ring cycle after a ring reset");
+    ring.expect_register(ADDR_STATUS, 32'd0, "start in the first ring cycle after a ring reset");
+    ring.write_register(ADDR_ERROR, ERROR_ALL);
+    span_driver.halt();
+    compressed_driver.halt();
+
+    // Ring reset during a job, then a core reset before the next start
+    load_case("narrow");
+    configure(job);
+    begin_traffic(100, 100, 25);
+    start_job();
+    ring.idle(12);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    signature_reported = '{32'd0, 32'd0};
+    ring.idle(3);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring.idle(8);
+    if (compressed_receiver.complete()) begin
+      fail("narrow across a ring reset: the job ended before the core reset");
+    end
+    assert_core_reset();
+    core_cycles(20);
+    release_core_reset();
+    wait_core_out_of_reset("ring reset during a job, then a core reset");
+    ring.expect_register(ADDR_STATUS, 32'd0, "ring reset during a job, then a core reset");
+    ring.expect_register(ADDR_ERROR, 32'd0, "ring reset during a job, then a core reset");
+    run_case("rop_15", 100, 100, 100);
+
+    // Start in the stale-acknowledge cycles after a ring reset
+    // A ring reset of 2 ns just after the last word leaves the core's
+    // acknowledge on its way for up to two ring cycles, and a start in them is
+    // a start while busy. One outside them finds the job registers cleared.
+    refused = 0;
+    cut     = 0;
+    for (int delay = 0; delay <= 15; delay++) begin
+      string what;
+      what = $sformatf("start after a ring reset %0d ns after the last word", delay);
+      load_case("rop_5");
+      configure(job);
+      begin_traffic(100, 100, 100);
+      start_job();
+      while (!compressed_receiver.complete()) begin
+        @(negedge clk);
+      end
+      #(delay * clk_period_ns + 0.3);
+      ring_rst_n = 1'b0;
+      #2.0;
+      ring_rst_n = 1'b1;
+      signature_reported = '{32'd0, 32'd0};
+      repeat (4) @(posedge ring_clk);
+      start_and_read(status, errors, what);
+      if (errors === ERROR_WRITE_BUSY) begin
+        refused++;
+      end else if (errors === ERROR_GEOMETRY) begin
+        cut++;
+      end else begin
+        fail($sformatf("%s: ERROR reads %08x, expected %08x or %08x", what, errors, ERROR_WRITE_BUSY, ERROR_GEOMETRY));
+      end
+      ring.idle(4);
+      ring.expect_register(ADDR_STATUS, 32'd0, what);
+      ring.write_register(ADDR_ERROR, ERROR_ALL);
+      expect_signatures(what);
+      job_expected = 1'b0;
+      span_driver.halt();
+      compressed_driver.halt();
+    end
+    note($sformatf("starts after a ring reset: %0d refused as busy, %0d on cleared registers", refused, cut));
+    if (refused == 0) begin
+      fail("no start met the acknowledge still on its way after a ring reset");
+    end
+    run_case("narrow", 100, 100, 100);
+  endtask
+
+  // Core errors arriving on the edge of a clear or a start
+  // The ring sees a core error on the edge after its synchronized level rises.
+  // A word for the disabled pipe of single1 gives a tag error shortly after
+  // the word is taken, and the ring access is placed a swept time after that.
+  task automatic load_tag_error_case(output int index);
+    logic [131:0] word;
+    load_case("single1");
+    index = compressed_driver.find_pipe_word(job.cin_words / 3, 1);
+    word = compressed_driver.word_at(index);
+    word[130] = 1'b0;
+    compressed_driver.insert_word(index, word);
+  endtask
+
+  task automatic run_error_edges();
+    ring_word_t  response;
+    logic [31:0] status;
+    logic [31:0] errors;
+    logic [31:0] errors_at_end;
+    int          index;
+    int          hits;
+    int          early;
+    int          late;
+
+    ring.write_register(ADDR_ERROR, ERROR_ALL);
+
+    // Clear of the tag error on the edge on which it arrives
+    // The clear is followed by a read of ERROR. Bit 0 reads 1 there only when
+    // the error arrived on the clear's own edge, where the set must win.
+    hits  = 0;
+    early = 0;
+    late  = 0;
+    for (int delay = 0; delay < 25; delay++) begin
+      string what;
+      what = $sformatf("tag error cleared %0d ns after its word", delay);
+      load_tag_error_case(index);
+      configure(job);
+      begin_traffic(100, 100, 100);
+      start_job();
+      while (compressed_driver.accepted <= index) begin
+        @(posedge clk);
+      end
+      #(delay * clk_period_ns + 0.3);
+      ring.transfer(CMD_WRITE, 4'd0, ADDR_ERROR, ERROR_TAG, response);
+      ring.read_next(ADDR_ERROR, response);
+      ring.release_bus();
+      errors = response.data;
+      wait_until_idle(what);
+      ring.read_register(ADDR_ERROR, errors_at_end);
+      if (errors === ERROR_TAG && errors_at_end === ERROR_TAG) begin
+        hits++;
+      end else if (errors === 32'd0 && errors_at_end === 32'd0) begin
+        early++;
+      end else if (errors === 32'd0 && errors_at_end === ERROR_TAG) begin
+        late++;
+      end else begin
+        fail($sformatf("%s: ERROR reads %08x after the clear and %08x at the end of the job", what, errors, errors_at_end));
+      end
+      check_job_end(what, errors_at_end);
+      ring.write_register(ADDR_ERROR, ERROR_ALL);
+    end
+    note($sformatf("tag error clears: %0d on its edge, %0d after it, %0d before it", hits, early, late));
+    if (hits == 0 || early == 0 || late == 0) begin
+      fail("the clears did not meet the tag error before, on and after its edge");
+    end
+
+    // Start on the edge on which a tag error arrives
+    // The ring is idle while the core runs only after a ring reset. The job's
+    // registers are written again, the word before the bad one is held until
+    // then, and the start follows the bad word by a swept time. ERROR in the
+    // next cycle reads 0x01 only for a start on the error's own edge, which
+    // must be accepted. Each job ends with a core reset, which the interface
+    // asks for before a start that follows a ring reset during a job.
+    hits  = 0;
+    early = 0;
+    late  = 0;
+    for (int delay = 0; delay < 25; delay++) begin
+      string what;
+      what = $sformatf("start %0d ns after a tag error's word", delay);
+      load_tag_error_case(index);
+      compressed_driver.hold_before(0, index, 300);
+      configure(job);
+      begin_traffic(100, 100, 100);
+      start_job();
+      while (compressed_driver.accepted < index) begin
+        @(posedge clk);
+      end
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      signature_reported = '{32'd0, 32'd0};
+      ring.idle(3);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      ring.idle(8);
+      configure(job);
+      ring.expect_register(ADDR_ERROR, 32'd0, {what, ": before the start"});
+      if (compressed_driver.accepted > index) begin
+        fail($sformatf("%s: the bad word was taken before the start", what));
+      end
+      while (compressed_driver.accepted <= index) begin
+        @(posedge clk);
+      end
+      #(delay * clk_period_ns + 0.3);
+      start_and_read(status, errors, what);
+      if (errors === ERROR_TAG) begin
+        hits++;
+      end else if (errors === (ERROR_TAG | ERROR_START_REFUSED)) begin
+        early++;
+      end else if (errors === 32'd0) begin
+        late++;
+      end else begin
+        fail($sformatf("%s: ERROR reads %08x after the start", what, errors));
+      end
+      if (status[STATUS_BUSY] != (errors !== (ERROR_TAG | ERROR_START_REFUSED))) begin
+        fail($sformatf("%s: STATUS reads %08x with ERROR %08x after the start", what, status, errors));
+      end
+      wait_for_output(what);
+      assert_core_reset();
+      core_cycles(20);
+      release_core_reset();
+      wait_core_out_of_reset(what);
+      ring.read_register(ADDR_ERROR, errors_at_end);
+      if (errors_at_end !== (ERROR_TAG | ((errors === (ERROR_TAG | ERROR_START_REFUSED)) ? ERROR_START_REFUSED : ERROR_START_RESET))) begin
+        fail($sformatf("%s: ERROR reads %08x after the core reset", what, errors_at_end));
+      end
+      ring.expect_register(ADDR_STATUS, 32'd0, what);
+      expect_signatures(what);
+      ring.write_register(ADDR_ERROR, ERROR_ALL);
+    end
+    note($sformatf("starts near a tag error: %0d on its edge, %0d after it, %0d before it", hits, early, late));
+    if (hits == 0) begin
+      fail("no start fell on the edge of a tag error");
+    end
+    run_case("rop_3", 100, 100, 100);
+  endtask
+
   initial begin
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
@@ -937,12 +1482,24 @@ module blit_engine_tb;
       "idle":     run_idle();
       "rops":     run_rops();
       "stalls":   run_stalls();
-      "resets":   run_resets();
-      "ring":     run_ring();
+      "resets": begin
+        run_resets();
+        run_reset_rules();
+      end
+      "ring": begin
+        run_ring();
+        run_start_rules();
+      end
       "stress":   run_stress();
-      "tagerr":   run_tagerr();
+      "tagerr": begin
+        run_tagerr();
+        run_error_edges();
+      end
       "late":     run_late();
       "single":   run_case("single1", 100, 100, 100);
+      "start_rules": run_start_rules();
+      "reset_rules": run_reset_rules();
+      "error_edges": run_error_edges();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     core_cycles(20);

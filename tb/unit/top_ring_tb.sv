@@ -173,7 +173,7 @@ module top_ring_tb;
       transfer(2'd2, 4'd0, 8'h00, 32'd0, valid, cmd, hop, value);
       if (valid) break;
     end
-    check(valid && value == 32'h424C_5401, "ID after reset");
+    check(valid && value == 32'h424C_5402, "ID after reset");
     for (int addr = 2; addr <= 10; addr++) begin
       expect_register(8'(addr), 32'd0, "after reset");
     end
@@ -197,7 +197,7 @@ module top_ring_tb;
 
     // Read and write
     write_register(8'h00, 32'hFFFF_FFFF);
-    expect_register(8'h00, 32'h424C_5401, "ID after a write");
+    expect_register(8'h00, 32'h424C_5402, "ID after a write");
     write_register(8'h04, 32'hFFFF_FFFF);
     expect_register(8'h04, 32'h3, "PIPES");
     write_register(8'h05, 32'hFFFF_FFFF);
@@ -275,8 +275,9 @@ module top_ring_tb;
     expect_register(8'h03, 32'h1, "tag error");
     write_register(8'h01, 32'd1);
     check(!start_request, "no start with an error");
-    expect_register(8'h03, 32'h1, "start with an error sets nothing");
-    write_register(8'h03, 32'h1);
+    expect_register(8'h03, 32'h21, "start with an error sets bit 5");
+    expect_register(8'h02, 32'h0, "done cleared by a refused start");
+    write_register(8'h03, 32'h21);
     expect_register(8'h03, 32'h0, "tag error cleared while the level stays");
     core_err_tag      = 1'b0;
     core_err_tile_end = 1'b1;
@@ -345,6 +346,50 @@ module top_ring_tb;
     for (int addr = 2; addr <= 10; addr++) begin
       expect_register(8'(addr), 32'd0, "after a ring reset");
     end
+
+    // Start refused for an error bit, and bit 5 cleared only by itself
+    configure(2'd3, 8'd128, 8'd8, 12'd4);
+    core_err_tag = 1'b1;
+    repeat (4) @(posedge clk);
+    write_register(8'h01, 32'd1);
+    check(!start_request, "no start with the tag error set");
+    expect_register(8'h03, 32'h21, "start with the tag error set");
+    write_register(8'h03, 32'h1F);
+    expect_register(8'h03, 32'h20, "bit 5 after a write of 0x1F");
+    write_register(8'h01, 32'd1);
+    check(!start_request, "no start with bit 5 set");
+    expect_register(8'h03, 32'h20, "start with bit 5 set");
+    write_register(8'h03, 32'h20);
+    expect_register(8'h03, 32'h0, "bit 5 cleared");
+    core_err_tag = 1'b0;
+    repeat (4) @(posedge clk);
+
+    // Core error arriving on the edge of its clear
+    // The level is raised before edge 1 and sets the error on edge 3, where
+    // the write lands.
+    @(negedge clk);
+    core_err_tag = 1'b1;
+    @(negedge clk);
+    write_register(8'h03, 32'h1);
+    expect_register(8'h03, 32'h1, "tag error arriving with its clear");
+    write_register(8'h03, 32'h1);
+    expect_register(8'h03, 32'h0, "tag error cleared after it arrived");
+    core_err_tag = 1'b0;
+    repeat (4) @(posedge clk);
+
+    // Start on the edge on which a core error arrives
+    @(negedge clk);
+    core_err_tile_end = 1'b1;
+    @(negedge clk);
+    write_register(8'h01, 32'd1);
+    check(start_request, "start on the edge of a tile-end error");
+    expect_register(8'h03, 32'h2, "start on the edge of a tile-end error");
+    core_ack = 1'b1;
+    repeat (4) @(posedge clk);
+    core_ack = 1'b0;
+    core_err_tile_end = 1'b0;
+    repeat (4) @(posedge clk);
+    expect_register(8'h02, 32'h2, "done after a start on the edge of a tile-end error");
 
     if (errors == 0) $display("BENCH PASS");
     else             $display("BENCH FAIL (%0d errors)", errors);
