@@ -31,6 +31,7 @@ ROUTE_HASH := $(call chain_hash,$(GRT_HASH),flow/pre_detail_route.tcl)
 FINAL_HASH := $(call chain_hash,$(ROUTE_HASH),flow/final.mk flow/pre_final_report.tcl flow/final_timing.tcl \
     flow/spare_picture.tcl)
 VIEWS_HASH := $(call chain_hash,$(FINAL_HASH),flow/views.tcl constraints/blit_engine.func.sdc \
+    constraints/blit_engine_1g2.func.sdc constraints/blit_engine.sdc \
     constraints/blit_engine.shift.sdc scripts/views_manifest.sh)
 
 SYNTH_STAMP := $(STAMPS)/synth.$(SYNTH_HASH)
@@ -57,7 +58,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) BLIT_BUILD=$(B) \
     NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_TOOL_ARGS)
 
-.PHONY: all synth floorplan place cts grt route final gds views signoff early check-floorplan equivalence spare-list pin-contract \
+.PHONY: all synth floorplan place cts grt route final gds views signoff mutants-1-4 early check-floorplan equivalence spare-list pin-contract \
     ir-estimate ci clean
 
 all: place
@@ -114,6 +115,7 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 	rm -f $(STAMPS)/final.*
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+	$(PYTHON) scripts/gds_fixed_dates.py $(RESULTS)/6_final.gds
 	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen BLIT_PLATFORM=$(PLATFORM_DIR) BLIT_STAGE=6_final \
 	    openroad -exit -no_splash $(abspath flow/picture.tcl) > $(ORFS_WORK)/picture_final.log 2>&1
 	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen BLIT_PLATFORM=$(PLATFORM_DIR) \
@@ -138,10 +140,13 @@ write_views = rm -rf $(2) && mkdir -p $(2) \
     && $(call view,$(1),$(2),slow,func,liberty) \
     && $(call view,$(1),$(2),typical,func,liberty) \
     && $(call view,$(1),$(2),fast,func,liberty) \
+    && $(call view,$(1),$(2),slow,func_1g2,liberty) \
+    && $(call view,$(1),$(2),typical,func_1g2,liberty) \
+    && $(call view,$(1),$(2),fast,func_1g2,liberty) \
     && $(call view,$(1),$(2),slow,shift,liberty) \
     && $(call view,$(1),$(2),fast,shift,liberty) \
     && $(call view,$(1),$(2),slow,func,layout) \
-    && $(foreach corner,slow typical fast,$(foreach mode,func shift, \
+    && $(foreach corner,slow typical fast,$(foreach mode,func func_1g2 shift, \
         $(call view,$(1),$(2),$(corner),$(mode),constraints) &&)) true
 
 $(VIEWS_STAMP): $(FINAL_STAMP)
@@ -155,15 +160,19 @@ equivalence: $(PLACE_STAMP)
 	$(call equivalence,$(B)/equivalence,$(RESULTS)/1_synth.v,$(RESULTS)/3_place.v,$(B)/synth,$(abspath $(RTL_FILES)))
 
 early: $(PLACE_STAMP)
-	signoff run signoff/blit_engine.toml --early $(RESULTS)/3_place.def --out $(B)/signoff/early
+	signoff run signoff/blit_engine_1g2.toml --early $(RESULTS)/3_place.def --out $(B)/signoff/early
 
-# The hand-off LEF's pins against the pin plan: the plan's rows written
-# again from the LEF must equal the committed ones
+# The hand-off LEF's pins against the pin plan, and its supply pins against
+# release 1.3's: the rows written again from the LEF must equal the committed ones
 pin-contract: $(VIEWS_STAMP)
 	$(PYTHON) scripts/pin_plan.py --lef $(VIEWS)/blit_engine.lef --out $(VIEWS)/pin_plan.csv
+	$(PYTHON) scripts/pin_plan.py --supplies --lef $(VIEWS)/blit_engine.lef --out $(VIEWS)/supply_pins.csv
 	diff <(grep -v '^#' flow/pin_plan.csv) <(grep -v '^#' $(VIEWS)/pin_plan.csv) > $(VIEWS)/pin_contract.diff \
 	    || { head -5 $(VIEWS)/pin_contract.diff; echo "pin-contract: the LEF's pins differ from the pin plan"; exit 1; }
-	@echo "pin-contract: $$(grep -v '^#' flow/pin_plan.csv | tail -n +2 | wc -l) pins compared, all equal to the pin plan"
+	diff <(grep -v '^#' flow/supply_pins.csv) <(grep -v '^#' $(VIEWS)/supply_pins.csv) > $(VIEWS)/supply_contract.diff \
+	    || { head -5 $(VIEWS)/supply_contract.diff; echo "pin-contract: the LEF's supply pins differ from release 1.3's"; exit 1; }
+	@echo "pin-contract: $$(grep -v '^#' flow/pin_plan.csv | tail -n +2 | wc -l) pins and" \
+	    "$$(grep -v '^#' flow/supply_pins.csv | tail -n +2 | wc -l) supply shapes compared, all equal"
 
 # Spare cell list of the routed layout, for the integration notes
 spare-list: $(FINAL_STAMP)
@@ -179,35 +188,38 @@ ir-estimate: $(PLACE_STAMP)
 	    BLIT_ACTIVITY=0.2 $(call layout_script,$(abspath flow/ir_estimate.tcl),$(ORFS_WORK)/ir_estimate.log)
 	grep -A8 'IR report' $(ORFS_WORK)/ir_estimate.log
 
-# Full sign-off from an empty build folder: the release 1.3 layout, its
-# views, the sign-off command, the project's own checks and the pin contract;
-# then the same for the release 1.4 ECO on that layout, and the masks that
-# the ECO changed. The two sign-off runs go one after the other, since both
-# together do not fit in memory.
+# Full sign-off from an empty build folder: the layout, its views, and for
+# each grade the sign-off command and the project's own checks at the grade's
+# period; then the pin contract and the hand-made mutants of release 1.4's
+# terms. The two sign-off runs go one after the other, since both together do
+# not fit in memory.
 signoff:
-	rm -rf $(B)/synth $(ORFS_WORK) $(B)/equivalence $(STAMPS) $(B)/views $(B)/eco
-	$(MAKE) views eco-source
+	rm -rf $(B)/synth $(ORFS_WORK) $(B)/equivalence $(STAMPS) $(B)/views $(B)/mutants_1_4 $(B)/checks
+	$(MAKE) views
 	status=0; \
-	$(MAKE) eco-mutants > $(B)/eco_mutants.log 2>&1 & mutants=$$!; \
-	signoff run signoff/blit_engine.toml -j 4 -D build=$(BUILD_DIR) --out $(B)/signoff/blit_engine $(SIGNOFF_ARGS) \
-	    || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) pin-contract || status=1; \
-	$(MAKE) eco-views eco-synth || exit 1; \
-	signoff run signoff/blit_engine_eco.toml -j 4 -D build=$(BUILD_DIR) --out $(B)/signoff/blit_engine_eco \
+	$(MAKE) mutants-1-4 > $(B)/mutants_1_4.log 2>&1 & mutants=$$!; \
+	signoff run signoff/blit_engine_1g2.toml -j 4 -D build=$(BUILD_DIR) --out $(B)/signoff/blit_engine_1g2 \
 	    $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) eco-pin-contract || status=1; \
-	$(MAKE) eco-masks || status=1; \
+	$(MAKE) own-checks GRADE=1g2 || status=1; \
+	signoff run signoff/blit_engine.toml -j 4 -D build=$(BUILD_DIR) --out $(B)/signoff/blit_engine \
+	    $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks GRADE=1g0 || status=1; \
+	$(MAKE) pin-contract || status=1; \
 	wait $$mutants || status=1; \
-	cat $(B)/eco_mutants.log; \
+	cat $(B)/mutants_1_4.log; \
 	exit $$status
 
+# Hand-made mutants of release 1.4's terms against the top testbench
+# Each one is a patch on the sources; a survivor fails the target.
+mutants-1-4:
+	rm -rf $(B)/mutants_1_4 && mkdir -p $(B)/mutants_1_4
+	TMPDIR=$(B)/mutants_1_4 scripts/run_mutants.sh . tests/mutants_1_4 | tee $(B)/mutants_1_4/mutants.log
+
 ci:
-	signoff run signoff/blit_engine.toml --only lock,design,bench,coverage,mutants -j 4
-	$(MAKE) eco-source
-	signoff run signoff/blit_engine_eco.toml --only lock,design,bench,coverage,mutants -j 4 -D build=$(BUILD_DIR) \
-	    --out $(B)/signoff/blit_engine_eco_ci
+	signoff run signoff/blit_engine_1g2.toml --only lock,design,bench,coverage,mutants -j 4 -D build=$(BUILD_DIR) \
+	    --out $(B)/signoff/blit_engine_1g2_ci
+	signoff run signoff/blit_engine.toml --only lock,design,bench -j 4 -D build=$(BUILD_DIR) \
+	    --out $(B)/signoff/blit_engine_ci
 	$(PYTHON) -m pytest -q tests/model
 	$(MAKE) unit
 	$(MAKE) one-pipe
@@ -223,4 +235,3 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/drc.mk
 include scripts/unit.mk
-include eco/eco.mk

@@ -11,7 +11,14 @@ if {![info exists mode]} {
         set mode func
     }
 }
-set core_period [expr {$mode eq "shift" ? 10000 : 1000}]
+# Core period
+# The layout is built for the 1.2 GHz grade, 832 ps. A grade's mode file may
+# set core_period_func first (the 1.0 GHz grade sets 1000); the flow and
+# synthesis read the layout's period.
+if {![info exists core_period_func]} {
+    set core_period_func 832
+}
+set core_period [expr {$mode eq "shift" ? 10000 : $core_period_func}]
 set ring_period [expr {$mode eq "shift" ? 10000 : 5000}]
 
 # Clocks
@@ -121,15 +128,18 @@ if {$mode eq "flow"} {
 # Resets
 # rst_n and ring_rst_n are asserted asynchronously and reach only the clear
 # pins of their reset synchronizers, which settle any late release. The bound
-# keeps the wire short, and removal is left to the synchronizers.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# keeps the wire short, and removal is left to the synchronizers. Every
+# set_max_delay here is 800 ps, within one core period of either grade.
+set max_delay_bound 800
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_clk
 # The clocks are asynchronous. Every path between them ends in a sync_2ff
 # chain or in configuration held stable under a four-phase handshake, so a
-# bound of one core period replaces the cycle relation and hold is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# bound of less than one core period replaces the cycle relation and hold is
+# not checked.
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -50,7 +50,9 @@ foreach corner $corners {
 # model would otherwise count the clock port's driver into every arc.
 set ::clock_tree_built 1
 set ::timing_view [expr {$kind eq "liberty"}]
-source [file join [file dirname [info script]] .. constraints blit_engine.$mode.sdc]
+# The mode func_1g2 is the functional mode of the 1.2 GHz grade.
+set sdc_name [expr {$mode eq "func_1g2" ? "blit_engine_1g2.func.sdc" : "blit_engine.$mode.sdc"}]
+source [file join [file dirname [info script]] .. constraints $sdc_name]
 
 switch $kind {
     liberty {

@@ -11,6 +11,18 @@ proc check_fail {check message {figure no-run}} {
     exit 1
 }
 
+# Functional constraints of the grade under check, named by CHECK_SDC
+# A check has no default grade, so that none is timed or priced at the
+# other grade's period by mistake.
+proc grade_constraints {} {
+    global check_name
+    set sdc [check_setting CHECK_SDC ""]
+    if {$sdc eq "" || ![file readable $sdc]} {
+        check_fail $check_name "functional constraints '$sdc' are unreadable (CHECK_SDC)"
+    }
+    return $sdc
+}
+
 set platform [check_setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set results [check_setting CHECK_RESULTS build/orfs/results/asap7/blit_engine/base]
 set check_def [check_setting CHECK_DEF $results/6_final.def]

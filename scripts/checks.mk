@@ -1,18 +1,35 @@
 # Own sign-off checks: the targets that the sign-off command does not measure
 
-CHECKS_DIR ?= /var/cache/blit_checks
+# Speed grade
+# Both grades share one layout, and each is checked at its own core period:
+# its design description gives the simulations' clock, and its functional
+# constraints the timing and the power.
+GRADE ?= 1g2
+GRADE_DESIGN_1g0 := design.json
+GRADE_DESIGN_1g2 := design_1g2.json
+GRADE_SDC_1g0 := constraints/blit_engine.func.sdc
+GRADE_SDC_1g2 := constraints/blit_engine_1g2.func.sdc
+ifeq ($(GRADE_SDC_$(GRADE)),)
+$(error GRADE is '$(GRADE)', and only 1g0 and 1g2 are known)
+endif
+DESIGN_JSON ?= $(GRADE_DESIGN_$(GRADE))
+CHECK_SDC ?= $(abspath $(GRADE_SDC_$(GRADE)))
+
+# Each grade keeps its own results, so a folder given on the command line
+# takes the grade as a subfolder.
+CHECKS_ROOT ?= $(B)/checks
+CHECKS_DIR ?= $(CHECKS_ROOT)/$(GRADE)
 CHECK_THREADS ?= 4
 CHECK_DEF ?= $(RESULTS)/6_final.def
 CHECK_NETLIST ?= $(RESULTS)/6_final.v
 CHECK_STITCH_REPORT ?= $(ORFS_WORK)/logs/asap7/blit_engine/base/4_1_cts.log
 CHECK_SPEF ?= $(RESULTS)/6_final.spef
 FOUR_STATE_NETLIST ?= $(CHECK_NETLIST)
-DESIGN_JSON ?= design.json
 POWER_DIR := $(CHECKS_DIR)/power
 
 # Run a check script of OpenROAD commands, then show its verdict line
 # $(call layout_check,NAME,ENVIRONMENT[,LOG NAME])
-layout_check = mkdir -p $(CHECKS_DIR) && cd $(CURDIR) && env $(2) CHECK_RESULTS=$(RESULTS) \
+layout_check = mkdir -p $(CHECKS_DIR) && cd $(CURDIR) && env $(2) CHECK_RESULTS=$(RESULTS) CHECK_SDC=$(CHECK_SDC) \
     $(call layout_script,$(abspath scripts/$(1).tcl),$(CHECKS_DIR)/$(or $(3),$(1)).log) \
     && grep '^CHECK' $(CHECKS_DIR)/$(or $(3),$(1)).log
 
@@ -55,7 +72,7 @@ power-by-unit: power-activity
 HOLD_ACTIVITY ?=
 hold-buffers:
 	mkdir -p $(CHECKS_DIR) && CHECK_RESULTS=$(RESULTS) CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
-	    CHECK_ACTIVITY=$(HOLD_ACTIVITY) CHECK_WORK=$(CHECKS_DIR) \
+	    CHECK_SDC=$(CHECK_SDC) CHECK_ACTIVITY=$(HOLD_ACTIVITY) CHECK_WORK=$(CHECKS_DIR) \
 	    $(call layout_script,$(abspath scripts/hold_buffers.tcl),$(CHECKS_DIR)/hold_buffers.log)
 	sed -n '/^class/,$$p' $(CHECKS_DIR)/hold_buffers.log | grep -v '^wrote'
 

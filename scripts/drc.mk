@@ -5,10 +5,10 @@
 # other windows, and the union is a record of what was judged, not a target.
 # Each draw takes two cores, so `make -j 2 -k drc-windows` keeps to four.
 # DRC_DEFAULT=$(B)/signoff/blit_engine reuses the default draw of a whole run.
-# DRC_CONFIG=signoff/blit_engine_eco.toml draws the release 1.4 ECO layout.
+# DRC_CONFIG=signoff/blit_engine.toml draws with the 1.0 GHz grade; the layout is the same.
 
 DRC_SEEDS ?= 26 4 32 13 27 31 19 6 7 9 205 1 3 8 10 11 16
-DRC_CONFIG ?= signoff/blit_engine.toml
+DRC_CONFIG ?= signoff/blit_engine_1g2.toml
 DRC_DIR ?= $(B)/signoff/drc_windows
 DRC_DEFAULT ?= $(DRC_DIR)/default
 DRC_DRAWS := $(DRC_DEFAULT)/report.json $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/report.json)

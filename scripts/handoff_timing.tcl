@@ -10,8 +10,13 @@ set paths_per_group [check_setting REPORT_PATHS 3]
 # Constraints, then parasitics
 # The loads of the constraints are read first, since a load set after the
 # SPEF is timed without it.
+# The functional mode is the grade's, and shift is the same for both.
 set ::clock_tree_built 1
-source constraints/blit_engine.$mode.sdc
+if {$mode eq "func"} {
+    source [grade_constraints]
+} else {
+    source constraints/blit_engine.$mode.sdc
+}
 if {![file readable $spef]} {
     check_fail $check_name "parasitics $spef are missing"
 }
@@ -52,6 +57,8 @@ proc worst_slack {side direction objects} {
 
 set channel [open $report w]
 puts $channel "Blit engine, mode $mode, corner $corner, routed layout [file tail $check_def] with [file tail $spef]"
+puts $channel [format "clk period %.0f ps, ring_clk period %.0f ps" \
+    [get_property [get_clocks clk] period] [get_property [get_clocks ring_clk] period]]
 close $channel
 report_parasitic_annotation -report_unannotated >> $report
 report_worst_slack -max -digits 1 >> $report

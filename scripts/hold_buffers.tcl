@@ -113,7 +113,7 @@ foreach inst [$block getInsts] {
 # Area and, with activity, power
 if {$activity ne ""} {
     set ::clock_tree_built 1
-    source constraints/blit_engine.func.sdc
+    source [grade_constraints]
     if {![file readable $spef]} {
         check_fail $check_name "parasitics $spef are missing"
     }

@@ -8,7 +8,9 @@ set spef [check_setting CHECK_SPEF $results/6_final.spef]
 
 # Constraints with the tree's clocks propagated
 set ::clock_tree_built 1
-source constraints/blit_engine.func.sdc
+set sdc [grade_constraints]
+source $sdc
+puts [format "%s: clk period %.0f ps from %s" $check_name [get_property [get_clocks clk] period] [file tail $sdc]]
 
 # Parasitics
 if {$spef eq "placement"} {

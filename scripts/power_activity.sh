@@ -28,14 +28,28 @@ fail() {
 cd "$root" || fail "no project root"
 [ -s "$netlist" ] || fail "netlist $netlist is missing"
 mkdir -p "$out" || fail "cannot make $out"
-rm -f "$out"/*.log "$out"/*.saif "$out/windows.txt"
+rm -f "$out"/*.log "$out"/*.saif "$out/windows.txt" "$out/period.txt"
 python3 scripts/cell_models.py --stdcell "$stdcell" --out "$out/cells.v" > /dev/null \
     || fail "no cell models from $stdcell"
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design_json"'"))["bench"]["files"]))') \
-    || fail "design.json is unread"
-cases=$(python3 -c 'import json; print(json.load(open("'"$design_json"'"))["bench"]["data"][0])') \
-    || fail "design.json names no case folder"
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_json") \
+    || fail "$design_json is unread"
+cases=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["data"][0])' "$design_json") \
+    || fail "$design_json names no case folder"
 sources="$out/cells.v $(ls tb/models/*.sv) $netlist $bench tb/power/power_tb.sv"
+
+# Core period
+# Every run takes the period of the description's first clock, which must be
+# clk, as the sign-off command's bench runs do. The bench's own default is the
+# 1.0 GHz grade's.
+period=$(python3 -c '
+import json, sys
+clock = json.load(open(sys.argv[1]))["clocks"][0]
+period = float(clock["period_ns"])
+if clock["port"] != "clk" or not period > 0:
+    sys.exit(1)
+print(period)' "$design_json" 2> /dev/null) \
+    || fail "$design_json gives no period_ns for clk as its first clock"
+echo "$period" > "$out/period.txt"
 
 # Full runs
 # Each run is simulated twice with the same seed and random start: here in
@@ -44,7 +58,7 @@ sources="$out/cells.v $(ls tb/models/*.sv) $netlist $bench tb/power/power_tb.sv"
 # three runs go side by side on one thread each.
 export SIM_RANDOM_START=1
 for run in workload partial idle; do
-    tools/simulate.sh "$out/$run.full.log" power_tb "$seed" 1 $sources +test=$run +cases=$cases &
+    tools/simulate.sh "$out/$run.full.log" power_tb "$seed" 1 $sources +test=$run +cases=$cases +period_ns=$period &
 done
 wait
 
@@ -68,7 +82,8 @@ done
 export SIM_ACTIVITY_SCOPE=power_tb.bench.dut
 while read -r run start end; do
     SIM_ACTIVITY="$out/$run.saif" SIM_ACTIVITY_FROM_PS=$((start * 1000)) \
-        tools/simulate.sh "$out/$run.activity.log" power_tb "$seed" 1 $sources +test=$run +cases=$cases +window_end_ns=$end &
+        tools/simulate.sh "$out/$run.activity.log" power_tb "$seed" 1 $sources +test=$run +cases=$cases \
+        +period_ns=$period +window_end_ns=$end &
 done < "$out/windows.txt"
 wait
 
@@ -78,5 +93,5 @@ while read -r run start end; do
     [ -s "$out/$run.saif" ] || fail "the $run activity run wrote no SAIF"
     python3 scripts/saif_pins.py --saif "$out/$run.saif" --netlist "$netlist" \
         --scope power_tb/bench/dut --out "$out/$run.pins.saif" || fail "no pin activity for the $run run"
-    echo "power_activity: $run from $start to $end ns in $out/$run.pins.saif"
+    echo "power_activity: $run from $start to $end ns at a clk period of $period ns in $out/$run.pins.saif"
 done < "$out/windows.txt"

@@ -7,12 +7,31 @@ set work [check_setting CHECK_WORK $activity]
 set scope power_tb/bench/dut
 
 # Constraints
-# Loads and drivers come from the functional constraints. The tree is built
-# wherever extracted parasitics exist, so its clocks are propagated there.
+# Loads and drivers come from the grade's functional constraints. The tree is
+# built wherever extracted parasitics exist, so its clocks are propagated there.
 if {$spef ne "placement"} {
     set ::clock_tree_built 1
 }
-source constraints/blit_engine.func.sdc
+set sdc [grade_constraints]
+source $sdc
+
+# Core period of the runs
+# The activity must have been simulated at the period that the constraints
+# give clk, or the clock network and the logic are priced at different rates.
+set period_file $activity/period.txt
+if {![file readable $period_file]} {
+    check_fail $check_name "the period of the runs, $period_file, is missing"
+}
+set channel [open $period_file]
+set simulated_ns [string trim [read $channel]]
+close $channel
+set constrained_ps [get_property [get_clocks clk] period]
+if {![string is double -strict $simulated_ns] || abs($simulated_ns * 1000.0 - $constrained_ps) > 0.5} {
+    check_fail $check_name [format "the runs were simulated at a clk period of '%s' ns, and %s gives %.0f ps" \
+        $simulated_ns [file tail $sdc] $constrained_ps]
+}
+puts [format "%s: clk period %.0f ps from %s, runs simulated at %s ns" \
+    $check_name $constrained_ps [file tail $sdc] $simulated_ns]
 
 # Parasitics
 # "placement" estimates them from the placed cells, for work before routing.
