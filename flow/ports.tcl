@@ -157,9 +157,23 @@ proc repair_hold {} {
     set_input_delay {*}$core_clock -min -$margin $core_inputs
     set_input_delay {*}$ring_clock -min -$margin $ring_inputs
 
+    # Hold repair also sizes cells back where setup repair took slack, and
+    # may so turn a setup rebuffer into a delay cell. The buffers that stand
+    # are held as they are for this call. Port buffers and spares are held
+    # already, and the clock tree keeps its own cells.
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[regexp {^(clkbuf|clkload)} [$inst getName]]} continue
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
     unset_dont_use $::delay_cells
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     set_dont_use $::delay_cells
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
 
     set_input_delay {*}$core_clock -min 0 $core_inputs
     set_input_delay {*}$ring_clock -min 0 $ring_inputs
