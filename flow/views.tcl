@@ -2,7 +2,7 @@
 
 set platform $::env(BLIT_PLATFORM)
 set corners [string map {all {slow typical fast}} $::env(VIEW_CORNER)]
-set mode $::env(VIEW_MODE)
+set view_mode $::env(VIEW_MODE)
 set kind $::env(VIEW_KIND)
 set views $::env(BLIT_VIEWS)
 
@@ -50,23 +50,24 @@ foreach corner $corners {
 # model would otherwise count the clock port's driver into every arc.
 set ::clock_tree_built 1
 set ::timing_view [expr {$kind eq "liberty"}]
-# The mode func_1g2 is the functional mode of the 1.2 GHz grade.
-set sdc_name [expr {$mode eq "func_1g2" ? "blit_engine_1g2.func.sdc" : "blit_engine.$mode.sdc"}]
+# The mode func_1g2 is the functional mode of the 1.2 GHz grade. The
+# constraints set their own variable mode, so the view keeps its name apart.
+set sdc_name [expr {$view_mode eq "func_1g2" ? "blit_engine_1g2.func.sdc" : "blit_engine.$view_mode.sdc"}]
 source [file join [file dirname [info script]] .. constraints $sdc_name]
 
 switch $kind {
     liberty {
         # The clock ports' source latency belongs to the level above.
         set_clock_latency -source 0 [all_clocks]
-        write_timing_model -library_name blit_engine_${mode}_$corner -cell_name blit_engine \
-            $views/blit_engine_${mode}_$corner.lib
+        write_timing_model -library_name blit_engine_${view_mode}_$corner -cell_name blit_engine \
+            $views/blit_engine_${view_mode}_$corner.lib
     }
     layout {
         write_abstract_lef -bloat_occupied_layers $views/blit_engine.lef
         write_verilog -include_pwr_gnd $views/blit_engine_pg.v
     }
     constraints {
-        write_sdc -no_timestamp $views/blit_engine.${mode}_$corners.sdc
+        write_sdc -no_timestamp $views/blit_engine.${view_mode}_$corners.sdc
     }
     default {
         error "views: unknown kind of view $kind"

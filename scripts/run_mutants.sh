@@ -1,8 +1,8 @@
 #!/bin/sh
-# Top testbench on a source tree, clean and with each hand-made mutant applied
+# Top and handshake testbenches on a source tree, clean and with each hand-made mutant applied
 # Usage: run_mutants.sh TREE [MUTANT_FOLDER]
 # Exits 1 when the clean tree fails, a mutant does not apply, or a mutant
-# survives every run of the top testbench.
+# survives every run of both testbenches.
 
 set -u
 
@@ -40,9 +40,23 @@ else:
 EOF
 }
 
+# The top testbench's failing runs, then the handshake testbench's, which
+# the bench check leaves to coverage
 run_bench() {
     (cd "$work/tree" && signoff run "$config" --only bench -j "$threads" > "$work/$1.log" 2>&1)
-    failing_runs
+    runs=$(failing_runs)
+    case $runs in no-run|no-report) echo "$runs"; return ;; esac
+    (cd "$work/tree" && make --no-print-directory handshake BUILD_DIR=build > "$work/$1.handshake.log" 2>&1)
+    handshake=$(sed -n 's/^UNIT \(handshake_[a-z_]*\) FAIL.*/\1/p' "$work/$1.handshake.log" | tr '\n' ' ')
+    if ! grep -q '^UNIT handshake_' "$work/$1.handshake.log"; then
+        echo no-run
+    elif [ "$runs" = none ] && [ -z "$handshake" ]; then
+        echo none
+    elif [ "$runs" = none ]; then
+        echo "$handshake"
+    else
+        echo "$runs $handshake"
+    fi
 }
 
 copy_tree

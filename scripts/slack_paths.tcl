@@ -1,4 +1,4 @@
-# Setup slack of every endpoint below a bound, one path each, for slack_breakdown.py
+# Setup or hold slack of every endpoint below a bound, one path each, for slack_breakdown.py
 
 set check_name slack_paths
 source [file join [file dirname [info script]] check_design.tcl]
@@ -6,6 +6,7 @@ set spef [check_setting CHECK_SPEF placement]
 set sdc [check_setting CHECK_SDC constraints/blit_engine_1g2.func.sdc]
 set out [check_setting SLACK_FILE build/slack_paths.txt]
 set bound [check_setting SLACK_BOUND 60]
+set delay [check_setting SLACK_DELAY max]
 
 # Constraints and parasitics
 # Before the tree the clocks stay ideal and the wires are estimated from the
@@ -24,7 +25,7 @@ if {$spef eq "placement"} {
 }
 
 # One line for each endpoint: slack, startpoint, endpoint, logic depth
-set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $bound]
+set paths [find_timing_paths -path_delay $delay -group_path_count 200000 -endpoint_path_count 1 -slack_max $bound]
 set channel [open $out w]
 foreach path $paths {
     set start [get_full_name [get_property $path startpoint]]
@@ -34,5 +35,5 @@ foreach path $paths {
 }
 close $channel
 puts "$check_name: [llength $paths] endpoints below $bound ps in $out"
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
+report_worst_slack -$delay -digits 1
+report_tns -$delay -digits 1

@@ -10,7 +10,7 @@ UNIT_BENCHES := combiner_hold_tb combiner_tb out_buffer_tb out_order_gate_tb out
 
 HANDSHAKE_FILES := tb/bench_pkg.sv tb/ring_host.sv tb/span_source.sv tb/compressed_source.sv \
     tb/compressed_sink.sv tb/read_return_checker.sv tests/handshake_tb.sv
-HANDSHAKE_TESTS := ack_with_core_reset core_reset_after_ack ring_reset_after_ack
+HANDSHAKE_TESTS := ack_with_core_reset core_reset_after_ack ring_reset_after_ack start_in_stale_ack
 
 # $(call unit_run,LOG NAME,TOP,RTL FILES,BENCH FILES AND PLUSARGS)
 # A run passes when its bench printed BENCH PASS, with no BENCH FAIL, no
@@ -27,7 +27,7 @@ unit_run = log=$(UNIT_DIR)/$(1).log; rm -f $$log; \
         failed="$$failed $(1)"; \
     fi
 
-.PHONY: unit unit-vectors one-pipe
+.PHONY: unit unit-vectors handshake one-pipe
 
 $(UNIT_DIR)/cells.v:
 	mkdir -p $(UNIT_DIR)
@@ -48,6 +48,14 @@ unit: $(UNIT_DIR)/cells.v unit-vectors
 	    $(call unit_run,handshake_$$test,handshake_tb,$(RTL_FILES),$(HANDSHAKE_FILES) +test=$$test); \
 	done; \
 	if [ -n "$$failed" ]; then echo "unit runs failed:$$failed"; exit 1; fi
+
+# The handshake testbench's runs alone
+handshake: $(UNIT_DIR)/cells.v
+	@failed=""; \
+	for test in $(HANDSHAKE_TESTS); do \
+	    $(call unit_run,handshake_$$test,handshake_tb,$(RTL_FILES),$(HANDSHAKE_FILES) +test=$$test); \
+	done; \
+	if [ -n "$$failed" ]; then echo "handshake runs failed:$$failed"; exit 1; fi
 
 # One-pipe build
 # A copy of the RTL with PIPES = 1 as the top's default is elaborated with

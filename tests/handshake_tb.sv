@@ -536,6 +536,128 @@ module handshake_tb;
     run_job("rop_7");
   endtask
 
+  // Output held back but for its last word
+  // A word can still be taken on the edge after the sink is stopped, so the
+  // sink stops two words before the end and lets one more through alone.
+  task automatic hold_last_word(input string what);
+    int total;
+    int cycles;
+    total  = job.cout_words[0] + job.cout_words[1];
+    cycles = 0;
+    while (compressed_receiver.total_received() < total - 2) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > job_timeout_cycles()) begin
+        fail($sformatf("%s: output incomplete", what));
+        finish_run();
+      end
+    end
+    compressed_receiver.set_ready(0);
+    core_cycles(2);
+    while (compressed_receiver.total_received() < total - 1 && cycles < job_timeout_cycles()) begin
+      @(negedge clk);
+      compressed_receiver.set_ready(100);
+      @(negedge clk);
+      compressed_receiver.set_ready(0);
+      core_cycles(2);
+      cycles += 4;
+    end
+    while (!cout_tvalid && cycles < job_timeout_cycles()) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (compressed_receiver.total_received() != total - 1 || !cout_tvalid) begin
+      fail($sformatf("%s: %0d of %0d words out, not the last one held", what,
+                     compressed_receiver.total_received(), total));
+      finish_run();
+    end
+    core_cycles(8);
+  endtask
+
+  // Start in the stale-acknowledge cycle after a ring reset
+  // A ring reset pulse starts on a falling ring edge, and the held last word
+  // is taken on the third rising core edge after it. The acknowledge follows
+  // the last word by two core cycles, so it rises 1.5 to 2.5 ns after the
+  // first rising ring edge after the pulse. That is too late for the request
+  // phase, and the acknowledge is still high when the reset lowers the
+  // request two ring cycles after that edge, so it leaves the synchronizer on
+  // the fifth ring edge, the first that the node serves. An acknowledge 6 ns
+  // earlier or 7 ns later gives the same. Each case runs twice, with STATUS
+  // read on that edge and the next, and with a start written on it.
+  task automatic run_start_in_stale_ack();
+    string       cases [4];
+    ring_word_t  first;
+    ring_word_t  second;
+    logic [31:0] status;
+    logic [31:0] errors;
+
+    run_job("rop_5");
+    cases = '{"rop_6", "narrow", "rop_7", "single1"};
+    for (int round = 0; round < 8; round++) begin
+      string what;
+      bit    start;
+      start = round % 2;
+      what  = $sformatf("STATUS read in the stale acknowledge after %s", cases[round / 2]);
+      if (start) begin
+        what = $sformatf("start in the stale acknowledge after %s", cases[round / 2]);
+      end
+      prepare_job(cases[round / 2]);
+      start_job();
+      hold_last_word(what);
+
+      // Ring reset and the last word
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      fork
+        begin
+          @(posedge clk);
+          @(negedge clk);
+          compressed_receiver.set_ready(100);
+          @(negedge clk);
+          compressed_receiver.set_ready(0);
+        end
+      join_none
+      #2.0;
+      ring_rst_n = 1'b1;
+      signature_reported = '{32'd0, 32'd0};
+      repeat (4) @(posedge ring_clk);
+
+      // First served ring edge
+      if (start) begin
+        ring.write_register(ADDR_CONTROL, 32'd1);
+        ring.read_register(ADDR_STATUS, status);
+        ring.read_register(ADDR_ERROR, errors);
+        if (status !== 32'd0) begin
+          fail($sformatf("%s: STATUS reads %08x", what, status));
+        end
+        if (errors !== ERROR_WRITE_BUSY) begin
+          fail($sformatf("%s: ERROR reads %08x, expected %08x", what, errors, ERROR_WRITE_BUSY));
+        end
+      end else begin
+        @(negedge ring_clk);
+        ring.read_next(ADDR_STATUS, first);
+        ring.read_next(ADDR_STATUS, second);
+        ring.release_bus();
+        if (!first.valid || first.data !== 32'd1 || !second.valid || second.data !== 32'd0) begin
+          fail($sformatf("%s: STATUS reads %08x and %08x on the first two served edges, expected 1 and 0",
+                         what, first.data, second.data));
+        end
+        ring.expect_register(ADDR_ERROR, 32'd0, what);
+      end
+
+      if (!compressed_receiver.complete()) begin
+        fail($sformatf("%s: output incomplete", what));
+      end
+      expect_signatures(signature_reported, what);
+      ring.write_register(ADDR_ERROR, ERROR_ALL);
+      ring.expect_register(ADDR_STATUS, 32'd0, what);
+      halt_traffic();
+      core_cycles(20);
+    end
+
+    run_job("rop_8");
+  endtask
+
   initial begin
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
@@ -553,6 +675,7 @@ module handshake_tb;
       "ack_with_core_reset":  run_ack_with_core_reset();
       "core_reset_after_ack": run_core_reset_after_ack();
       "ring_reset_after_ack": run_ring_reset_after_ack();
+      "start_in_stale_ack":   run_start_in_stale_ack();
       default:                fail($sformatf("unknown test %s", test));
     endcase
     core_cycles(20);
