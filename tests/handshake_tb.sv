@@ -467,7 +467,10 @@ module handshake_tb;
   // synchronizer. Busy can then read 1 for up to two ring cycles, and a write
   // there counts as a write while busy. Half of the jobs read STATUS from the
   // first served edge on, the other half write PIPES there. Each job takes
-  // the reset a whole number of core cycles after its last word.
+  // the reset a whole number of core cycles after its last word, where the
+  // ring's phase decides whether the acknowledge is still on its way. The
+  // first job of each half holds its last word back and releases it against
+  // the reset, as start_in_stale_ack does, so that case occurs at any period.
   task automatic run_ring_reset_after_ack();
     ring_word_t  response;
     logic [31:0] errors;
@@ -479,15 +482,34 @@ module handshake_tb;
     busy_first = 0;
     refused    = 0;
     for (int pass = 0; pass < 2; pass++) begin
-      for (int delay = 0; delay <= 15; delay++) begin
+      for (int delay = -1; delay <= 15; delay++) begin
         string what;
-        what = $sformatf("ring reset %0d ns after the last word, %s", delay,
+        what = $sformatf("ring reset %0d core cycles after the last word, %s", delay,
                          (pass == 0) ? "STATUS read" : "PIPES written");
+        if (delay < 0) begin
+          what = $sformatf("ring reset against the held last word, %s",
+                           (pass == 0) ? "STATUS read" : "PIPES written");
+        end
         prepare_job("rop_6");
         start_job();
-        wait_last_word(what);
-        #(delay * clk_period_ns + 0.3);
-        ring_rst_n = 1'b0;
+        if (delay < 0) begin
+          hold_last_word(what);
+          @(negedge ring_clk);
+          ring_rst_n = 1'b0;
+          fork
+            begin
+              @(posedge clk);
+              @(negedge clk);
+              compressed_receiver.set_ready(100);
+              @(negedge clk);
+              compressed_receiver.set_ready(0);
+            end
+          join_none
+        end else begin
+          wait_last_word(what);
+          #(delay * clk_period_ns + 0.3);
+          ring_rst_n = 1'b0;
+        end
         #2.0;
         ring_rst_n = 1'b1;
         signature_reported = '{32'd0, 32'd0};
