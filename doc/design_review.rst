@@ -629,3 +629,94 @@ run inside the ``resets``, ``ring`` and ``tagerr`` runs, in the groups
      - Bits 31:8 read 0x424C54 and bits 7:0 are the register-map revision
        (01 up to release 1.3, 02 from 1.4). ID is a constant and has no reset.
      - ID reads 0x424C5402 before and after a ring reset
+
+Review of the 1.2 GHz grade plan
+--------------------------------
+
+The plan for the 1.2 GHz grade (specification, section "Speed grades") was
+reviewed before any change to the design, against the requirements and the
+specification alone. The reviewer recomputed the budgets, worked the cases
+below through the plan, and found nothing that stops it. Each finding was
+fixed in the specification or answered by a run of the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - The plan quoted the block's least hold, +8.7 ps at FF, without the
+       input groups, which must each keep +10 ps at FF.
+     - serious
+     - The specification gives the sign-off hold of each input group at FF
+       beside the block's least hold, which is an internal path and needs
+       only to be 0 or more.
+     - the sign-off timing of the 1.2 GHz grade, port hold by input group
+   * - GR-2
+     - Idle and partial-load shares fall as the clock rises, because leakage
+       does not scale with it, so the 1.0 GHz grade binds them on a layout
+       repaired for 0.832 ns.
+     - moderate
+     - Both grades are priced on the one layout at their own period, and the
+       idle, partial and full-load figures of each stand in the records.
+     - own check ``power_ratio`` of both grades in the final sign-off run
+   * - GR-3
+     - Candidates were dropped on the flow's slack, which differs from
+       sign-off by a few picoseconds either way at margins of 9 to 11 ps.
+     - moderate
+     - The specification quotes the sign-off slack of each path that a
+       dropped candidate relied on.
+     - the sign-off timing of the 1.2 GHz grade
+   * - GR-4
+     - The grid change was argued from one point. Every spot above 2.50% in
+       release 1.4 fails at 1.2 GHz, the new layout has more repair cells,
+       and the new M6 pair sits over the read-return inputs' vias.
+     - moderate
+     - The drop is judged by sign-off on the new layout at 1.2 GHz with the
+       scaled register-file estimates, on both rails, and the read-return
+       inputs are timed again after the change.
+     - sign-off ``ir`` of the 1.2 GHz grade before and after the strap pair;
+       sign-off timing of the read-return group
+   * - GR-5
+     - A port register may sit 41.6 ps early, so the budget table gives the
+       typical inside time, not the least.
+     - minor
+     - The specification states the least inside time as well.
+     - sign-off port budgets and port-register offsets
+   * - GR-6
+     - 800 ps plus uncertainty and setup is more than 832 ps, so a
+       ``set_max_delay`` on a same-clock path would accept a path that the
+       cycle check fails.
+     - minor
+     - Every ``set_max_delay`` starts at a reset port or crosses between
+       ``clk`` and ``ring_clk``, so none covers a same-clock path.
+     - sign-off ``crossings`` and the constraint audit
+   * - GR-7
+     - The loop claim named only the encoder's stages.
+     - minor
+     - The specification gives the decoder's reconstruction and the encoder
+       loop stage by stage.
+     - the slack breakdown of the final layout
+   * - GR-8
+     - The span group's endpoints were named after a decoder round bias that
+       the codec section does not define.
+     - minor
+     - They are the decoders' end-of-slice bias registers, loaded on each
+       admitted span, and the specification names them so.
+     - the slack breakdown of the first placement
+   * - GR-9
+     - The synchronizers lose 168 ps of resolution time at 0.832 ns.
+     - minor
+     - No change. Every crossing keeps two stages, and the kit gives no
+       resolution constant, so no MTBF figure is claimed.
+     - none (not computed)
+   * - GR-10
+     - Taking release 1.4's patch into the sources is a change since the
+       freeze that the specification did not list.
+     - minor
+     - The section "RTL freeze" lists it as the fourth change.
+     - ``make signoff`` from a clean checkout of the release commit

@@ -87,14 +87,13 @@ Ports                     Edge        Layers   Place along the edge
 ========================  ==========  =======  ===================================
 ``span_`` data, pipe 0    west        M4, M6   0.60 to 0.98 of the height
 ``span_`` data, pipe 1    west        M4, M6   0.02 to 0.40
-``cin_``, span handshake  west        M4, M6   0.40 to 0.60
-and ``clk``, ``rst_n``,
-``scan_en``
+``cin_``, span handshake  west        M4, M6   0.40 to 0.60, with ``clk``, ``rst_n``
+                                               and ``scan_en``
 ``cout_``                 east        M4, M6   0.40 to 0.60
 ``ring_``, ``ring_clk``   east        M4, M6   0.60 to 0.72
 ``rret_in_``              north       M5, M7   80 um centred on the channel
 ``rret_out_``             south       M5, M7   80 um centred on the channel
-``scan_in``, ``scan_out`` west, east  as edge  beside the bits of their pipe
+``scan_in``/``scan_out``  west, east  as edge  beside the bits of their pipe
 ========================  ==========  =======  ===================================
 
 Pin plan
@@ -142,6 +141,9 @@ M5     over register files     0.120       0.960        one strap over each of t
 M6     straps                  0.288       5.400        the M5 pitch, which gives a
                                                         via stack of each net every
                                                         5.4 um both ways
+M6     top rows                0.288       one pair     over the top rows, where the
+                                                        regular straps end 4 um below
+                                                        the core's edge
 M7     straps                  0.544       10.800       one pair under each M8 pair,
                                                         only to join M6 to M8
 M8     mesh                    1.600       10.800       carries the rails' current
@@ -177,6 +179,15 @@ rows whose figure only came from the missing clock tree. Two details come
 from the kit and not from the drop. The vias between M6 and M7 are given a
 cut pitch of 0.34 by 0.08 um, and those between M8 and M9 a pitch of
 0.114 um, because the default via arrays break the deck's cut spacing there.
+
+The 1.2 GHz grade draws about 1.2 times the current, and its register files
+are estimated at 2.4 and 1.44 mW. The regular M6 straps end 4 um below the
+core's top edge, and the read-return input buffers of the top rows then fed
+the block's worst drop through the thin M5 straps alone, 2.81% on VSS at
+(61.3, 180.4) um in the first layout of that grade. One more M6 pair at
+177.3 um of the core lies over those rows, inside the core and below the M9
+pins, so it touches no signal pin, and the worst drop fell to 2.01% (run
+record *The 1.2 GHz grade*).
 
 Spare cells
 -----------
@@ -423,10 +434,12 @@ Skew bound
 
 The port budgets count from the mean clock arrival at the registers, and
 sign-off holds every register on a port path within 5% of the period of
-that mean at every corner (50 ps at 1.0 GHz). Up to release 1.2 these
+that mean at every corner (50 ps at 1.0 GHz, 41.6 ps at 1.2 GHz). Up to release 1.2 these
 documents gave 30 ps as the bound, which the layouts met. In release 1.3
 sign-off reads 31.8 ps at SS, and the project's own check 34.3 ps on the
-compressed input registers (*Final sign-off of release 1.3*). The gated branches must
+compressed input registers (*Final sign-off of release 1.3*). In release
+1.5 the own check reads 37.8 ps at SS and 17.0 ps at FF, inside the 1.2 GHz
+grade's 41.6 ps (*The 1.2 GHz grade*). The gated branches must
 be balanced against the free ones. The tree is bounded to 20 ps of skew,
 which leaves room for routing and the difference between the corners. The builder reserves part of the bound for
 what legalization and routing add.

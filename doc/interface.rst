@@ -12,7 +12,7 @@ Ports
 =====================  =====  =====  ========  ===============================================
 Port                   Dir    Bits   Edge      Use
 =====================  =====  =====  ========  ===============================================
-clk                    in     1      west      core clock, 1.0 GHz
+clk                    in     1      west      core clock, 1.0 or 1.2 GHz
 rst_n                  in     1      west      core reset, active low, asynchronous assertion
 scan_en                in     1      west      scan shift enable, also the clock gates' test enable
 scan_in                in     17     west      scan chain inputs, bit 16 is the ring chain

@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of the blit engine is commit 369edb4. It is a new base
+layout built from the sources for a 1.2 GHz speed grade (0.832 ns at SS), with
+the pins, supply pins and outline of releases 1.2 to 1.4, and the same layout
+is signed off at 1.0 GHz as well, so either grade fits the same slot. The
+commits after it add records and documents alone. Releases 1.4 (93385d5),
+1.3 (f5bc46a), 1.2 (8663bfb), 1.1 (12f0696) and 1.0 (f620011) stay
+buildable from their commits with ``make signoff``. Release 1.4 is built
+from its commit alone, which still holds its patch, its ECO scripts and its
+ECO configuration: ``make signoff`` there rebuilds release 1.3's layout and
+then makes the ECO on it.
+
+What changed
+~~~~~~~~~~~~
+
+- The sources carry release 1.4's function (the patch of release 1.4 applied
+  to the RTL, benches, interface and specification). ID stays 0x424C5402,
+  since the grade is not visible to software.
+- The constraints take the core period as a variable, 832 ps in the layout
+  and the 1.2 GHz grade and 1000 ps in the 1.0 GHz grade's functional mode,
+  and every ``set_max_delay`` is 0.8 ns. Each grade has its sign-off
+  configuration (``signoff/blit_engine_1g2.toml`` and
+  ``signoff/blit_engine.toml``, sharing ``signoff/blit_engine.common.toml``),
+  design description, own checks, hand-off reports and functional views, all
+  at its own period.
+- The RTL is otherwise unchanged. The layout of release 1.4's RTL met
+  0.832 ns after the flow's own repair, so no stage, skid buffer or loop
+  change was made (specification, section "Speed grades", and the review of
+  that plan in :doc:`design_review`).
+- One more M6 strap pair lies over the top rows, which brought the worst
+  static drop at 1.2 GHz from 2.81% to 2.01%. Hold repair no longer sizes a
+  standing buffer into a delay cell.
+- ``make pin-contract`` compares the supply pins with release 1.3's as well.
+- The GDS is written with fixed dates, so a rebuild gives the same bytes.
+- The handshake testbench reaches the stale-acknowledge cycles by
+  construction in two runs (``start_in_stale_ack``, and one job of each half
+  of ``ring_reset_after_ack``).
+- Release 1.4's ECO flow has left ``make``, ``make signoff`` and CI. Its 17
+  mutants run on the sources with ``make mutants-1-4``.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+In the final sign-off run (*Final sign-off of release 1.5*) both
+configurations gave SIGNOFF PASS with 28 checks each on the one layout. The
+block is not signed off in full, because the project's own check of the
+partial-load share misses 45% in both grades (pending).
+
+=============================  ==========================  ==========================
+Item                           Release 1.5                 Release 1.4
+=============================  ==========================  ==========================
+Sign-off                       1.2 GHz and 1.0 GHz grades  1.3 configuration PASS,
+                               SIGNOFF PASS                ECO configuration OPEN
+Setup at SS                    +5.9 ps at 0.832 ns,        +51.4 ps at 1.0 ns
+                               +173.9 ps at 1.0 ns
+Hold at FF; input groups       +9.0 ps; 13.5 ps or more    +8.8 ps; 16.4 ps or more
+Throughput                     5,983 px per 1,000 cycles   5,983
+Full load, standard cells, TT  70.813 mW at 1.2 GHz,       58.173 mW
+                               58.957 mW at 1.0 GHz
+Partial load, idle             50.9%, 2.9% (3.0%)          51.0%, 2.8%
+Gated flops, SLVT              97.6%, 7.2%                 97.6%, 2.1%
+Static drop                    2.010% / 1.999% at 1.2 GHz  2.544% / 2.588%
+Scan                           17 of 17, 29,093 flops      17 of 17, 29,093
+Pins, supply pins              equal to release 1.3's      equal to release 1.3's
+Coverage, mutants              99.93% / 99.86%; 30 of 30,  99.93% / 99.86%; 30 of 30,
+                               20 of 20; 17 of 17 of 1.4   20 of 20; 17 of 17
+DRC draws                      383 of 418 windows, clean   377 of 418 windows, clean
+=============================  ==========================  ==========================
+
+What is missed: the partial-load share (50.9% against 45%, pending as
+before). The hand-off reports' own timer reads the scan inputs' path at
+-4.6 ps of setup at SS in the 1.2 GHz grade, where sign-off reads +5.9 ps.
+
 Release 1.4
 -----------
 

@@ -5,7 +5,8 @@ The blit engine composes overlay layers into a compressed framebuffer. Each of
 its two slice pipes reads a compressed slice of the destination surface,
 decodes one group of three pixels per cycle, combines each pixel with the
 matching pixel of an RGBA span, and encodes the result again at exactly 8 bits
-per pixel. With both pipes the block moves 6 pixels per cycle at 1.0 GHz. The
+per pixel. With both pipes the block moves 6 pixels per cycle, at 1.0 GHz in
+its first speed grade and at 1.2 GHz in its second (section "Speed grades"). The
 block also carries the fabric's 288-bit read-return bus from its north edge to
 its south edge through two register stages, and it is configured over the
 chip's register ring.
@@ -370,8 +371,9 @@ patch (see the README).
 Clocks, resets and modes
 ------------------------
 
-The core clock ``clk`` runs at 1.0 ns and the ring clock ``ring_clk`` at 5.0
-ns, asynchronous to it. In the scan shift mode ``shift``, ``scan_en`` is high
+The core clock ``clk`` runs at 1.0 ns in the 1.0 GHz grade and at 0.832 ns in
+the 1.2 GHz grade, and the ring clock ``ring_clk`` at 5.0 ns, asynchronous to
+it. In the scan shift mode ``shift``, ``scan_en`` is high
 and both clocks run at 10 ns.
 
 Each reset is asserted asynchronously into its own synchronizer, which releases
@@ -397,6 +399,100 @@ decremented. A running job completes on the configuration the core captured
 at start, and its completion is not reported. Software must apply a core
 reset before the next start, because the ring keeps no record of that job and
 could take its acknowledge for that of the next one.
+
+Speed grades
+------------
+
+One layout serves two speed grades with the same pins, supply pins and
+outline, so either fits the same slot. The 1.0 GHz grade runs ``clk`` at
+1.0 ns and the 1.2 GHz grade at 0.832 ns, which a 1 ps simulation step draws
+exactly. The grade is not visible to software, and ID reads 0x424C5402 in
+both. Each grade is signed off at its own period, with its own timing, its
+own workload simulation and its own power. The layout is built for the
+faster grade.
+
+Budgets at 0.832 ns
+~~~~~~~~~~~~~~~~~~~
+
+The port budgets are the same in nanoseconds in both grades, because the
+fabric and the mixer sit as far away as before. Each budget counts from the
+mean clock arrival at the registers, and a port register may sit at most 5%
+of the period (41.6 ps) from that mean, so useful skew at a port register can
+buy about 10 ps at most. What a budget leaves inside the block is the period
+less the budget and the 30 ps setup uncertainty, before the capturing flop's
+setup time (about 20 ps):
+
+================================  ========  =============  =============
+Interface                         Budget    Inside, 1.0    Inside, 0.832
+================================  ========  =============  =============
+span stream in                    400 ps    570 ps         402 ps
+compressed in, ``cout_tready``    450 ps    520 ps         352 ps
+read-return in and out            500 ps    470 ps         302 ps
+ring ports (``ring_clk``)         2000 ps   2850 ps        2850 ps
+================================  ========  =============  =============
+
+Every ``set_max_delay`` (the resets and both crossing directions) is 800 ps
+in both grades, which is inside one core period of either.
+
+Measured start and plan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout of release 1.4's RTL, built by the release 1.3 flow with only the
+period changed, misses 0.832 ns after placement by 70 ps at one endpoint and
+by 40 ps on 22 span-input endpoints (ideal clocks, estimated wires):
+
+==============================================  ==========  ===========
+Group after placement                           Worst       Failing
+==============================================  ==========  ===========
+output buffer room (pipe 0)                     -70.1 ps    1
+span admission to the decoders' ``round_bias``  -40.0 ps    22
+encoder loop, stage 3                           -18.5 ps    2
+encoder loop, stages 1 and 2                    +12.8 ps    0
+decoder reconstruction loop                     above +60   0
+combiner (blend mix)                            +27.5 ps    0
+read-return pass-through                        above +60   0
+==============================================  ==========  ===========
+
+The flow's own repair after the clock tree and on the global route closes
+every one of these without an RTL change. On that first routed layout the
+sign-off timing at SS gives +8.9 ps of setup (``span_tvalid`` into the
+sequencer's ``span_tready`` register), the blend mix of pipe 1 next at
++9.7 ps and the output buffer room at +11.2 ps. Its least hold, +8.7 ps at
+FF, is an internal path, which needs only to be 0 or more. Each candidate of
+the plan was judged against these sign-off paths and dropped:
+
+- A skid buffer at the span input would add a cycle of latency for a path
+  with +8.9 ps, so it is not built.
+- A blend stage would add a combiner cycle for the +9.7 ps path, so it is
+  not built.
+- No loop stage is among the sign-off's fifteen worst paths, so no loop
+  logic moves. The breakdown of the final layout gives the encoder loop's
+  stage 1 at +9.6 ps and stage 3 at +16.3 ps and the decoders at +3.9 ps or
+  more (the project's own timing of the sign-off parasitics, which reads a
+  few picoseconds below the sign-off timing).
+- SLVT stays where repair puts it. The first routed layout holds 8.3% SLVT
+  cells and the final one 7.2% by the own check, well inside the 32% share.
+
+The pass-through keeps its two cycles, and the read-return inputs keep their
+first stage where it stands. In the final layout their setup is +18.0 ps at
+SS and their hold +13.2 ps at FF, so the window has room on both sides and no
+hold buffer needs to come out for setup.
+
+A port register may sit up to 41.6 ps from the mean arrival, so the least
+time inside the block is the typical figure of the budget table less 41.6 ps
+and the setup time, for example 302 - 41.6 - 20, about 240 ps, for a
+read-return input. The few registers that sit that early are the ones whose
+paths the sign-off report lists first. Every ``set_max_delay`` starts at a
+reset port or crosses between ``clk`` and ``ring_clk``, so none of them
+replaces a same-clock cycle check.
+
+The grid needs one change for the faster grade. Release 1.4's worst static
+drop, 2.588% on VSS among the read-return input buffers in the top rows,
+scales with frequency to about 3.1%, and every point above 2.50% at 1.0 GHz
+would pass 3% at 1.2 GHz. The regular M6 straps end 4 um below the core's
+top edge, so the top rows' current runs up the thin M5 straps. One more M6
+strap pair lies over the top rows, below the M9 supply pins and inside the
+core, so it crosses no signal pin.
 
 Test and clock gating
 ---------------------
@@ -489,10 +585,19 @@ scripts and its sign-off configuration stay in that commit.
 
 Release 1.4 is a metal-only ECO of the routed release 1.3 layout, made from
 its spare cells. Its RTL, model, bench, case, interface and specification
-changes are kept as a patch in ``eco/``, so the sources of release 1.3 stay as
-they are. The model and the cases need no change, because the model does not
+changes were kept as a patch, so the sources of release 1.3 stayed as they
+were. The model and the cases need no change, because the model does not
 hold the register map. The reason is that a start refused for a pending error
 left done standing from the last job, so software that polled done took the
 last job's completion for the new job's. The ECO changes the ring registers
 alone. Done is cleared by every start that finds the block idle, ERROR bit 5
 records a start refused for a set error bit, and ID reads 0x424C5402.
+
+Release 1.5 takes release 1.4's patch into the sources, which is the fourth
+change since the freeze. Its reason is the same as release 1.3's: the new
+base layout of the 1.2 GHz grade must carry release 1.4's function in its own
+synthesis. The ring registers are exactly release 1.4's. Release 1.4 itself
+is built from its commit (93385d5) with ``make signoff``, and its patch, ECO
+scripts and sign-off configuration stay in that commit. The RTL has no other
+change for the faster grade, because the routed layout of this RTL meets 0.832 ns
+(section "Speed grades").

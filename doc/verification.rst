@@ -316,38 +316,48 @@ error_edges    tagerr   a clear in the cycle of a core error's edge, swept over 
                         bit set
 =============  =======  ==================================================================
 
-Seventeen hand-made mutants of the new terms (``eco/mutants``, each marked as
-a deliberate test bug) are run by ``make eco-mutants`` on the patched top
-testbench alone, through ``eco/run_mutants.sh``, which fails when the clean
-copy fails, a mutant does not apply or a mutant survives. It was seen to fail
-on a mutant that changes only a comment. In the final sign-off run of release 1.4 the clean copy passed and all 17 mutants were caught by the top testbench.
+Seventeen hand-made mutants of release 1.4's terms (``tests/mutants_1_4``,
+each marked as a deliberate test bug) are run by ``make mutants-1-4`` on the
+top testbench and the handshake testbench, through
+``scripts/run_mutants.sh``, which fails when the clean copy fails, a mutant
+does not apply or a mutant survives. It was seen to fail on a mutant that
+changes only a comment. In the final sign-off run of release 1.4 the clean
+copy passed and all 17 mutants were caught by the top testbench.
 
-=====================================  ======================================
-Mutant                                 Caught by
-=====================================  ======================================
-done kept by a refused start           resets, ring, tagerr
-done cleared while busy                ring (start in the cycle done rises)
-bit 5 never set                        resets, ring, tagerr
-bit 5 set with ERROR 0                 every run with a job (all but idle)
-bit 5 set while busy                   ring
-bit 5 not cleared                      resets, ring, tagerr
-bit 5 cleared by a write of 0          resets, ring, tagerr
-bit 5 left out of the start rule       resets, ring
-bit 5 left out of the geometry term    ring
-bit 5 left out of the start-reset term resets
-bit 5 not reset by the ring reset      resets
-ID bit 0 back to 1                     ring
-ID bit 1 back to 0                     ring
-ERROR read without bit 5               resets, ring, tagerr
-clear wins over set                    tagerr
-start judged without the stale ack     resets
-core error refuses a start on its edge tagerr
-=====================================  ======================================
+======================================  ======================================
+Mutant                                  Caught by
+======================================  ======================================
+done kept by a refused start            resets, ring, tagerr
+done cleared while busy                 ring (start in the cycle done rises)
+bit 5 never set                         resets, ring, tagerr
+bit 5 set with ERROR 0                  every run with a job (all but idle)
+bit 5 set while busy                    ring
+bit 5 not cleared                       resets, ring, tagerr
+bit 5 cleared by a write of 0           resets, ring, tagerr
+bit 5 left out of the start rule        resets, ring
+bit 5 left out of the geometry term     ring
+bit 5 left out of the start-reset term  resets
+bit 5 not reset by the ring reset       resets
+ID bit 0 back to 1                      ring
+ID bit 1 back to 0                      ring
+ERROR read without bit 5                resets, ring, tagerr
+clear wins over set                     tagerr
+start judged without the stale ack      resets, start_in_stale_ack
+core error refuses a start on its edge  tagerr
+======================================  ======================================
 
 The unit testbench ``top_ring_tb`` has exact checks for a set and a clear of
-one bit on one edge and for a start on a core error's edge. The stale-
-acknowledge sweep reaches the busy case in one of its 16 delays, which is
-deterministic but leaves little margin.
+one bit on one edge and for a start on a core error's edge. The run
+``start_in_stale_ack`` of the handshake testbench reaches the stale
+acknowledge by construction, from the ports alone. The sink holds back a
+job's last output word and releases it just after a 2 ns ring reset, so the
+acknowledge is still in the synchronizer on the first ring edge that the node
+serves, with 6 ns of margin before and 7 ns after. Each of four cases runs
+twice. In the first job STATUS must read 1 on that edge and 0 on the next,
+which shows that the window was hit. In the second a start is written on
+that edge, and ERROR must read exactly 0x08, with STATUS and the signatures
+at 0. With the start judged without the stale acknowledge, all four starts
+give ERROR 0x04.
 
 Results
 -------
@@ -382,6 +392,15 @@ bench, gave 16 of 16 bench items and 24 of 24 gate-level items, 5,983 px
 per 1,000 cycles, 99.93% of lines and 99.86% of branches, and 30 of 30
 mutants with 20 of 20 in control, mutant 109 by the handshake testbench. The
 four-state check passed on the RTL and the final netlist (0 of 523).
+
+The final sign-off run of release 1.5 (commit 369edb4, *Final sign-off of
+release 1.5*) ran the locked bench of release 1.4 at 0.832 ns in the 1.2 GHz
+grade's configuration and at 1.0 ns in the 1.0 GHz grade's, each with the
+handshake testbench's four runs. Both gave 16 of 16 bench items and 24 of 24
+gate-level items, 5,983 px per 1,000 cycles, 99.93% of lines (1,457 of
+1,458) and 99.86% of branches (727 of 728), and 30 of 30 mutants with 20 of
+20 in control. The four-state check passed on the RTL and the final netlist
+(0 of 523), and the 17 mutants of release 1.4's terms were all caught.
 
 Mutants 7 (``ob_wen`` of pipe 1's output buffer stuck at 1) and 23 (the
 write clock of pipe 1's encoder line-store macro ``u_enc_line_hi`` inverted)
@@ -455,9 +474,14 @@ ack_with_core_reset     the acknowledge and the core-reset flag reach the ring o
                         completed job's signatures
 core_reset_after_ack    core resets 0 to 15 ns after the last output word (design
                         review finding RS-5)
-ring_reset_after_ack    2 ns ring resets 0 to 15 ns after the last output word,
-                        then STATUS read or PIPES written from the first served
-                        ring edge (finding RS-4)
+ring_reset_after_ack    2 ns ring resets against a held last word and 0 to 15
+                        core cycles after the last output word, then STATUS
+                        read or PIPES written from the first served ring edge
+                        (finding RS-4)
+start_in_stale_ack      the last output word held back and released just after a
+                        2 ns ring reset, then STATUS read or a start written on
+                        the first served ring edge, while the acknowledge is
+                        still in the synchronizer
 ======================  ==========================================================
 
 With both clocks running, a simulation without delays never shows the
@@ -485,9 +509,12 @@ after the last word must find the job complete. One of the 16 jobs is
 aborted with every word out, and 15 complete. In ``ring_reset_after_ack``
 STATUS may read busy on the first two served edges after the reset and never
 later, never reads done, and a write of PIPES is either taken or refused with
-the write-while-busy error and PIPES left at 0. Both cases must occur: busy
-read 1 on the first served edge after 3 of 16 resets, and the write was
-refused after 3 of 16. The runs failed on copies of the ring registers
+the write-while-busy error and PIPES left at 0. Both cases must occur. The
+first job of each half holds its last word back and releases it against the
+reset, so the case occurs at either period: at 1.0 ns busy read 1 on the
+first served edge after 3 of 17 resets and the write was refused after 5 of
+17, and at 0.832 ns, where none of the swept delays meets the window, after
+the held job alone in each half. The runs failed on copies of the ring registers
 without ``ack_sync`` in busy (``ring_reset_after_ack``, no reset met a stale
 acknowledge) and without the error bit on an abort
 (``core_reset_after_ack``).

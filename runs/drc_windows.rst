@@ -367,6 +367,31 @@ once their windows were cut (``runs/drc_stopped_1_4.json``, from
 153, 360, 373, 401 or 404, which no draw of the 80 seen on this placement
 reached. The run record *Final sign-off of release 1.4* gives the list.
 
+On release 1.5
+--------------
+
+Release 1.5 is a new placement. The default draw and all 17 committed seeds
+ran with their own ``--out`` and two cores each, four at a time, on the
+development build of the layout (``/var/cache/blit_grid``), whose DEF and
+GDS are byte for byte those of the release run of 369edb4
+(``make -j 4 -k drc-windows BUILD_DIR=/var/cache/blit_grid
+DRC_DIR=/var/cache/drc_grid``, with the 1.2 GHz configuration)::
+
+    scripts/drc_windows.py --brief --passed --json runs/drc_draws_1_5.json \
+        default=.../default 26=... 4=... 32=... 13=... 27=... 31=... 19=... \
+        6=... 7=... 9=... 205=... 1=... 3=... 8=... 10=... 11=... 16=...
+    union: 383 of 418 windows judged by 18 draws
+    never judged: 35
+      4, 8, 10, 15, 17, 21, 32, 42-43, 50, 52, 65, 74, 87, 131, 142, 176, 198,
+      325, 337-338, 340, 356, 360, 362, 373, 378, 381-382, 395, 401, 404, 407,
+      416-417
+
+Every draw passed. Against release 1.4's union, windows 29, 51, 109, 153,
+260, 276, 307 and 329 were judged this time and 50 and 142 were not. Window
+260, which no draw of the 1.4 placement reached, is clean on the 1.5 layout.
+The draws took about 26 minutes each. The release run's own default draw
+passed as well (*Final sign-off of release 1.5*).
+
 What was not checked
 --------------------
 

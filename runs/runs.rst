@@ -8,7 +8,7 @@ the shift paths are timed too. Hold is repaired only after the clock tree, so
 the hold figures before it are for information. The sign-off rows are the
 sign-off command's figures on the routed layout, with extracted parasitics:
 setup at SS, hold at the worst corner (FF), and the cell area without the
-register files. A final row is the flow's own report on the routed layout,
+register files. The rows of the 1.2 GHz grade are at 0.832 ns. A final row is the flow's own report on the routed layout,
 with its extracted parasitics, setup at SS and hold at FF. From the release
 1.1 rows on, the overflow is the global router's last count of gcell edges
 over capacity (GRT-9038, in tracks); the detailed router cleared them in
@@ -37,6 +37,11 @@ Release 1.3 base           final       39.0      0         9.4        6         
 Release 1.3 sign-off       sign-off    51.4      0         8.8        6         0    18,179
 Release 1.4 ECO            final       39.0      0         9.4        0         0    18,179
 Release 1.4 sign-off       sign-off    51.4      0         8.8        0         0    18,179
+1.2 GHz first placement    placement   -70.1     -619.1    -14.3      n/a       n/a  n/a
+1.2 GHz first layout       final       3.3       0         5.9        12        0    18,465
+1.2 GHz first, sign-off    sign-off    8.9       0         8.7        12        n/a  18,465
+1.2 GHz, M6 pair           final       4.6       0         9.0        13        0    18,587
+Release 1.5 sign-off       sign-off    5.9       0         9.0        13        0    18,410
 =========================  ==========  ========  ========  =========  ========  ===  =============
 
 The CI run (``.ci/run``) took 9 min 56 s from an empty build folder with 4
@@ -63,7 +68,13 @@ packages that it installs serve the system interpreter alone); from 93385d5
 on it takes the first interpreter that imports pytest and numpy and passes
 it to make. With such a PATH and an empty HOME it took 13 min 51 s on
 93385d5, partly beside the final sign-off run, and picked the system
-interpreter.
+interpreter. From release 1.5 on CI runs the 1.2 GHz grade's lock, design, bench,
+coverage and mutants and the 1.0 GHz grade's lock, design and bench, in
+place of the ECO's copy. On 9b7fce0 it failed in the 1.2 GHz grade's
+coverage and mutants, because the handshake testbench's
+``ring_reset_after_ack`` met no stale acknowledge at 0.832 ns; with that run
+fixed it passed in 15 min 46 s on 369edb4, beside the final sign-off run and
+four DRC draws.
 
 Records:
 
@@ -82,6 +93,8 @@ Records:
 - :doc:`partial_load`: why the partial-load power share stays above its limit.
 - :doc:`eco_signature`: the signature ECO of release 1.2 on the routed 1.1 layout, its steps, cells, timing, power and failed attempts.
 - :doc:`signoff_1_2`: the final sign-off of release 1.2, both configurations and the own checks on both layouts.
+- :doc:`grade_1g2`: the 1.2 GHz grade from the first placement to the released layout: slack by interface, unit and loop stage, the grid change and its drop, failed attempts, worst paths and power by unit against 1.4.
+- :doc:`signoff_1_5`: the final sign-off of release 1.5, both grades on one layout, the own checks of each and the DRC draws of the layout.
 - :doc:`eco_1_4`: the start-refused ECO of release 1.4 from the 1.3 spares: plan, gates, changed paths, nets, masks and the attempts that failed.
 - :doc:`signoff_1_4`: the final sign-off of release 1.4, both configurations, flow against sign-off and the DRC draws of the ECO layout.
 - :doc:`base_1_3`: the base layout of release 1.3: flow changes, spare cells, hold buffers, power by unit against 1.2, and every attempt that failed.

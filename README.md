@@ -4,73 +4,64 @@ The blit engine composes overlay layers into the compressed framebuffer of an
 XR display processor. Two slice pipes each decode a compressed slice of the
 destination surface, one group of three pixels per cycle, combine every pixel
 with an RGBA span by one of the 16 raster ops or a source-over blend, and
-encode the result again at exactly 8 bits per pixel. At 1.0 GHz the block
-moves 6 pixels per cycle. It also carries the fabric's 288-bit read-return bus
+encode the result again at exactly 8 bits per pixel. The block moves 6
+pixels per cycle, at 1.0 GHz or, in its faster grade, 1.2 GHz. It also carries the fabric's 288-bit read-return bus
 from north to south through two register stages, and it is configured over the
 chip's register ring. It is hardened in ASAP7 as one flat macro,
 `blit_engine`, with ten two-port register files.
 
-<img src="runs/routed.png" alt="Routed blit engine" width="420">
-
 ## Status
 
-Release 1.4 is commit 93385d5. It is a metal-only revision of release 1.3
-(f5bc46a): done is cleared by every start that finds the block not busy,
-ERROR bit 5 records a start refused for a pending error, and ID reads
-0x424C5402 (interface, section "Registers"). The change is an ECO on the
-routed release 1.3 database made from 22 of its spare cells, with nothing
-added, removed, moved or resized, and 45 nets routed again on M2 to M5; only
-the masks M2 to M5 and V1 to V4 differ from release 1.3
-([runs/eco_1_4.rst](runs/eco_1_4.rst)). The 1.3 sources, flow and scripts are
-unchanged, so `make` rebuilds the 1.3 database, and the change to RTL, bench,
-interface and specification is the patch `eco/start_refused.patch`. The
-figures below come from the final sign-off run of release 1.4, a `make
-signoff` from a clean checkout of commit 93385d5 into an empty build folder,
-which rebuilt release 1.3 and then the ECO
-([runs/signoff_1_4.rst](runs/signoff_1_4.rst)); the earlier run of c5f6c4f,
-which differs from it only in CI's choice of interpreter, gave the same
-layouts and figures. The commits after it change only records and documents. Releases 1.3
-(f5bc46a), 1.2 (8663bfb), 1.1 (12f0696) and 1.0 (f620011) stay buildable
-from their commits with `make signoff`
+Release 1.5 is commit 369edb4: a 1.2 GHz speed grade of the block (0.832 ns
+at SS) as a new base layout from the sources, with the pins, supply pins and
+outline of releases 1.2 to 1.4, so that either grade fits the same slot. The
+same layout is signed off at 1.0 GHz too. The sources carry release 1.4's
+function (done cleared by every start on an idle block, ERROR bit 5, ID
+0x424C5402) in their own synthesis. No other RTL change was needed: the
+flow's repair closes 0.832 ns on release 1.4's RTL, and one more M6 strap
+pair over the top rows holds the static drop at 1.2 GHz to 2.01%
+([runs/grade_1g2.rst](runs/grade_1g2.rst), and the specification's section
+"Speed grades", whose plan was reviewed before any change). The figures below
+come from the final sign-off run of release 1.5, a `make signoff` from a
+clean checkout of commit 369edb4 into an empty build folder, which built the
+layout once and signed it off at both periods
+([runs/signoff_1_5.rst](runs/signoff_1_5.rst)). The commits after it change
+only records and documents. Release 1.4 (93385d5), whose ECO flow has left
+`make`, and releases 1.3 (f5bc46a), 1.2 (8663bfb), 1.1 (12f0696) and 1.0
+(f620011) stay buildable from their commits with `make signoff`
 ([doc/release_notes.rst](doc/release_notes.rst)).
 
-The block is **not signed off**. In the final run release 1.3's
-configuration gave SIGNOFF PASS (28 checks), and the ECO configuration
-SIGNOFF OPEN: 28 checks passed, and `frozen` is open on its M1 item alone,
-which counts each of the 44 new VIA12 as an M1 change although the M1 mask
-is unchanged (a fault of the command, tried again in this run, in
-[signoff/pending](signoff/pending), with the project's mask comparison
-standing in). An earlier run of 9cd9771 had left the ECO configuration's
-power and drop unrun for a wrong workload name, corrected since. The partial-load share
-stays at 51.0% against the specification's 45% (pending). The register
-files are the platform's stand-in macros with typical views only, so every
-figure that rests on them is an estimate.
+Both configurations gave **SIGNOFF PASS** (28 checks each) on the one
+layout in the final run. The block is still **not signed off in full**,
+because the project's own check of the partial-load share misses the
+specification's 45% in both grades (50.9%, in
+[signoff/pending](signoff/pending)); every other own check and the pin
+contract passed. The register files are the platform's stand-in macros with
+typical views only, so every figure that rests on them is an estimate.
 
-<img src="runs/eco_1_4.png" alt="The ECO: used spares and rerouted nets" width="420">
+<img src="runs/routed_1_5.png" alt="Routed layout of release 1.5" width="420">
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Function | patched bench 0 errors in every run, RTL and ECO netlist | bench 16 of 16, gate-level 24 of 24 on the ECO netlist; the locked bench passes on the 1.3 sources (lock and bench of the 1.3 configuration) | final sign-off 1.4 |
-| Sign-off | SIGNOFF PASS on both configurations | 1.3: SIGNOFF PASS, 28 checks; ECO: SIGNOFF OPEN, 28 checks passed, frozen M1 open (tool) | final sign-off 1.4 |
-| Change | only spares and wires | 22 spares of groups g83, g84, g96, g97; 0 cells added, removed, moved or resized; 45 nets rerouted (415.5 um) | final sign-off 1.4, `eco/record.py` |
-| Masks | only the named metal and via layers differ | M2 to M5 and V1 to V4 (GDS 20, 21, 25, 30, 35, 40, 45, 50); M1, base layers, M6 to M9 equal | final sign-off 1.4, `make eco-masks` |
-| Clock | 1.0 GHz at SS, every corner and mode | setup +51.4 / +212.7 / +290.9 ps, hold +18.0 / +12.6 / +8.8 ps at SS / TT / FF | final sign-off 1.4 |
-| Input port hold at FF | at least +10 ps on every input group | +16.4 ps or more (span 16.4, ring 16.9, scan 17.2, rret 19.0, cout 19.6, cin 20.1) | final sign-off 1.4 |
-| Changed paths | setup and hold met with spare buffers only | every new path met, no buffer used; least hold +24.4 ps (scan path into the new flop, FF) | `make eco-paths` on the final build |
-| Scan | 17 of 17 with the new flop on the ring chain | 17 of 17 chains, 29,093 flops; ring chain 200 | final sign-off 1.4, own check scan_shift |
-| Full-load power | not above 58.2 mW | 58.173 mW of standard cells at TT | final sign-off 1.4, own check power_ratio |
-| Partial load | not above 51.0% (45% stays pending) | 51.0% (29.670 of 58.173 mW), **45% missed** | final sign-off 1.4, own check power_ratio |
-| Idle, gated flops, SLVT | within the specification | 2.8%, 97.6%, 2.1% | final sign-off 1.4, own checks |
-| Static IR drop | 3% or less | 2.544% VDD, 2.588% VSS at (61.3, 180.1) um, read-return input buffers (power, ir PASS) | final sign-off 1.4 |
-| Pins, outline | unchanged | 1,196 pins equal to the plan (`make eco-pin-contract`); 40,213 um2 | final sign-off 1.4 |
-| Coverage, mutants | as before, on the patched sources | 99.93% / 99.86%; 100% / 100%; 17 of 17 mutants of the new terms | final sign-off 1.4 |
-| DRC, LVS | clean | 0 violations in the sign-off draw, LVS clean; the default draw and all 17 committed seeds judged 377 of 418 windows, all clean, 9 of the 10 that the change reaches (window 260 in none of 80 draws seen; a record) | final sign-off 1.4 and its DRC draws |
+| Function | locked bench 0 errors in every run, RTL and final netlist; coverage 90%; every mutant caught; equivalence a full proof | bench 16 of 16 and gate level 24 of 24 in both grades; 99.93% lines, 99.86% branches; mutants 30 of 30, 20 of 20 in control; 17 of 17 mutants of release 1.4's terms; equivalence full proof | final sign-off 1.5 |
+| Sign-off | SIGNOFF PASS on `blit_engine_1g2.toml` and `blit_engine.toml`, one layout | 1.2 GHz grade SIGNOFF PASS, 28 checks; 1.0 GHz grade SIGNOFF PASS, 28 checks; same layout | final sign-off 1.5 |
+| Setup, `clk`, SS | 0 or more at 0.832 ns, both modes, every corner | +5.9 / +96.8 / +147.3 ps at SS / TT / FF (flow +4.6 at SS); 1.0 GHz grade +173.9 / +264.8 / +315.3 ps | final sign-off 1.5 |
+| Hold | 0 or more at SS, TT, FF; every input group +10 ps at FF | +15.5 / +14.3 / +9.0 ps; input groups at FF rret 13.5, cin 14.5, span 16.1, ring 18.9, cout 21.6, scan 24.9 ps | final sign-off 1.5 |
+| Longest `set_max_delay` | 0.8 ns | 0.8 ns in every mode (crossings and resets) | final sign-off 1.5 |
+| Throughput | at least 5,970 px per 1,000 cycles | 5,983 | final sign-off 1.5 |
+| Full-load standard-cell power, TT | at most 76.8 mW at 1.2 GHz | 70.813 mW (9.85 pJ per pixel; release 1.4 9.72); 58.957 mW at 1.0 GHz | final sign-off 1.5, own check power_ratio |
+| Idle, gated flops, SLVT | 15%, 90%, 32% | 2.9% (3.0% at 1.0 GHz), 97.6%, 7.2% | final sign-off 1.5, own checks |
+| Partial load | 45% (pending) | 50.9% in both grades, **45% missed** (pending); every unit within 5% of release 1.4's energy per cycle | final sign-off 1.5, own check power_ratio; power by unit in the run record of the 1.2 GHz grade |
+| Static drop | 3% or less with the scaled estimates | 2.010% VDD, 1.999% VSS (2.788% / 2.807% on the first layout, before the M6 pair) | final sign-off 1.5; the first layout in the run record of the 1.2 GHz grade |
+| Scan | every chain shifts; every flop but synchronizers and spares on a chain | 17 of 17 chains, 29,093 flops | final sign-off 1.5, own check scan_shift |
+| Pins, supply pins, outline | unchanged | 1,196 pins and 40 supply shapes equal to release 1.3's; 40,213 um2 | final sign-off 1.5, `make pin-contract` |
+| DRC, LVS, antennas | clean; DRC draws with every committed seed as a record | 0 violations, LVS clean, the kit has no antenna rules; the default draw and all 17 committed seeds judged 383 of 418 windows, all clean (window 260, never reached on 1.4, is among them) | final sign-off 1.5, DRC draws |
+| GDS | a rebuild gives the same bytes | two builds gave the same GDS (SHA-256 bc6684d8) | development build and final sign-off 1.5 |
 
-The RTL was frozen at commit 16ce929, as the specification declares. The
-changes since, each with its reason and run record, are listed in the
-specification's section "RTL freeze". Attempts, their figures and the runs
-behind every row are in [runs/runs.rst](runs/runs.rst), and the release
-notes in [doc/release_notes.rst](doc/release_notes.rst).
+The specification's section "RTL freeze" lists every RTL change since the
+freeze at commit 16ce929, each with its reason. Attempts, their figures and
+the runs behind every row are in [runs/runs.rst](runs/runs.rst), and the
+release notes in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Documents
 
@@ -83,7 +74,7 @@ notes in [doc/release_notes.rst](doc/release_notes.rst).
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pins, supply, clocks and budgets by mode, resets and scan, for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/verification.rst](doc/verification.rst) | model, testbench, coverage and mutants |
-| [doc/release_notes.rst](doc/release_notes.rst) | what releases 1.0 to 1.4 contain, what is signed off and what is missed |
+| [doc/release_notes.rst](doc/release_notes.rst) | what releases 1.0 to 1.5 contain, what is signed off and what is missed |
 | [runs/runs.rst](runs/runs.rst) | every run that decided something, with its record |
 | [tools/README.rst](tools/README.rst) | the tools of each step and their versions |
 
@@ -99,15 +90,17 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make ci` | the test command: sources, bench, coverage and mutants, the model's tests, the unit and handshake testbenches, the one-pipe build, flow through placement, equivalence, early sign-off, floorplan check with the pin plan |
 | `make` | synthesis, floorplan and placement |
 | `make gds views` | the routed block and its hand-off views in `build/views/` |
-| `make reports` | timing by clock and interface in both modes at SS, TT and FF, and power of the three activity runs, in `build/reports/` |
-| `make signoff` | the release 1.3 block from a clean checkout to GDS, the sign-off command, the project's own checks and the pin contract; then the release 1.4 ECO on it, its sign-off configuration, own checks, pin contract, masks and the mutants of the new terms |
-| `make eco`, `make eco-views` | the release 1.4 ECO on the routed 1.3 database, and its hand-off views in `build/eco/views/` |
-| `make eco-paths`, `make eco-masks`, `make eco-spare-list` | slack of the ECO's changed paths in both modes at SS, TT and FF; the masks that differ from 1.3; the spare list of the 1.4 layout |
+| `make reports` | timing by clock and interface in both modes at SS, TT and FF, and power of the three activity runs, in `build/reports/GRADE/` |
+| `make signoff` | the layout from a clean checkout to GDS and its views; for each grade the sign-off command and the project's own checks at the grade's period; the pin contract; the mutants of release 1.4's terms |
+| `make own-checks GRADE=1g2` (or `1g0`) | the project's own checks of one grade |
+| `make reports GRADE=1g2` (or `1g0`) | the hand-off reports of one grade |
+| `make mutants-1-4` | the hand-made mutants of release 1.4's terms against the top and handshake testbenches |
 | `make unit`, `make one-pipe` | the unit and handshake testbenches; the one-pipe build and its two runs |
 | `make spare-list` | the spare cell list of the routed layout, `doc/spare_cells.csv` |
-| `make pin-contract` | the hand-off LEF's pins against the pin plan |
+| `make pin-contract` | the hand-off LEF's pins against the pin plan, and its supply pins against release 1.3's |
 | `make power-by-unit`, `make hold-buffers` | standard-cell power by unit and class; hold buffers by class |
 | `make -j 2 -k drc-windows` | further DRC draws of the sign-off command, and the windows they judged together |
+| `scripts/slack_paths.tcl`, `scripts/slack_breakdown.py` | setup or hold slack of a placed or routed layout by interface, unit and loop stage (see the run record of the 1.2 GHz grade) |
 | `python3 -m pytest tests/model` | the reference model's tests |
 | `python3 -m model.gen_cases tests/cases` | the generated test cases |
 
