@@ -1,10 +1,12 @@
 # Synthesis of the blit engine with gatesyn at the slow corner
 # Words: output folder, SDC, then the RTL files. Libraries come from SYNTH_LIBS,
-# standard cells first and the register-file views last.
+# standard cells first and the register-file views last, and the top from
+# SYNTH_TOP (blit_engine unless set).
 
 set out [lindex $argv 0]
 set sdc [lindex $argv 1]
 set rtl [lrange $argv 2 end]
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "blit_engine"}]
 file mkdir $out
 
 set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
@@ -24,7 +26,7 @@ set_dont_use {
 }
 
 # Design
-read_rtl -top blit_engine $rtl
+read_rtl -top $top $rtl
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
@@ -45,4 +47,4 @@ report_results
 report_cell_usage -flat > $out/cells.rpt
 report_design_area > $out/area.rpt
 report_checks -path_count 10 > $out/paths.rpt
-write_netlist -flat $out/blit_engine.v
+write_netlist -flat $out/$top.v

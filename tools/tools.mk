@@ -19,8 +19,8 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VT), \
     $(SYNTH_LIB_DIR)/fakeregfile_128x64.lib \
     $(SYNTH_LIB_DIR)/fakeregfile_64x64.lib
 
-# $(call synthesize,OUT_DIR,SDC,RTL files)
-synthesize = SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(THREADS) \
+# $(call synthesize,OUT_DIR,SDC,RTL files[,TOP])
+synthesize = SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(or $(4),blit_engine) \
     $(GATESYN) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
     || { tail -20 $(1)/synth.log; exit 1; }
 
