@@ -17,8 +17,8 @@ module blit_engine #(
 
   input  logic         span_tvalid,
   output logic         span_tready,
-  input  logic [191:0] span_tdata,
-  input  logic [23:0]  span_tstrb,
+  input  logic [96*PIPES-1:0] span_tdata,
+  input  logic [12*PIPES-1:0] span_tstrb,
   input  logic         span_tlast,
 
   input  logic         cin_tvalid,
@@ -121,7 +121,7 @@ module blit_engine #(
   logic        core_err_tile_end;
   logic [63:0] core_signature;
 
-  ring_registers u_ring_regs (
+  ring_registers #(.PIPES(PIPES)) u_ring_regs (
     .clk               (ring_clk),
     .rst               (ring_rst),
     .reg_write         (reg_write),
@@ -215,8 +215,8 @@ module blit_engine #(
     .cfg_pipes     (cfg_pipes),
     .span_tvalid   (span_tvalid),
     .span_tready   (span_tready),
-    .span_tdata    (span_tdata[96*PIPES-1:0]),
-    .span_tstrb    (span_tstrb[12*PIPES-1:0]),
+    .span_tdata    (span_tdata),
+    .span_tstrb    (span_tstrb),
     .dec_col_ready (dec_col_ready),
     .out_room      (out_room),
     .slot_valid    (slot_valid),
@@ -258,6 +258,11 @@ module blit_engine #(
   );
 
   // Slice pipes
+  // Two pipes need room for the lead of one pipe's demand over the other's. A
+  // lone pipe has no lead, so its FIFO holds only the three words in flight at
+  // the port and the three kept for its aligners' fetch.
+  localparam int FIFO_DEPTH = (PIPES == 1) ? 6 : 24;
+
   logic [PIPES-1:0]     pipe_err_tag;
   logic [PIPES-1:0]     pipe_err_tile_end;
   logic [PIPES-1:0]     ob_valid;
@@ -284,7 +289,7 @@ module blit_engine #(
     fifo_bus_zero_without_job: assert property (@(posedge clk) disable iff (core_rst)
         !cfg_pipes[p] |-> fifo_data_held == '0 && fifo_col_held == '0 && !fifo_last_held);
 
-    slice_pipe u_slice (
+    slice_pipe #(.FIFO_DEPTH(FIFO_DEPTH)) u_slice (
       .clk               (clk),
       .rst               (core_rst),
       .scan_en           (scan_en),

@@ -1,6 +1,8 @@
-// Compressed input FIFO of one slice pipe: 24 words with their tdest column and tlast
+// Compressed input FIFO of one slice pipe: DEPTH words with their tdest column and tlast
 
-module in_fifo (
+module in_fifo #(
+  parameter int DEPTH = 24
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -18,8 +20,6 @@ module in_fifo (
   output logic [4:0]   free
 );
 
-  localparam int DEPTH = 24;
-
   logic [130:0] entry [DEPTH];
   logic [4:0]   write_pointer;
   logic [4:0]   read_pointer;
@@ -34,7 +34,7 @@ module in_fifo (
 
   assign {head_last, head_col, head_data} = entry[read_pointer];
 
-  // The pointers wrap at 23, short of their 5-bit range
+  // The pointers wrap at DEPTH - 1, short of their 5-bit range
   pointers_in_range: assert property (@(posedge clk) disable iff (rst)
       read_pointer < 5'(DEPTH) && write_pointer < 5'(DEPTH));
 

@@ -9,7 +9,9 @@
 // arrives as levels through two-flop synchronizers. The output signatures are
 // copied from the core when the acknowledge is seen.
 
-module ring_registers (
+module ring_registers #(
+  parameter int PIPES = 2
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -92,6 +94,13 @@ module ring_registers (
   end
 
   // Geometry check
+  // A one-pipe build refuses a job for pipe 1 as a bad geometry. Run, it would
+  // leave pipe 1's words unread at the input port (0b10) or drop them with a
+  // tag error (0b11).
+  logic pipe_absent;
+
+  assign pipe_absent = (PIPES == 1) && cfg_pipes[1];
+
   logic [15:0] area;
   logic        geometry_legal;
 
@@ -99,7 +108,7 @@ module ring_registers (
 
   assign geometry_legal = (cfg_w >= 8'd24) && (cfg_w <= 8'd128) && (cfg_h != 8'd0)
                        && (area[3:0] == 4'd0) && (area >= 16'd49)
-                       && (cfg_rows != 12'd0) && (cfg_pipes != 2'd0);
+                       && (cfg_rows != 12'd0) && (cfg_pipes != 2'd0) && !pipe_absent;
 
   // Write decode
   logic busy;
@@ -230,7 +239,7 @@ module ring_registers (
       ADDR_ID:     reg_rdata = ID_VALUE;
       ADDR_STATUS: reg_rdata = {29'd0, core_reset_sync, done, busy};
       ADDR_ERROR:  reg_rdata = {26'd0, error};
-      ADDR_PIPES:  reg_rdata = {30'd0, cfg_pipes};
+      ADDR_PIPES:  reg_rdata = {29'd0, PIPES == 1, cfg_pipes};
       ADDR_OP:     reg_rdata = {27'd0, cfg_op};
       ADDR_WIDTH:  reg_rdata = {24'd0, cfg_w};
       ADDR_HEIGHT: reg_rdata = {24'd0, cfg_h};

@@ -7,7 +7,9 @@
 // A + 1, leaves the aligner loop in A + 3, closes the reconstruction loop in
 // A + 8 and appears on dec_pixels in A + 11.
 
-module slice_decoder (
+module slice_decoder #(
+  parameter int FIFO_DEPTH = 24
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -248,7 +250,7 @@ module slice_decoder (
   logic         head_last;
   logic [4:0]   count_next;
 
-  in_fifo u_fifo (
+  in_fifo #(.DEPTH(FIFO_DEPTH)) u_fifo (
     .clk         (clk),
     .rst         (rst),
     .write       (fifo_wr),

@@ -1,7 +1,9 @@
 // One slice pipe: decoder, combiner, encoder and output buffer with their
 // memories, all on the pipe's own gated clock
 
-module slice_pipe (
+module slice_pipe #(
+  parameter int FIFO_DEPTH = 24
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -58,7 +60,7 @@ module slice_pipe (
   logic [6:0]   dec_ls_waddr;
   logic [127:0] dec_ls_wdata;
 
-  slice_decoder u_dec (
+  slice_decoder #(.FIFO_DEPTH(FIFO_DEPTH)) u_dec (
     .clk           (pipe_clk),
     .rst           (rst),
     .job_start     (job_start),
