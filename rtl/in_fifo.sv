@@ -20,6 +20,8 @@ module in_fifo #(
   output logic [4:0]   free
 );
 
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
   logic [130:0] entry [DEPTH];
   logic [4:0]   write_pointer;
   logic [4:0]   read_pointer;
@@ -32,7 +34,7 @@ module in_fifo #(
     end
   end
 
-  assign {head_last, head_col, head_data} = entry[read_pointer];
+  assign {head_last, head_col, head_data} = entry[read_pointer[INDEX_BITS-1:0]];
 
   // The pointers wrap at DEPTH - 1, short of their 5-bit range
   pointers_in_range: assert property (@(posedge clk) disable iff (rst)
