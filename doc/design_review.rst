@@ -720,3 +720,125 @@ fixed in the specification or answered by a run of the final layout.
      - minor
      - The section "RTL freeze" lists it as the fourth change.
      - ``make signoff`` from a clean checkout of the release commit
+
+Review of the one-pipe derivative plan
+--------------------------------------
+
+The plan of the one-pipe derivative (specification, section "One-pipe
+derivative") was reviewed before the specification and the RTL were changed.
+The reviewer had the requirements, the derivative's plan and limits and the
+project's records, and worked the cases through the RTL by reading. No
+finding was graded serious, and five are medium. Where the plan and the
+review disagreed, the review was followed, and the specification gives the
+result. The smaller points of the review are kept as OP-9 to OP-13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OP-1
+     - The targets asked for setup of 0 or more at 1.0 ns in both modes. The
+       ``shift`` mode puts 2.0 ns budgets on every port, so every scan port
+       path would start about 1 ns negative.
+     - medium
+     - ``clk`` at 1.0 ns in ``func``, both clocks at 10 ns in ``shift``, as
+       the derivative's limits give.
+     - sign-off timing of ``signoff/blit_engine_1p.toml`` in both modes
+   * - OP-2
+     - An ID of 0x424C5412 breaks the register-map revision in bits 7:0. A
+       release 1.5 driver would refuse the block, and any later revision
+       0x10 to 0x1F would read as one pipe.
+     - medium
+     - ID stays 0x424C5402. PIPES bit 2 (ONE_PIPE) is read-only and reads 1
+       in the derivative and 0 in the two-pipe block.
+     - one-pipe testbench run ``id`` (ID and ONE_PIPE); the two-pipe netlist
+       compared with release 1.5's
+   * - OP-3
+     - The cell ceiling of 90,000 admits the two-pipe netlist (84,907 to
+       88,688 cells).
+     - medium, not adopted
+     - The ceiling stays at twice the planned size, because synthesis
+       settings alone move the count by half (as DR-12). A two-pipe build
+       has a 192-bit span port, which the derivative's pin plan refuses, and
+       it would accept the starts that the derivative refuses.
+     - ``make pin-contract-1p``; one-pipe testbench run ``absent_pipe``
+   * - OP-4
+     - The planned size rested on another synthesis. The 44,526 cells come
+       from ``make one-pipe``, whose two-pipe count (84,907) is below the
+       layout flow's 88,688, so the layout flow would give about 46,500.
+     - medium
+     - Planned size, outline and record come from the layout flow's
+       synthesis of the derivative. The plan's 45,000 cells stand until then.
+     - the derivative's first synthesis record in runs/
+   * - OP-5
+     - The outline arithmetic was wrong. The shared logic does not halve
+       (about 9,500 um2 of cells, not 9,100), so a 19,700 um2 core would
+       start near 55%, and 154 um of core plus the margin is a 158.3 um die,
+       so 156 by 132 um is not 1.2:1.
+     - medium
+     - The two-pipe rule: die 1.2:1, the 2.16 um margin taken off, 53% at
+       the start, rounded to row pairs and sites, about 162 by 135 um with
+       the 24-word FIFO.
+     - ``make check-floorplan-1p``; the die-area goal after the freeze
+   * - OP-6
+     - The partial-load target has no one-pipe counterpart. One pipe on a
+       raster op against the same pipe blending reads about 94%, so no
+       reading of the target comes near 45%.
+     - medium, partly adopted
+     - The specification says that the target is defined for two pipes, and
+       the derivative reports the raster-op share as a figure. The two-pipe
+       block's pending item stays. No acceptance by a customer is claimed.
+     - own check ``power_ratio`` of the derivative, which reports the share
+   * - OP-7
+     - The reason given for refusing PIPES bit 1 was wrong. With 0b11 the
+       router drops pipe 1's words with a tag error. The hang comes with
+       0b10, where the job runs empty to done and ``cin_tready`` stays low
+       under pipe 1's words.
+     - minor
+     - The rule stands with that reason: a start with PIPES bit 1 set is
+       refused with the geometry error.
+     - one-pipe testbench run ``absent_pipe`` (starts with 0b10 and 0b11,
+       then a good job)
+   * - OP-8
+     - The number of scan chains was open.
+     - minor
+     - 16 core chains and the ring chain on ``scan_in[16]``, as in the
+       two-pipe block.
+     - ``make scan-shift`` on the derivative, through every chain
+   * - OP-9
+     - The extra M6 strap pair stood at a fixed 177.3 um, which lies
+       outside a smaller core.
+     - minor
+     - The pair is placed from the core's top edge.
+     - ``make check-floorplan-1p``; sign-off ``ir`` of the derivative
+   * - OP-10
+     - Macro placement and the pin plan could assume two pipes.
+     - minor
+     - Both are derived from the derivative's core by query, and the
+       two-pipe build keeps its own pin plan.
+     - ``make pin-contract-1p``; ``make check-floorplan-1p``
+   * - OP-11
+     - The static drop did not say what share of the chip's budget the
+       block takes.
+     - minor
+     - The specification states it as for the two-pipe block: the block's
+       drop is part of the chip's 3%, and the chip's grid gets the rest.
+     - sign-off ``ir`` of the derivative
+   * - OP-12
+     - The interface did not say which error an absent-pipe start reports.
+     - minor
+     - It reports the same geometry error as a bad W or H, in the same
+       place of the start rules.
+     - one-pipe testbench run ``absent_pipe``
+   * - OP-13
+     - The input FIFO depth was taken over from two pipes, whose lead one
+       pipe does not have.
+     - minor
+     - The depth is derived again from the FIFO rule for one pipe: 6 words.
+     - throughput goal ``bench_px_per_kcycle`` of at least 2,985 in the
+       one-pipe workload run

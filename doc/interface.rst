@@ -1,8 +1,10 @@
 Blit engine interface
 =====================
 
-All ports are synchronous to ``clk`` except the ring ports, which are
-synchronous to ``ring_clk``. Every stream port follows AXI4-Stream: a beat
+This document gives the two-pipe block ``blit_engine``. The one-pipe
+derivative ``blit_engine_1p`` differs only where section `One-pipe
+derivative`_ says. All ports are synchronous to ``clk`` except the ring
+ports, which are synchronous to ``ring_clk``. Every stream port follows AXI4-Stream: a beat
 moves on a rising edge where tvalid and tready are both high, and a source
 never withdraws tvalid or changes its payload until the beat has moved.
 
@@ -137,7 +139,8 @@ Addr   Name        Access  Fields
 0x03   ERROR       RW1C    bit 0 tag, bit 1 tile end, bit 2 geometry, bit 3 write
                            while busy, bit 4 start during core reset, bit 5
                            start refused
-0x04   PIPES       RW      bits 1:0 pipe enables
+0x04   PIPES       RW      bits 1:0 pipe enables, bit 2 ONE_PIPE (read-only, 0
+                           in ``blit_engine``)
 0x05   OP          RW      bit 4 blend, bits 3:0 raster op code
 0x06   WIDTH       RW      bits 7:0 W
 0x07   HEIGHT      RW      bits 7:0 H
@@ -333,3 +336,82 @@ hop = 0 on the ring is dropped on the first four edges and served from the
 fifth. ``cout_tdest`` and ``cout_tlast`` are 0 whenever ``cout_tvalid`` has
 been low since the reset, and ``scan_out`` is low whenever ``scan_en`` is low,
 whatever the resets.
+
+One-pipe derivative
+-------------------
+
+``blit_engine_1p`` has slice pipe 0 alone. Its ports, registers, start rules
+and resets are those above except for the differences below. Its core clock
+runs at 1.0 GHz only.
+
+Ports of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =====  ========  ===============================================
+Port                   Dir    Bits   Edge      Use
+=====================  =====  =====  ========  ===============================================
+span_tdata             in     96     west      three RGBA8888 pixels, the group of pipe 0
+span_tstrb             in     12     west      byte strobes of span_tdata
+cin_tdest              in     3      west      pipe (bit 2, 0 for pipe 0's words) and column
+                                               (bits 1:0)
+cout_tdest             out    3      east      bit 2 always 0, column in bits 1:0
+=====================  =====  =====  ========  ===============================================
+
+Every other port has the name, direction, width and edge given in section
+`Ports`_. ``scan_in`` and ``scan_out`` stay 17 bits wide, with 16 core chains
+and the ring chain on bit 16.
+
+A span beat carries one group. Pixel j of the group is at bits 32 j + 31 to
+32 j, as in pipe 0's half of the two-pipe port, with R in bits 7:0, G in 15:8,
+B in 23:16 and A in 31:24, and its strobes are ``span_tstrb`` bits 4 j + 3 to
+4 j. Beats come in slot order and one is taken for each admitted slot, as in
+section `Span input`_.
+
+The source sends pipe 0's words in its slice stream's demand order, and it
+has no second stream to alternate with. A word whose ``cin_tdest`` names pipe
+1 (``tdest`` 4 to 7) while a job runs is accepted and dropped, and it sets
+the tag error, as a word for a disabled pipe does in ``blit_engine``. The
+words of pipe 0 around it are used as usual. Outside a job ``cin_tready``
+is low, so no word is taken.
+
+Registers of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ==========  ======  =====================================================
+Addr   Name        Access  Fields in ``blit_engine_1p``
+=====  ==========  ======  =====================================================
+0x00   ID          RO      0x424C5402, as in ``blit_engine``
+0x04   PIPES       RW      bits 1:0 pipe enables, stored and read back as
+                           written, bit 2 ONE_PIPE (read-only, reads 1)
+0x0A   SIGNATURE1  RO      0, whatever the job
+=====  ==========  ======  =====================================================
+
+ONE_PIPE reads 0 in ``blit_engine`` and in every earlier release, and writes
+to it are ignored. After a ring reset PIPES reads 0x4 in ``blit_engine_1p``.
+ID keeps revision 02, because the register map is that of release 1.4 with
+one bit added that reads 0 wherever it did before. Software tells the two
+blocks apart by ONE_PIPE.
+
+A start with PIPES bit 1 set (0b10 or 0b11) is an illegal geometry. It
+reports the same geometry error as a bad W or H and takes the geometry's row
+in the start table of section `Starting a job`_, so it is judged after the
+busy and pending-error checks and before the core-reset check.
+
+===========================================================  ====================================
+Start on ``blit_engine_1p``                                  Outcome
+===========================================================  ====================================
+block busy, any PIPES                                        ignored, write-while-busy error set
+idle, an error bit set, any PIPES                            ignored, done cleared, start-refused
+                                                             error set
+idle, ERROR 0, PIPES 0b10 or 0b11                            ignored, done cleared, geometry error
+                                                             set (ERROR 0x04)
+idle, ERROR 0, PIPES 0b10 or 0b11, core in reset             ignored, done cleared, geometry error
+                                                             set (ERROR 0x04)
+idle, ERROR 0, PIPES 0b00                                    ignored, done cleared, geometry error
+                                                             set (ERROR 0x04)
+idle, ERROR 0, PIPES 0b01, legal geometry, core out of       accepted, busy set, done cleared
+reset
+===========================================================  ====================================
+
+A refused start leaves SIGNATURE0 at the last completed job's value. SIGNATURE1
+reads 0 after every job, after a ring reset and after a core reset.

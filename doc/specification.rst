@@ -12,10 +12,10 @@ its south edge through two register stages, and it is configured over the
 chip's register ring.
 
 The block is one flat macro, ``blit_engine``. The parameter ``PIPES`` is 2.
-A build with ``PIPES`` = 1 elaborates and synthesizes, and CI runs the
-testbench's one-pipe runs on it, but it is not laid out or signed off. It has
-pipe 0 alone, so its jobs enable only that pipe, and SIGNATURE1 reads 0.
-Ports and registers are given in :doc:`interface`.
+A derivative macro with pipe 0 alone, ``blit_engine_1p``, is built from the
+same sources with ``PIPES`` = 1 for a chip that needs half the pixel rate
+(section "One-pipe derivative"). Ports and registers are given in
+:doc:`interface`.
 
 Surface format
 --------------
@@ -37,7 +37,8 @@ H                         1 to 255
 W x H                     a multiple of 16
 G = ceil(W x H / 3)       at least N = 17 groups in each tile column
 R                         1 to 4095
-pipe enables              at least one pipe
+pipe enables              at least one pipe, and pipe 0 alone in the
+                          one-pipe derivative
 ========================  ==========================================
 
 A 3,840 x 3,840 surface is 30 columns of 128 pixels, so 10 slices, for
@@ -303,7 +304,8 @@ that lead plus the word in flight at the port and the words that wait for the
 aligners' fetch. The plan's bound of 3 x (2 x FMAX + 2 x 240) / 128 = 20.25
 words counts the full swing of both pipes, and the FIFO keeps the planned 24
 words, which covers either bound. The reference model's lock-step drift model
-completes the drift case with any depth of 6 words or more.
+completes the drift case with any depth of 6 words or more. With one pipe
+there is no lead, and section "One-pipe derivative" derives its depth.
 
 The output buffer reserves room for every group in flight at 111 bits. Three
 columns that restart at F = 0 can code 984 bits in 9 slots while the 64-bit
@@ -494,6 +496,245 @@ top edge, so the top rows' current runs up the thin M5 straps. One more M6
 strap pair lies over the top rows, below the M9 supply pins and inside the
 core, so it crosses no signal pin.
 
+One-pipe derivative
+-------------------
+
+A second chip needs half the pixel rate of this block. For it we harden a
+derivative macro, ``blit_engine_1p``, from the same sources with ``PIPES``
+set to 1. It has slice pipe 0 alone with its decoder pair, encoder pair and output
+buffer (four 128x64 and one 64x64 register file), and it moves 3 pixels per
+cycle at 1.0 GHz under the constraints of the 1.0 GHz grade. Its function is
+release 1.5's. It has an outline, pins, floorplan, power grid, clock tree,
+scan chains and sign-off configuration of its own
+(``signoff/blit_engine_1p.toml``). The
+two-pipe block stays as released, so at ``PIPES`` = 2 the sources must
+synthesize to release 1.5's netlist, and release 1.5's layout must rebuild to
+the same GDS.
+
+The top ``blit_engine_1p`` holds one instance, ``blit_engine #(.PIPES(1))
+u_engine``, and no logic of its own. Every instance and net of the
+derivative's flat netlist therefore carries the prefix ``u_engine.`` (for
+example ``u_engine.u_ring_regs.start_request``). Its clocks, resets and modes
+are those of the 1.0 GHz grade: ``clk`` at 1.0 ns and ``ring_clk`` at 5.0 ns
+in ``func``, and both clocks at 10 ns in ``shift``. Its constraints are the
+two-pipe block's files with the core period at 1,000 ps.
+
+Interface and registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's ports are the two-pipe block's except for the span port,
+which carries one group a beat. The compressed streams and the read-return
+bus keep their widths, because they are the chip's. :doc:`interface` gives
+the differences in full.
+
+==========================  =======================  =======================
+Item                        ``blit_engine``          ``blit_engine_1p``
+==========================  =======================  =======================
+``span_tdata``              192 bits, two groups     96 bits, pipe 0's group
+``span_tstrb``              24 bits                  12 bits
+PIPES bits 1:0              pipe enables             stored as written, bit 1
+                                                     refuses a start
+PIPES bit 2 (ONE_PIPE)      reads 0                  reads 1
+ID                          0x424C5402               0x424C5402
+SIGNATURE1                  pipe 1's signature       reads 0
+Register files              10                       5
+==========================  =======================  =======================
+
+ID stays 0x424C5402 because its low byte is the revision of the register
+map (section "Interfaces"), and a driver of release 1.4 or 1.5 chooses its
+map from that byte. A new revision would make such a driver refuse a block
+whose map it can drive, and a revision that coded the pipe count would be
+read wrongly by any later driver. PIPES bit 2 read 0 in every earlier
+release, so the read-only ONE_PIPE bit tells software that only pipe 0 exists
+without a new map. Writes to it are ignored.
+
+Requests for the absent pipe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core takes only bit 0 of the pipe enables when ``PIPES`` is 1. Left at
+that, a start with PIPES = 0b10 would run an empty job to done and leave
+``cin_tready`` low under pipe 1's words, which then block the port, and a
+start with 0b11 would run pipe 0 and drop pipe 1's words with a tag error.
+The ring registers therefore refuse every start with PIPES bit 1 set, in the
+same check and with the same error as an illegal geometry.
+
+==================================================  ==============================
+Request in ``blit_engine_1p``                       Outcome
+==================================================  ==============================
+write of 0b10 or 0b11 to PIPES                      stored and read back as
+                                                    written, no error
+start with PIPES = 0b10 or 0b11 on an idle block    refused, geometry error
+                                                    (ERROR bit 2), done cleared
+start with PIPES = 0b00                             refused with the geometry
+                                                    error, as in ``blit_engine``
+``cin`` word with ``tdest`` bit 2 set while a job   accepted and dropped, tag
+runs                                                error (ERROR bit 0)
+``cin`` word with ``tdest`` bit 2 set and no job    not accepted, ``cin_tready``
+                                                    stays low
+read of SIGNATURE1                                  0
+==================================================  ==============================
+
+A refused start takes the geometry's place in the order of the start rules
+(:doc:`interface`, section "Starting a job"). The router treats a word that
+names pipe 1 exactly as the two-pipe block treats a word for a disabled pipe,
+so pipe 0's words before and after it go on and the job completes with the
+tag error set. The signature unit folds only pipe 0's words, and the core's
+half for pipe 1 is tied to 0, so SIGNATURE1 reads 0 after every job and
+after a ring reset.
+
+Input FIFO depth
+~~~~~~~~~~~~~~~~
+
+The rule of section "Buffer sizes" makes the FIFO hold the lead of one pipe's
+demand over the other's, plus the words in flight at the port and the words
+that wait for the aligners' fetch. With one pipe there is no lead, and the
+port serves that pipe alone at up to one word a cycle. The other two terms
+come from the two room checks of the RTL:
+
+- The router forwards its head word only when the FIFO's registered free
+  count exceeds the writes it counts in flight, the one under way and the
+  one before it. The registered count already shows the one before it, so
+  in steady flow the router needs 3 free entries.
+- A column is ready only when the FIFO, with this cycle's write and pop,
+  holds more words than the slots that pop before the slot that the
+  readiness admits (the slot admitted now and one that may be admitted next
+  cycle). Readiness is registered and a slot pops its word one cycle after
+  admission, so the decoder reserves 3 words.
+
+A group takes at most one word, so the hardest demand is one word in every
+slot. The FIFO then settles with 3 words held and 3 entries free, so a depth
+of 0 + 3 + 3 = 6 words admits a slot in every cycle, and at 5 words one of
+the two checks fails in steady flow and slots stall. Long runs of such
+demand come from a tile start, where every column's fullness and held bits
+rise from 0 towards 192 and 239 bits, which is (192 + 239) / 128 = 3.4 words
+a column above the drain. The port keeps up with that run word for word, so
+it adds nothing to the depth. On average a slot takes 24 bits, 3/16 of a
+word, so the FIFO is full again long before the next tile starts. With a
+single pipe the reference model's drift model has no second stream to fall
+behind, and it completes at any depth.
+
+The depth is therefore 6 words with one pipe and stays 24 with two, set by
+``PIPES`` so that the two-pipe netlist does not change. The count, the free
+count and the pointers keep their 5 bits. The 18 entries that go take 2,358
+flops (131 bits each) off the derivative. The workload run's throughput goal
+checks the depth.
+
+Size and outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The planned size is 45,000 cells until the layout flow's synthesis of the
+derivative sets it. The one-pipe build of :doc:`verification` (section
+"One-pipe build") gave 44,526 cells against 84,907 for two pipes, and the
+layout flow gives the two-pipe block 88,688 (section "RTL freeze"), so its
+synthesis of the derivative should come near 44,526 x 88,688 / 84,907 =
+46,509 cells.
+
+The outline follows the rule of section "Size and outline". Flops count at
+the size of the scan flop that replaces them, and the five register files add
+1,358 um2, half of the ten files' 2,715 um2. The cells and register files fill
+53% of the core at the start. The die is 1.2 times as wide as it is tall, the
+core lies 2.16 um inside it on every side, and the die is rounded up to a pair
+of rows (0.540 um) in height and to a site (0.054 um) in width. The same
+steps give the two-pipe block's 219.672 by 183.060 um from its 17,682 and
+2,715 um2.
+
+We estimate one pipe and the shared logic at about 9,500 um2 of cells with
+the 24-word FIFO of the one-pipe build, a little more than half of 17,682 um2
+because the shared logic does not halve. The core then needs (9,500 + 1,358)
+/ 0.53 = 20,487 um2, and the die comes to about 162 by 135 um (core 157.680 by
+130.680 um). The six-word FIFO takes about 850 um2 of flops (2,358 at
+0.36 um2) and 1,600 um2 of core off that estimate, which would give a die
+near 156 by 130 um. The first synthesis record gives the final figures. The
+outline is frozen at the derivative's RTL freeze, and it then joins the
+derivative's limits as a goal on the die area.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipe fills the core and flows from west to east, as pipe 0 does in the
+two-pipe block. The span and compressed inputs enter on the west edge, and
+the compressed output and the ring leave on the east edge. The decoder and
+encoder pairs stand flush with the north edge over their units, each pair
+mirrored about a pin channel that opens south towards the logic, and the
+output buffer stands at the east end. The read-return column runs from north
+to south between the two pairs, with its first stage in the north half and
+its second in the south half, and its pins above and below it.
+
+Pins on the west and east edges use M4 and M6, and pins on the north and
+south edges M5 and M7. The derivative has a pin plan of its own, drawn from
+this floorplan with its supply pins, and the two-pipe build keeps its plan.
+The grid repeats the two-pipe block's layers, widths and pitches
+(:doc:`floorplan`, section "Power grid"). The extra M6 strap pair over the
+top rows is placed from the core's top edge, at the distance that the pair at
+177.3 um keeps from the 178.740 um core edge of the two-pipe block, so it
+follows the derivative's core height. Macro places, pins and grid offsets are
+derived from the core by query, and nothing in them assumes two pipes. Clock
+tree leaves and scan stitching follow the two-pipe block's rules.
+
+Power, drop and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The partial-load target of 45% is defined with one pipe on a raster op and
+the other idle, so it has no counterpart in a block with one pipe. A pipe on
+a raster op draws 94% of what it draws on a blend (:doc:`release_notes`,
+release 1.1), so the derivative's raster-op load would
+read about 94% of its full load under any reading of the target. The
+derivative reports the raster-op load's share of full load as a figure, with
+no limit. The two-pipe block's partial-load item stays open as it stands, and
+no acceptance by a customer is claimed.
+
+The static drop limit is 3% on each rail with the register files at 2.0 mW
+(128x64) and 1.2 mW (64x64). As for the two-pipe block, the 3% is the chip's
+budget from its bumps to the block's cells. The block's own drop is part of
+it, and the chip's grid gets what is left (:doc:`integration`, section
+"Supply"). The derivative's measured drop and the chip's remainder are
+stated there once sign-off has measured them.
+
+Scan keeps 16 core chains on ``clk`` and the ring chain on ``scan_in[16]``,
+so ``scan_in`` and ``scan_out`` stay 17 bits wide and the test interface
+equals the two-pipe block's. Every flop but the reset synchronizers and the
+spares is on a chain. With the 24-word FIFO the core chains would hold about
+940 flops each. The six-word FIFO takes 2,358 flops off, about 150 a chain,
+so they come to about 790.
+
+Targets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each figure is measured at the derivative's first full pass.
+
+===================================  ===============================================
+Figure                               Target
+===================================  ===============================================
+Sign-off                             SIGNOFF PASS on ``signoff/blit_engine_1p.toml``
+Setup                                0 or more at SS, ``clk`` at 1.0 ns in ``func``,
+                                     both clocks at 10 ns in ``shift``, and in the
+                                     hand-off reports as well
+Hold                                 0 or more at SS, TT and FF, every input group
+                                     at least +10 ps at FF
+Throughput                           at least 2,985 pixels per 1,000 cycles
+Full-load standard-cell power, TT    at most 35.3 mW at 1.0 GHz
+Idle                                 at most 15% of full load
+Gated flops                          at least 90%
+SLVT                                 at most 32% of cells
+Partial load                         none, the raster-op share is reported
+Static drop                          3% or less on each rail, register files at
+                                     2.0 and 1.2 mW
+Cells                                at most 90,000, the synthesized count recorded
+                                     against the planned 45,000
+Outline                              1.2:1, 53% starting utilization, frozen at the
+                                     derivative's RTL freeze
+Scan                                 every chain shifts at 100 MHz
+DRC, LVS                             clean
+Two-pipe block                       release 1.5's netlist and GDS unchanged
+===================================  ===============================================
+
+The throughput target is 99.5% of 3 pixels a cycle. The power limit is one
+pipe's share of release 1.4 at 1.0 GHz with 10% added. There the units of
+both pipes drew 52.084 mW (26.042 mW a pipe) and the shared units 6.090 mW
+(run record *The 1.2 GHz grade*, section "Power by unit"), and (26.042 +
+6.090) x 1.1 = 35.3 mW. The cell ceiling is twice the planned size, as for
+the two-pipe block.
+
 Test and clock gating
 ---------------------
 
@@ -601,3 +842,36 @@ is built from its commit (93385d5) with ``make signoff``, and its patch, ECO
 scripts and sign-off configuration stay in that commit. The RTL has no other
 change for the faster grade, because the routed layout of this RTL meets 0.832 ns
 (section "Speed grades").
+
+Changes for the one-pipe derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The one-pipe derivative is the fifth change to the sources since the freeze.
+It changes them only where the pipe count reaches them, and none of the
+changes may alter the two-pipe block: at ``PIPES`` = 2 the sources must
+synthesize to release 1.5's netlist, and release 1.5's layout must rebuild to
+the same GDS bytes. The changes and their reasons are these:
+
+- The span ports of ``blit_engine`` are ``span_tdata[96*PIPES-1:0]`` and
+  ``span_tstrb[12*PIPES-1:0]``. The derivative's span port carries pipe 0's
+  group alone, and with two pipes the ports are as before.
+- The ring registers take ``PIPES`` and refuse a start with PIPES bit 1 set
+  in a one-pipe build, with the geometry error. Without the rule a start for
+  the absent pipe hangs the compressed input port or drops pipe 1's words
+  (section "One-pipe derivative", and the design review, finding OP-7).
+- PIPES bit 2, ONE_PIPE, reads 1 in a one-pipe build and 0 otherwise. ID
+  keeps its revision, so software needs another way to tell that only pipe 0
+  exists (design review, finding OP-2).
+- The input FIFO takes its depth from ``PIPES`` through the slice pipe and
+  the decoder: 24 words with two pipes and 6 with one. The FIFO rule gives 6
+  words when no pipe can lead another (section "One-pipe derivative").
+- A new top, ``blit_engine_1p``, holds ``blit_engine #(.PIPES(1))
+  u_engine``. The macro needs its own name and port list for its views (LEF,
+  Liberty, GDS top cell and netlist), while its logic stays in the shared
+  sources.
+
+.. freeze-1p: commit and outline to be entered at the freeze
+
+The derivative's RTL is not frozen yet. Its freeze is declared here with its
+commit and its outline (die width, height and area, core, rows and starting
+utilization), which then join its limits.
