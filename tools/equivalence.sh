@@ -1,6 +1,7 @@
 #!/bin/sh
 # Equivalence of the placed netlist with the RTL, in functional mode
 # Usage: equivalence.sh WORK_DIR SYNTH_NETLIST PLACED_NETLIST HINTS_DIR RTL_FILES..
+# The top is EQUIVALENCE_TOP, blit_engine unless set.
 # The proof runs in two steps: the synthesized netlist against the RTL, guided
 # by the synthesis hints, and the placed netlist against the synthesized one,
 # register by register. All designs lack scan_out, which only the layout
@@ -12,6 +13,7 @@ synth=$2
 placed=$3
 hints=$4
 shift 4
+top=${EQUIVALENCE_TOP:-blit_engine}
 
 rm -rf "$work"
 mkdir -p "$work/in"
@@ -26,11 +28,11 @@ for lib in $SYNTH_LIBS; do
     lib_list="$lib_list${lib_list:+, }'$lib'"
 done
 
-gatesyn ref --top blit_engine $lib_args --remove-port scan_out \
+gatesyn ref --top "$top" $lib_args --remove-port scan_out \
     --findings "$work/findings.txt" -o "$work/in/reference.v" "$@" > "$work/reference.log" 2>&1
 
-common="verilog_design1_top: 'blit_engine'
-verilog_design2_top: 'blit_engine'
+common="verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [$lib_list]
 clock: ['clk', 'ring_clk']
 control_rule: off

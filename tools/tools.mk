@@ -32,5 +32,6 @@ layout_script = $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 
     || { tail -20 $(2); exit 1; }
 
 # Equivalence of the placed netlist with the RTL
-# $(call equivalence,WORK_DIR,SYNTH_NETLIST,PLACED_NETLIST,SYNTH_DIR,RTL files)
-equivalence = SYNTH_LIBS="$(SYNTH_LIBS)" THREADS=$(THREADS) $(TOOLS_DIR)/equivalence.sh $(1) $(2) $(3) $(4)/hints $(5)
+# $(call equivalence,WORK_DIR,SYNTH_NETLIST,PLACED_NETLIST,SYNTH_DIR,RTL files[,TOP])
+equivalence = SYNTH_LIBS="$(SYNTH_LIBS)" THREADS=$(THREADS) EQUIVALENCE_TOP=$(or $(6),blit_engine) \
+    $(TOOLS_DIR)/equivalence.sh $(1) $(2) $(3) $(4)/hints $(5)
