@@ -534,3 +534,111 @@ stages. Lowering the reserve of the two horizontal upper layers cleared them
 without touching the others. Fillers of all three flavours are placed before
 detailed routing, because fillers added after it can break the spacing to
 wires that are already drawn.
+
+One-pipe derivative
+-------------------
+
+The one-pipe derivative (``blit_engine_1p``) is built by the same flow
+scripts. Its settings (``flow/config_1p.mk``) take the blit engine's and
+change only the names, the netlist, the constraints, the outline, the pin plan
+and the spare boxes. The floorplan is pipe 0's half of the two-pipe floorplan
+spread over the whole core: the line stores stand on the north edge, the pipe
+runs from the west edge to the east edge below them, and the read-return
+column crosses the core from north to south between the two pairs.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of the two-pipe block, applied to the layout
+flow's synthesis of the derivative (a six-word input FIFO). The die height h
+solves (1.2 h - 4.32 um)(h - 4.32 um) = 17,156.7 um2, which gives
+h = 123.532 um.
+
+==============================  =========================
+Item                            Value
+==============================  =========================
+Synthesized cells               40,949 (12,969 registers)
+Cells, every flop at SDFH size  7,735.4 um2
+Five register files             1,357.7 um2
+Core at 53% utilization         17,156.7 um2
+Die                             148.392 x 123.660 um
+Core                            144.072 x 119.340 um
+Rows                            442 rows of 0.270 um
+Utilization at start            52.9%
+==============================  =========================
+
+The height is rounded up to 229 row pairs and the width, 1.2 times the
+height, comes out on a whole site (2,748 sites). The specification's
+estimate of about 162 by 135 um rested on 45,000 cells. The outline is frozen
+at the derivative's RTL freeze, and ``flow/floorplan.tcl`` prints the
+derivation for the netlist at hand in every run, as for the two-pipe block.
+
+Register files
+~~~~~~~~~~~~~~
+
+``flow/macros.tcl`` places pipe 0's five register files by the rules of
+the two-pipe block, measured from the smaller core. All five
+are flush with the core's top edge (the 128x64 macros at y = 87.89 um and the
+output buffer at y = 93.46 um), and each pair faces its 10 um channel, which
+opens south towards the logic.
+
+==========================  =================  ============================================
+Instance                    Lower left x (um)  Reason
+==========================  =================  ============================================
+``u_dec_line_lo``, ``_hi``  31.00, 49.36       a fifth of the core width from the west edge
+read-return column          57.72 to 69.72     between the two pairs, 12 um wide
+``u_enc_line_lo``, ``_hi``  69.72, 88.08       east of the column
+``u_out_buf``               133.87             4 um inside the core's east edge
+==========================  =================  ============================================
+
+The first read-return stage is held in the north half of the column and the
+second in the south half, two regions of 12 x 59.7 um.
+
+Pins
+~~~~
+
+The derivative's pin plan (``flow/pin_plan_1p.csv``) is generated from its
+floorplan by ``make pin-plan-1p``. The register files are placed on the
+outline without pins, and ``scripts/pin_plan.py --floorplan`` puts every
+group on every other track of its edge's two layers, so neighbours on one
+layer keep a free track between them. The plan is then a fixed input, as for
+the two-pipe block, and is generated again only when the outline changes.
+
+=================================  ==========  =======  =======================================
+Ports                              Edge        Layers   Place along the edge
+=================================  ==========  =======  =======================================
+``span_``                          west        M4, M6   0.55 to 0.95 of the height
+``clk``, ``rst_n``, ``scan_en``    west        M4, M6   0.50 to 0.53, with ``scan_in[16]``
+``cin_``                           west        M4, M6   0.15 to 0.48
+``cout_``                          east        M4, M6   0.30 to 0.60, below the output buffer
+``ring_``                          east        M4, M6   0.62 to 0.74, with ``scan_out[16]``
+``rret_in_``                       north       M5, M7   packed over the column, 55.8 to 71.6 um
+``rret_out_``                      south       M5, M7   the same tracks as ``rret_in_``
+``scan_in``, ``scan_out`` 0 to 15  west, east  as edge  the middle of the chain's band
+=================================  ==========  =======  =======================================
+
+Each bit of the read-return bus has its input and output pin on the same
+x, so the bus runs straight through its two stages. The supply pins
+(``flow/supply_pins_1p.csv``, 27 M9 shapes) come from the derivative's first
+hand-off LEF, and ``make pin-contract-1p`` holds later LEFs to both files.
+
+Power grid and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid repeats the two-pipe block's layers and pitches. The extra M6 pair
+over the top rows is placed 1.44 um below the core's top edge, at 117.900 um
+of the derivative's core and at 177.300 um of the two-pipe core. In both
+cores the regular M6 straps end 3.97 um below the top edge, because the two
+core heights differ by eleven strap pitches.
+
+The spare lattice has 9 by 7 tiles of 16.008 x 17.049 um, of which five
+under the register files get no group. The boxes for the groups at tile
+corners come from the derivative's first placement, by the rule of the
+section on where the logic lies (``scripts/spare_cells.py --boxes``):
+the control band from 120 to 146 um in x and 14 to 74 um in y, and the
+encoder loop from 96 to 115 um and 36 to 70 um. This gives 66 groups of
+16 cells (58 at tile centres, 8 at corners), 104.9 um2 or 1.35% of the
+standard cells.
+
+The 12,959 scan flops form 16 core chains of 797 or 798 flops and a ring
+chain of 199 on ``scan_in[16]``, stitched by the same scripts.

@@ -60,6 +60,9 @@ export MAX_ROUTING_LAYER = M7
 # Spare cell groups are placed as fixed cells before global placement
 # (floorplan document, section Spare cells).
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spares.tcl
+# Control band and the encoder loops of pipes 0 and 1 in the routed release
+# 1.2 layout, x1 y1 x2 y2 in um, where the groups also stand at tile corners
+export BLIT_SPARE_BOXES = 182.0 81.0 217.0 112.0 134.0 146.0 162.0 173.0 134.0 10.0 162.0 37.0
 export PLACE_DENSITY = 0.62
 # Every port gets a BUFx2 from placement's port buffering, and
 # flow/global_place.tcl gives the outputs a BUFx4 once they are placed.

@@ -11,7 +11,8 @@ set core_width [expr {$core_right - $core_left}]
 set core_middle [expr {($core_bottom + $core_top) / 2.0}]
 
 # Register files by name
-# Each pipe has a decoder pair, an encoder pair and an output buffer.
+# Each pipe has a decoder pair, an encoder pair and an output buffer. Pipe 0
+# takes the north edge and pipe 1, where there is one, the south edge.
 set memories {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -21,8 +22,15 @@ foreach inst [$block getInsts] {
     }
     dict set memories $pipe $role[string trimleft $half _] $inst
 }
-if {[dict size $memories] != 2} {
-    utl::error FLW 902 "expected the register files of two pipes, found [dict keys $memories]"
+set pipes [lsort -integer [dict keys $memories]]
+if {$pipes ni {0 {0 1}}} {
+    utl::error FLW 902 "expected the register files of pipe 0, or of pipes 0 and 1, found pipes $pipes"
+}
+foreach pipe $pipes {
+    set roles [lsort [dict keys [dict get $memories $pipe]]]
+    if {$roles ne {dec_linehi dec_linelo enc_linehi enc_linelo out_buf}} {
+        utl::error FLW 903 "pipe $pipe has the register files $roles"
+    }
 }
 
 # Columns of the floorplan
@@ -58,7 +66,7 @@ proc place_register_file {inst x y north west_pins} {
     }
 }
 
-foreach pipe {0 1} {
+foreach pipe $pipes {
     set north [expr {$pipe == 0}]
     set pair_x $decoder_x
     foreach role {dec_line enc_line} {
@@ -76,7 +84,7 @@ foreach pipe {0 1} {
     place_register_file $out $output_x $y $north 1
 }
 
-foreach pipe {0 1} {
+foreach pipe $pipes {
     foreach inst [dict values [dict get $memories $pipe]] {
         $inst setPlacementStatus FIRM
     }
@@ -85,7 +93,7 @@ foreach pipe {0 1} {
 # Keep-outs
 # A 2 um halo around each macro keeps cells off its pin edge and its corners.
 set halo 2.0
-foreach pipe {0 1} {
+foreach pipe $pipes {
     foreach inst [dict values [dict get $memories $pipe]] {
         set box [$inst getBBox]
         set keepout [expr {round($halo * $dbu)}]

@@ -15,10 +15,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.120 -pitch 5.400 -offset 0.600
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.192 -pitch 5.400 -offset 1.200
-# The regular M6 straps end 4 um below the core's top edge, where the
-# read-return input buffers and first stage sit under the north pins, so the
-# top rows' current ran up the thin M5 straps. One more pair lies over them.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.192 -pitch 5.400 -offset 177.300 -number_of_straps 1
+# The regular M6 straps can end up to 4 um below the core's top edge, where
+# the read-return input buffers and first stage sit under the north pins, so
+# the top rows' current ran up the thin M5 straps. One more pair lies over
+# them, 1.44 um below the core's top edge.
+set core [[ord::get_db_block] getCoreArea]
+set core_height [expr {[$core dy] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set top_pair [format %.3f [expr {$core_height - 1.440}]]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.192 -pitch 5.400 -offset $top_pair -number_of_straps 1
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.800 -offset 2.400
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 10.800 -offset 2.400
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 10.800 -offset 2.400

@@ -127,17 +127,20 @@ set group_height [expr {[llength $group_rows] * $row_height}]
 # cell is more than one tile pitch of wire from a group. The control band
 # and the encoder loop of each pipe also get one at every tile corner, which
 # halves that distance where a change is most likely and least affordable.
-# The boxes come from the routed release 1.2 layout (floorplan document,
-# spare cells).
+# The boxes (BLIT_SPARE_BOXES, x1 y1 x2 y2 in um) come from a routed or
+# placed layout of the design (floorplan document, spare cells).
 set tile_pitch [expr {16.2 * $dbu}]
 set columns [expr {round([$core dx] / $tile_pitch)}]
 set tile_rows [expr {round([$core dy] / $tile_pitch)}]
 set tile_width [expr {double([$core dx]) / $columns}]
 set tile_height [expr {double([$core dy]) / $tile_rows}]
-set dense_boxes {
-    {182.0 81.0 217.0 112.0}
-    {134.0 146.0 162.0 173.0}
-    {134.0 10.0 162.0 37.0}
+set box_values $::env(BLIT_SPARE_BOXES)
+if {[llength $box_values] % 4} {
+    utl::error FLW 953 "BLIT_SPARE_BOXES holds [llength $box_values] values, not four a box"
+}
+set dense_boxes {}
+foreach {x1 y1 x2 y2} $box_values {
+    lappend dense_boxes [list $x1 $y1 $x2 $y2]
 }
 set nodes {}
 set covered_tiles 0

@@ -34,6 +34,7 @@ foreach corner $corners {
 }
 
 read_db $::env(BLIT_RESULTS)/6_final.odb
+set design [[ord::get_db_block] getName]
 
 # Parasitics
 # The platform has one set of extraction rules, so every corner reads the same SPEF.
@@ -59,15 +60,15 @@ switch $kind {
     liberty {
         # The clock ports' source latency belongs to the level above.
         set_clock_latency -source 0 [all_clocks]
-        write_timing_model -library_name blit_engine_${view_mode}_$corner -cell_name blit_engine \
-            $views/blit_engine_${view_mode}_$corner.lib
+        write_timing_model -library_name ${design}_${view_mode}_$corner -cell_name $design \
+            $views/${design}_${view_mode}_$corner.lib
     }
     layout {
-        write_abstract_lef -bloat_occupied_layers $views/blit_engine.lef
-        write_verilog -include_pwr_gnd $views/blit_engine_pg.v
+        write_abstract_lef -bloat_occupied_layers $views/$design.lef
+        write_verilog -include_pwr_gnd $views/${design}_pg.v
     }
     constraints {
-        write_sdc -no_timestamp $views/blit_engine.${view_mode}_$corners.sdc
+        write_sdc -no_timestamp $views/$design.${view_mode}_$corners.sdc
     }
     default {
         error "views: unknown kind of view $kind"

@@ -16,8 +16,11 @@ UTILIZATION_TARGET = 0.53
 UTILIZATION_FLOOR = 0.50
 UTILIZATION_CEILING = 0.70
 ASPECT = 1.2
-# Outline frozen at RTL freeze (floorplan document, Outline)
-FROZEN_DIE = (219.672, 183.060)
+# Outline frozen at RTL freeze (floorplan document, Outline). The one-pipe
+# derivative's outline is frozen at its own RTL freeze, and until then the
+# die is held to the outline in its settings.
+FROZEN_DIE = {"blit_engine": (219.672, 183.060)}
+PIPES = {"blit_engine": 2, "blit_engine_1p": 1}
 CORE_MARGIN = 2.16
 HALO_UM = 2.0
 PAIR_CHANNEL_MIN_UM = 6.0
@@ -59,6 +62,7 @@ class Design:
 
     def read_def(self, path):
         text = Path(path).read_text()
+        self.name = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
         self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = [int(v) for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
         self.die = [v / self.dbu for v in die]
@@ -91,6 +95,8 @@ class Design:
             name, rest = item.groups()
             self.nets[unescape(name)] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", rest)]
         self.net_of = {terminal: net for net, terminals in self.nets.items() for terminal in terminals}
+        self.regions = {name: tuple(int(v) / self.dbu for v in box) for name, *box in re.findall(
+            r"^\s*- (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", def_section(text, "REGIONS"), re.M)}
 
     def pin_shape(self, text):
         """Layer and rectangle in um of a placed pin, or why it cannot be compared"""
@@ -132,6 +138,11 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def def_section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+    return match.group(1) if match else ""
+
+
 class Report:
     def __init__(self):
         self.failures = 0
@@ -142,22 +153,33 @@ class Report:
 
 
 def read_config(path):
+    """Settings of a flow configuration, after those of the files it includes"""
     settings = {}
     for line in Path(path).read_text().splitlines():
+        include = re.match(r"include .*?(\w+\.mk)$", line)
+        if include:
+            settings.update(read_config(Path(path).parent / include.group(1)))
         match = re.match(r"export (\w+)\s*\+?=\s*(.*)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()
     return settings
 
 
-def check_outline(design, report):
+def outline(design, config):
+    """The frozen outline, or for a design not yet frozen the one in its settings"""
+    if design.name in FROZEN_DIE:
+        return FROZEN_DIE[design.name], "frozen"
+    return (float(config.get("BLIT_DIE_WIDTH", "nan")), float(config.get("BLIT_DIE_HEIGHT", "nan"))), "configured"
+
+
+def check_outline(design, config, report):
     core = design.core()
     die_width, die_height = design.die[2] - design.die[0], design.die[3] - design.die[1]
     report.check("die is 1.2 times as wide as tall", abs(die_width / die_height - ASPECT) < 0.005,
                  f"{die_width:.3f} x {die_height:.3f} um")
-    report.check("die is the frozen outline", abs(die_width - FROZEN_DIE[0]) < 0.0005
-                 and abs(die_height - FROZEN_DIE[1]) < 0.0005,
-                 f"{die_width:.3f} x {die_height:.3f} um against {FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um")
+    (width, height), kind = outline(design, config)
+    report.check(f"die is the {kind} outline", abs(die_width - width) < 0.0005 and abs(die_height - height) < 0.0005,
+                 f"{die_width:.3f} x {die_height:.3f} um against {width:.3f} x {height:.3f} um")
     margins = (core[0] - design.die[0], core[1] - design.die[1], design.die[2] - core[2], design.die[3] - core[3])
     report.check("core ring is the frozen margin", all(abs(m - CORE_MARGIN) < 0.0005 for m in margins),
                  " ".join(f"{m:.3f}" for m in margins) + " um")
@@ -182,10 +204,12 @@ def check_macros(design, report):
     core = design.core()
     middle = (core[1] + core[3]) / 2
     found = memories(design)
-    report.check("ten register files, five a pipe", len(found) == 10, f"{len(found)} found")
-    if len(found) != 10:
+    pipes = PIPES[design.name]
+    report.check(f"{5 * pipes} register files, five a pipe",
+                 len(found) == 5 * pipes and {pipe for pipe, _ in found} == set(range(pipes)), f"{len(found)} found")
+    if len(found) != 5 * pipes:
         return
-    for pipe in (0, 1):
+    for pipe in range(pipes):
         boxes = {role: design.box(name) for (p, role), name in found.items() if p == pipe}
         orients = {role: design.components[name][3] for (p, role), name in found.items() if p == pipe}
         if pipe == 0:
@@ -232,26 +256,49 @@ def edge_of(design, x, y):
     return min(distances, key=distances.get)
 
 
-def check_pins(design, report):
-    height = design.die[3] - design.die[1]
-    groups = [
+# Pin groups by design: the edge, and where given the band along the west or
+# east edge as fractions of the die height
+PIN_GROUPS = {
+    "blit_engine": [
         ("span bits of pipe 0", r"span_(tdata\[(\d|[1-8]\d|9[0-5])\]|tstrb\[(\d|1[01])\])$", "west", (0.5, 1.0)),
         ("span bits of pipe 1", r"span_(tdata\[(9[6-9]|1\d\d)\]|tstrb\[(1[2-9]|2\d)\])$", "west", (0.0, 0.5)),
         ("compressed input", r"cin_", "west", (0.35, 0.65)),
         ("compressed output", r"cout_", "east", (0.35, 0.65)),
-        ("read-return input", r"rret_in_", "north", None),
-        ("read-return output", r"rret_out_", "south", None),
-        ("ring ports", r"ring_", "east", None),
-        ("scan outputs", r"scan_out", "east", None),
-        ("clock, reset and scan inputs", r"(clk|rst_n|scan_en|scan_in\[\d+\])$", "west", None),
-    ]
-    for title, pattern, edge, band in groups:
+    ],
+    "blit_engine_1p": [
+        ("span input", r"span_", "west", (0.5, 1.0)),
+        ("compressed input", r"cin_", "west", (0.1, 0.5)),
+        ("compressed output", r"cout_", "east", (0.25, 0.65)),
+    ],
+}
+COMMON_PIN_GROUPS = [
+    ("read-return input", r"rret_in_", "north", None),
+    ("read-return output", r"rret_out_", "south", None),
+    ("ring ports", r"ring_", "east", None),
+    ("scan outputs", r"scan_out", "east", None),
+    ("clock, reset and scan inputs", r"(clk|rst_n|scan_en|scan_in\[\d+\])$", "west", None),
+]
+
+
+def check_pins(design, report):
+    height = design.die[3] - design.die[1]
+    for title, pattern, edge, band in PIN_GROUPS[design.name] + COMMON_PIN_GROUPS:
         members = {n: p for n, p in design.pins.items() if re.match(pattern, n)}
         wrong = [n for n, (layer, x, y) in members.items()
                  if edge_of(design, x, y) != edge or layer not in EDGE_LAYERS[edge]
                  or (band and not band[0] <= (y - design.die[1]) / height <= band[1])]
         report.check(f"{title} on the {edge} edge", members and not wrong,
                      f"{len(members)} pins" + (f", {len(wrong)} misplaced such as {wrong[:3]}" if wrong else ""))
+    # The read-return bus runs straight from north to south, so both ends of
+    # it stand over its column, within 4 um of the stages' regions.
+    if PIPES[design.name] == 1:
+        for prefix, region in (("rret_in_", "rret_stage_1"), ("rret_out_", "rret_stage_2")):
+            box = design.regions.get(region)
+            xs = [x for n, (layer, x, y) in design.pins.items() if n.startswith(prefix)]
+            report.check(f"{prefix} pins over the read-return column",
+                         box is not None and xs and box[0] - 4.0 <= min(xs) and max(xs) <= box[2] + 4.0,
+                         f"{min(xs):.2f} to {max(xs):.2f} um, column {box[0]:.2f} to {box[2]:.2f} um"
+                         if box and xs else f"no region {region} or no pins")
     wrong_layers = [n for n, (layer, x, y) in design.pins.items()
                     if layer not in EDGE_LAYERS[edge_of(design, x, y)]]
     report.check("supply pins on M9", design.supply_pins and set(design.supply_pins.values()) == {"M9"},
@@ -354,17 +401,20 @@ def check_chains(design, report):
                  f"{min(core)} to {max(core)} flops, ring chain {lengths[-1]}")
 
 
-def check_settings(config, report):
+def check_settings(design, config, report):
     report.check("signals routed on M2 to M7", config.get("MAX_ROUTING_LAYER") == "M7"
                  and config.get("MIN_ROUTING_LAYER") == "M2")
     report.check("pins on M4 and M6 east and west, M5 and M7 north and south",
                  set(config.get("IO_PLACER_H", "").split()) == {"M4", "M6"}
                  and set(config.get("IO_PLACER_V", "").split()) == {"M5", "M7"})
+    (width, height), _ = outline(design, config)
     report.check("outline settings", config.get("BLIT_UTILIZATION") == str(UTILIZATION_TARGET)
                  and config.get("BLIT_ASPECT") == str(ASPECT)
-                 and config.get("BLIT_DIE_WIDTH") == f"{FROZEN_DIE[0]:.3f}"
-                 and config.get("BLIT_DIE_HEIGHT") == f"{FROZEN_DIE[1]:.3f}"
+                 and config.get("BLIT_DIE_WIDTH") == f"{width:.3f}"
+                 and config.get("BLIT_DIE_HEIGHT") == f"{height:.3f}"
                  and config.get("BLIT_CORE_MARGIN") == str(CORE_MARGIN))
+    report.check("settings name the design", config.get("DESIGN_NAME") == design.name,
+                 f"{config.get('DESIGN_NAME')} against {design.name} in the DEF")
 
 
 def main():
@@ -379,9 +429,13 @@ def main():
     lefs = [platform / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "SL", "R")]
     lefs += [platform / "lef" / f"fakeregfile_{size}.lef" for size in ("128x64", "64x64")]
     design = Design(args.def_path, lefs)
+    if design.name not in PIPES:
+        print(f"check_floorplan: {design.name} is no design of this project")
+        return 1
+    config = read_config(args.config)
     report = Report()
-    check_settings(read_config(args.config), report)
-    check_outline(design, report)
+    check_settings(design, config, report)
+    check_outline(design, config, report)
     check_macros(design, report)
     check_keepouts(design, report)
     check_pins(design, report)

@@ -2,10 +2,13 @@
 """List the spare cell groups of a placed or routed layout and check that every spare is unused.
 
 With --used, spares that a metal-only change joined to the logic are marked
-as used, and every other spare must still be unused."""
+as used, and every other spare must still be unused. With --boxes, write
+instead the boxes of the control band and of each pipe's encoder loop, where
+flow/spares.tcl puts more groups (BLIT_SPARE_BOXES)."""
 
 import argparse
 import hashlib
+import math
 import re
 import sys
 from collections import defaultdict
@@ -64,12 +67,79 @@ def sections(path):
     return found
 
 
+# Units whose boxes take more spare groups, by register name. The control
+# band holds the job control, the handshake, the slot sequencer, the ring node
+# and registers, the output signatures and the output arbiter.
+CONTROL_BAND = re.compile(r"^(u_engine\.)?u_(job|handshake|sequencer|ring_node|ring_regs|signature|arbiter)\.")
+ENCODER_LOOP = re.compile(r"u_pipe\[(\d+)\]\.u_slice\.u_enc\.u_loop\.")
+REGISTER = re.compile(r"^(SDFH|DFFHQN|DFFLQN)")
+# Nets with more pins than this (clocks, resets, scan enable, wide enables)
+# say nothing about where a gate belongs.
+LOCAL_NET_PINS = 32
+
+
+def unit_boxes(text, units, sizes):
+    """Boxes of the middle 80% of each unit's cells, a gate taking the unit
+    of most of its neighbours until no gate changes"""
+    centres = {}
+    unit = {}
+    for statement in text["COMPONENTS"]:
+        match = re.match(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if not match or match.group(2) not in sizes or SPARE.match(match.group(1)):
+            continue
+        name, master, x, y, orient = match.groups()
+        name = name.replace("\\", "")
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        centres[name] = (int(x) / units + width / 2, int(y) / units + height / 2)
+        if REGISTER.match(master):
+            loop = ENCODER_LOOP.search(name)
+            if CONTROL_BAND.match(name):
+                unit[name] = "control band"
+            elif loop:
+                unit[name] = f"encoder loop, pipe {loop.group(1)}"
+            else:
+                unit[name] = ""
+    neighbours = defaultdict(set)
+    for statement in text["NETS"]:
+        head = statement.split("+")[0]
+        members = {instance.replace("\\", "") for instance, _ in re.findall(r"\( (\S+) (\S+) \)", head)}
+        members &= centres.keys()
+        if 1 < len(members) <= LOCAL_NET_PINS:
+            for member in members:
+                neighbours[member] |= members - {member}
+    gates = [name for name in centres if name not in unit]
+    for _ in range(100):
+        changed = 0
+        for gate in gates:
+            votes = defaultdict(int)
+            for other in neighbours[gate]:
+                if unit.get(other) is not None:
+                    votes[unit[other]] += 1
+            if votes:
+                best = max(sorted(votes), key=votes.get)
+                if unit.get(gate) != best:
+                    unit[gate] = best
+                    changed += 1
+        if not changed:
+            break
+    boxes = {}
+    for name in sorted({value for value in unit.values() if value}):
+        xs = sorted(centres[cell][0] for cell, value in unit.items() if value == name)
+        ys = sorted(centres[cell][1] for cell, value in unit.items() if value == name)
+        low, high = len(xs) // 10, len(xs) - 1 - len(xs) // 10
+        boxes[name] = (math.floor(xs[low]), math.floor(ys[low]), math.ceil(xs[high]), math.ceil(ys[high]), len(xs))
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
     parser.add_argument("--out", required=True)
     parser.add_argument("--used", action="store_true", help="allow and mark spares that a change has used")
+    parser.add_argument("--boxes", action="store_true", help="write the boxes of the control band and encoder loops")
     args = parser.parse_args()
 
     lefs = [Path(args.platform) / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in FLAVOURS]
@@ -90,6 +160,18 @@ def main():
                 break
     if units is None:
         sys.exit(f"spare_cells: {args.def_path} gives no distance units")
+
+    if args.boxes:
+        boxes = unit_boxes(text, units, sizes)
+        if "control band" not in boxes or not any(name.startswith("encoder loop") for name in boxes):
+            sys.exit(f"spare_cells: {args.def_path} has no control band or no encoder loop")
+        lines = [f"# Boxes of the middle 80% of each unit's cells in {args.def_path}, x1 y1 x2 y2 in um",
+                 "unit,x1,y1,x2,y2,cells"]
+        lines += [f"{name},{x1},{y1},{x2},{y2},{count}" for name, (x1, y1, x2, y2, count) in boxes.items()]
+        Path(args.out).write_text("\n".join(lines) + "\n")
+        print("\n".join(lines[1:]))
+        print("BLIT_SPARE_BOXES = " + " ".join(f"{x1}.0 {y1}.0 {x2}.0 {y2}.0" for x1, y1, x2, y2, _ in boxes.values()))
+        return 0
 
     # Spare instances
     spares = {}
