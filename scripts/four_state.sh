@@ -36,13 +36,21 @@ cd "$root" || fail "no project root" no-run
 # Sources
 python3 scripts/cell_models.py --stdcell "$stdcell" --out "$out/cells.v" > /dev/null \
     || fail "no cell models from $stdcell" no-run
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design_json") \
+    || fail "$design_json is unread" no-run
+case $top in
+    blit_engine) harness=four_state_tb ;;
+    blit_engine_1p) harness=four_state_1p_tb ;;
+    *) fail "no four-state harness for the top $top of $design_json" no-run ;;
+esac
 if [ -n "$netlist" ]; then
     [ -s "$netlist" ] || fail "netlist $netlist is missing" no-run
+    grep -Eq "^module $top[[:space:]]*\(" "$netlist" || fail "netlist $netlist has no module $top" no-run
     design="$netlist"
     view=netlist
 else
-    design=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design_json"'"))["files"]))') \
-        || fail "design.json is unread" no-run
+    design=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
+        || fail "$design_json is unread" no-run
     view=rtl
 fi
 models=$(ls tb/models/*.sv)
@@ -50,8 +58,8 @@ models=$(ls tb/models/*.sv)
 # Simulation
 log="$out/$view.log"
 rm -f "$log"
-tools/simulate.sh "$log" four_state_tb "$seed" "$threads" \
-    "$out/cells.v" $models $design tb/four_state/four_state_tb.sv
+tools/simulate.sh "$log" $harness "$seed" "$threads" \
+    "$out/cells.v" $models $design tb/four_state/$harness.sv
 [ -s "$log" ] || fail "the simulator left no log" no-run
 
 # Verdict

@@ -30,15 +30,16 @@ $(REPORTS)/timing_%.log: $(FINAL_STAMP) scripts/handoff_timing.tcl constraints/b
 	mv $@.part $@
 
 # Power at each corner
-# The power-ratio check fails on the partial-load share, which stands in the
-# pending list, so its figures are kept whatever its verdict, and only a run
-# that gives none fails here.
-$(REPORTS)/power_%.log: $(ACTIVITY_STAMP) scripts/power_ratio.tcl $(CHECK_SDC)
+# The two-pipe block's power-ratio check fails on the partial-load share,
+# which stands in the pending list, so its figures are kept whatever its
+# verdict, and only a run that gives none fails here. The derivative's
+# full-load limit is judged at TT alone.
+$(REPORTS)/power_%.log: $(ACTIVITY_STAMP) scripts/power_ratio.tcl scripts/power_runs.tcl $(CHECK_SDC)
 	mkdir -p $(REPORTS)/power_$*
 	( cd $(CURDIR) && CHECK_CORNER=$* CHECK_RESULTS=$(RESULTS) CHECK_SDC=$(CHECK_SDC) CHECK_DEF=$(RESULTS)/6_final.def \
 	    CHECK_SPEF=$(RESULTS)/6_final.spef CHECK_ACTIVITY=$(HANDOFF_ACTIVITY) CHECK_WORK=$(REPORTS)/power_$* \
-	    $(call layout_script,$(abspath scripts/power_ratio.tcl),$@.part) ) \
-	    || grep -q '^CHECK power_ratio [A-Z]* idle=' $@.part
+	    $(POWER_SETTINGS) $(call layout_script,$(abspath scripts/power_ratio.tcl),$@.part) ) \
+	    || grep -q '^CHECK power_ratio [A-Z]* \(full=[0-9.]*mW,\)\?idle=' $@.part
 	mv $@.part $@
 
 # Summary of both
@@ -51,7 +52,8 @@ reports: $(TIMING_LOGS) $(POWER_LOGS)
 	    grep -h '^SLACK' $(TIMING_LOGS); \
 	    echo; \
 	    for corner in $(REPORT_CORNERS); do \
-	        grep -h '^power_ratio: .* run from\|^power_ratio: idle [0-9]' $(REPORTS)/power_$$corner.log | sed "s/^/$$corner /"; \
+	        grep -h '^power_ratio: .* run from\|^power_ratio: full load [0-9]\|^power_ratio: idle [0-9]\|^power_ratio: the partial' \
+	            $(REPORTS)/power_$$corner.log | sed "s/^/$$corner /"; \
 	    done; \
 	} > $(REPORTS)/summary.txt
 	cat $(REPORTS)/summary.txt

@@ -56,7 +56,7 @@ proc worst_slack {side direction objects} {
 }
 
 set channel [open $report w]
-puts $channel "Blit engine, mode $mode, corner $corner, routed layout [file tail $check_def] with [file tail $spef]"
+puts $channel "[$block getName], mode $mode, corner $corner, routed layout [file tail $check_def] with [file tail $spef]"
 puts $channel [format "clk period %.0f ps, ring_clk period %.0f ps" \
     [get_property [get_clocks clk] period] [get_property [get_clocks ring_clk] period]]
 close $channel

@@ -121,7 +121,10 @@ if {$activity ne ""} {
     if {![file readable $activity]} {
         check_fail $check_name "activity $activity is missing"
     }
-    read_saif -scope [check_setting CHECK_SCOPE power_tb/bench/dut] $activity
+    set scope [check_setting CHECK_SCOPE power_tb/bench/dut]
+    if {[catch {read_saif -scope $scope $activity} message]} {
+        check_fail $check_name "activity $activity is unread under $scope: $message"
+    }
 }
 
 set total_count 0

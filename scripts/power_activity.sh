@@ -2,8 +2,7 @@
 # Activity of the power runs: power_activity.sh [--netlist FILE] [--design JSON] [--out DIR] [--seed N]
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-results=${CHECK_RESULTS:-build/orfs/results/asap7/blit_engine/base}
-netlist=$results/6_final.v
+netlist=""
 design_json=design.json
 out=/var/cache/blit_checks/power
 seed=1
@@ -26,6 +25,14 @@ fail() {
 }
 
 cd "$root" || fail "no project root"
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design_json") \
+    || fail "$design_json is unread"
+case $top in
+    blit_engine) power_bench=tb/power/power_tb.sv; power_top=power_tb; build=build ;;
+    blit_engine_1p) power_bench=tb/one_pipe/power_1p_tb.sv; power_top=power_1p_tb; build=build/1p ;;
+    *) fail "no power bench for the top $top of $design_json" ;;
+esac
+[ -n "$netlist" ] || netlist=${CHECK_RESULTS:-$build/orfs/results/asap7/$top/base}/6_final.v
 [ -s "$netlist" ] || fail "netlist $netlist is missing"
 mkdir -p "$out" || fail "cannot make $out"
 rm -f "$out"/*.log "$out"/*.saif "$out/windows.txt" "$out/period.txt"
@@ -35,7 +42,9 @@ bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])
     || fail "$design_json is unread"
 cases=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["data"][0])' "$design_json") \
     || fail "$design_json names no case folder"
-sources="$out/cells.v $(ls tb/models/*.sv) $netlist $bench tb/power/power_tb.sv"
+[ -s "$power_bench" ] || fail "the power bench $power_bench is missing"
+grep -Eq "^module $top[[:space:]]*\(" "$netlist" || fail "netlist $netlist has no module $top"
+sources="$out/cells.v $(ls tb/models/*.sv) $netlist $bench $power_bench"
 
 # Core period
 # Every run takes the period of the description's first clock, which must be
@@ -58,7 +67,7 @@ echo "$period" > "$out/period.txt"
 # three runs go side by side on one thread each.
 export SIM_RANDOM_START=1
 for run in workload partial idle; do
-    tools/simulate.sh "$out/$run.full.log" power_tb "$seed" 1 $sources +test=$run +cases=$cases +period_ns=$period &
+    tools/simulate.sh "$out/$run.full.log" $power_top "$seed" 1 $sources +test=$run +cases=$cases +period_ns=$period &
 done
 wait
 
@@ -79,10 +88,10 @@ for run in workload partial idle; do
 done
 
 # Activity runs
-export SIM_ACTIVITY_SCOPE=power_tb.bench.dut
+export SIM_ACTIVITY_SCOPE=$power_top.bench.dut
 while read -r run start end; do
     SIM_ACTIVITY="$out/$run.saif" SIM_ACTIVITY_FROM_PS=$((start * 1000)) \
-        tools/simulate.sh "$out/$run.activity.log" power_tb "$seed" 1 $sources +test=$run +cases=$cases \
+        tools/simulate.sh "$out/$run.activity.log" $power_top "$seed" 1 $sources +test=$run +cases=$cases \
         +period_ns=$period +window_end_ns=$end &
 done < "$out/windows.txt"
 wait
@@ -92,6 +101,6 @@ while read -r run start end; do
         || fail "the $run activity run did not reach its window's end (see $out/$run.activity.log)"
     [ -s "$out/$run.saif" ] || fail "the $run activity run wrote no SAIF"
     python3 scripts/saif_pins.py --saif "$out/$run.saif" --netlist "$netlist" \
-        --scope power_tb/bench/dut --out "$out/$run.pins.saif" || fail "no pin activity for the $run run"
+        --scope $power_top/bench/dut --out "$out/$run.pins.saif" || fail "no pin activity for the $run run"
     echo "power_activity: $run from $start to $end ns at a clk period of $period ns in $out/$run.pins.saif"
 done < "$out/windows.txt"

@@ -21,7 +21,6 @@ from collections import defaultdict
 
 RUNS = ("workload", "partial", "idle")
 CLASSES = ("clock", "register", "combinational", "hold", "other")
-PIPES = ("0", "1")
 
 # Units by register name below u_pipe[N].u_slice, first match wins
 PIPE_UNITS = [
@@ -50,6 +49,7 @@ PIPE_UNITS = [
 TOP_UNITS = [
     (r"u_passthrough\.", "pass-through"),
     (r"u_(router|sequencer|arbiter)\.", "ports"),
+    (r"u_signature\.", "output signature"),
     (r"u_(ring_node|ring_regs|job|handshake|core_reset|ring_reset)\.", "ring and job control"),
 ]
 PORT_UNITS = [
@@ -58,15 +58,25 @@ PORT_UNITS = [
     (r"(ring_|rst_n)", "ring and job control"),
     (r"scan_", "scan"),
 ]
-SHARED_ORDER = ["pass-through", "ports", "ring and job control", "clock trunk", "ring clock tree",
-                "scan", "fill and taps", "unmatched"]
+SHARED_ORDER = ["pass-through", "ports", "output signature", "ring and job control", "clock trunk",
+                "ring clock tree", "scan", "fill and taps", "unmatched"]
 PIPE_ORDER = [label for _, label in PIPE_UNITS]
 
 SCAN_PINS = {"SE", "SI"}
+UNMATCHED_SHARE = 0.01
 PIPE_NAME = re.compile(r"^u_pipe\[(\d+)\]\.u_slice\.(.*)$")
+
+# The one-pipe top holds the blit engine as u_engine, so its names carry
+# that prefix, and the cells that the layout flow adds do not.
+ENGINE = "u_engine."
+
+
+def engine_name(name):
+    return name[len(ENGINE):] if name.startswith(ENGINE) else name
 
 
 def unit_of_name(name):
+    name = engine_name(name)
     match = PIPE_NAME.match(name)
     if match:
         for pattern, label in PIPE_UNITS:
@@ -276,10 +286,10 @@ class Attribution:
                     master, _ = self.cells[name]
                     if is_clock_gate(master) and pin == "CLK":
                         below = tree
-                        match = re.match(r"^u_pipe\[(\d+)\]\.u_slice\.u_pipe_gate\.", name)
+                        match = re.match(r"^u_pipe\[(\d+)\]\.u_slice\.u_pipe_gate\.", engine_name(name))
                         if match:
                             below = ("pipe clock tree", match.group(1))
-                        elif name.startswith("u_passthrough."):
+                        elif engine_name(name).startswith("u_passthrough."):
                             below = ("pass-through", "")
                         if gate is not None:
                             self.gated[gate].append(name)
@@ -433,7 +443,9 @@ def main():
     parser.add_argument("--work", required=True, help="folder of the power reports of the runs")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True, help="CSV of power by run, unit, pipe and class")
+    parser.add_argument("--reference", help="CSV of another build's workload run, to set one pipe's share beside")
     args = parser.parse_args()
+    reference = read_reference(args.reference) if args.reference else None
 
     lef_files = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
     lef_files += glob.glob(os.path.join(args.platform, "lef", "fakeregfile_*.lef"))
@@ -453,7 +465,7 @@ def main():
             attribution.rule[name] = "name"
 
     rows = []
-    failed = False
+    failed = []
     for run in RUNS:
         groups = read_groups(os.path.join(args.work, f"{run}.power.txt"))
         power = read_cells(os.path.join(args.work, f"{run}.cells.json"))
@@ -484,7 +496,12 @@ def main():
             f"{rule} {1000 * value:.3f} mW" for rule, value in sorted(by_rule.items())))
         if abs(cells_total - expected) > 1e-4 * expected or abs(macro[3] - groups["Macro"][3]) > 1e-4 * groups["Macro"][3]:
             print(f"power_by_unit: the rows of the {run} run do not add up to the report")
-            failed = True
+            failed.append("sums")
+        # A named cell of no unit shows a naming that the rules above miss.
+        unmatched = sum(values[3] for (unit, _, _), values in sums.items() if unit == "unmatched")
+        if unmatched > UNMATCHED_SHARE * cells_total:
+            print(f"power_by_unit: {1000 * unmatched:.3f} mW of the {run} run is charged to no unit")
+            failed.append("unmatched")
         for (unit, pipe, cell_class), values in sums.items():
             rows.append([run, unit, pipe, cell_class] + [f"{1000 * value:.6f}" for value in values])
 
@@ -493,11 +510,17 @@ def main():
         writer.writerow(["run", "unit", "pipe", "class", "internal_mw", "switching_mw", "leakage_mw", "total_mw"])
         writer.writerows(sorted(rows))
     print_tables(rows)
+    if reference:
+        print_reference(rows, reference, args.reference)
     if failed:
-        print("CHECK power_by_unit FAIL sums")
+        print(f"CHECK power_by_unit FAIL {','.join(sorted(set(failed)))}")
         return 1
     print(f"CHECK power_by_unit PASS {args.out}")
     return 0
+
+
+def pipes_of(rows):
+    return sorted({row[2] for row in rows if row[2] != ""}, key=int)
 
 
 def print_tables(rows):
@@ -505,16 +528,18 @@ def print_tables(rows):
     for run, unit, pipe, cell_class, *values in rows:
         for key in ((run, unit, pipe), (run, unit, pipe, cell_class), (run, "class", cell_class), (run, "all")):
             power[key] = [a + float(b) for a, b in zip(power[key], values)]
-    order = [(unit, pipe) for pipe in PIPES for unit in PIPE_ORDER] + [(unit, "") for unit in SHARED_ORDER]
+    pipes = pipes_of(rows)
+    order = [(unit, pipe) for pipe in pipes for unit in PIPE_ORDER] + [(unit, "") for unit in SHARED_ORDER]
 
     # Units side by side
+    width = 9 * max(1, len(pipes))
     print()
-    print(f"{'total (mW)':40s}" + "".join(f"{run:>18s}" for run in RUNS))
-    print(f"{'':40s}" + "".join(f"{'pipe 0':>9s}{'pipe 1':>9s}" for run in RUNS))
+    print(f"{'total (mW)':40s}" + "".join(f"{run:>{width}s}" for run in RUNS))
+    print(f"{'':40s}" + "".join(f"{'pipe ' + pipe:>9s}" for run in RUNS for pipe in pipes))
     for unit in PIPE_ORDER:
-        print(f"{unit:40s}" + "".join(f"{power[(run, unit, pipe)][3]:9.3f}" for run in RUNS for pipe in PIPES))
+        print(f"{unit:40s}" + "".join(f"{power[(run, unit, pipe)][3]:9.3f}" for run in RUNS for pipe in pipes))
     for unit in SHARED_ORDER:
-        print(f"{unit:40s}" + "".join(f"{power[(run, unit, '')][3]:18.3f}" for run in RUNS))
+        print(f"{unit:40s}" + "".join(f"{power[(run, unit, '')][3]:{width}.3f}" for run in RUNS))
 
     # Classes, with the parts of the power
     print()
@@ -533,6 +558,48 @@ def print_tables(rows):
             values = power[(run, unit, pipe)]
             print(f"{unit:40s}{pipe:>5s}" + "".join(f"{power[(run, unit, pipe, name)][3]:10.3f}" for name in CLASSES)
                   + "".join(f"{value:10.3f}" for value in values))
+
+
+# One pipe's share of a reference
+# Each pipe unit of the reference counts as the mean over its pipes, and the
+# shared part counts whole, so a build with fewer pipes can be set beside it.
+
+def read_reference(path):
+    with open(path) as table:
+        lines = [line for line in table if not line.startswith("#")]
+    rows = list(csv.reader(lines))
+    if not rows or rows[0][:4] != ["run", "unit", "pipe", "class"]:
+        raise SystemExit(f"power_by_unit: {path} is no table of power by unit")
+    workload = [row for row in rows[1:] if row[0] == "workload"]
+    if not workload:
+        raise SystemExit(f"power_by_unit: {path} has no workload rows")
+    pipes = pipes_of(workload)
+    share = defaultdict(float)
+    for _, unit, pipe, _, *values in workload:
+        share[unit if pipe else ("shared", unit)] += float(values[3]) / (len(pipes) if pipe else 1)
+    return share
+
+
+def print_reference(rows, reference, path):
+    power = defaultdict(float)
+    pipes = pipes_of(rows)
+    for run, unit, pipe, _, *values in rows:
+        if run == "workload":
+            power[unit if pipe else ("shared", unit)] += float(values[3]) / (len(pipes) if pipe else 1)
+    unknown = set(reference) - set(PIPE_ORDER) - {("shared", unit) for unit in SHARED_ORDER}
+    if unknown:
+        raise SystemExit(f"power_by_unit: units of {path} not known here: {sorted(map(str, unknown))}")
+    print()
+    print(f"workload run against one pipe's share of {path} (mW, pipe units per pipe, the shared part whole)")
+    print(f"{'unit':40s}{'reference':>11s}{'this':>11s}{'ratio':>8s}")
+    totals = [0.0, 0.0]
+    for key in PIPE_ORDER + [("shared", unit) for unit in SHARED_ORDER]:
+        label = key[1] if isinstance(key, tuple) else key
+        before, after = reference.get(key, 0.0), power.get(key, 0.0)
+        totals = [totals[0] + before, totals[1] + after]
+        ratio = f"{after / before:8.2f}" if before > 0.0005 else f"{'':8s}"
+        print(f"{label:40s}{before:11.3f}{after:11.3f}{ratio}")
+    print(f"{'one pipe and the shared part':40s}{totals[0]:11.3f}{totals[1]:11.3f}{totals[1] / totals[0]:8.2f}")
 
 
 if __name__ == "__main__":

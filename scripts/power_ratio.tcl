@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] check_design.tcl]
 
 set idle_limit_pct [check_setting CHECK_IDLE_LIMIT_PCT 15]
 set partial_limit_pct [check_setting CHECK_PARTIAL_LIMIT_PCT 45]
+set full_limit_mw [check_setting CHECK_FULL_LIMIT_MW none]
+set full_limit_period_ps [check_setting CHECK_FULL_LIMIT_PERIOD_PS 1000]
+set full_limit_corner [check_setting CHECK_FULL_LIMIT_CORNER TT]
 source [file join [file dirname [info script]] power_runs.tcl]
 
 # Power of each run
@@ -35,10 +38,33 @@ if {$full <= 0.0} {
 }
 set idle_pct [expr {100.0 * [dict get $power_mw idle] / $full}]
 set partial_pct [expr {100.0 * [dict get $power_mw partial] / $full}]
-puts [format "%s: idle %.1f%% of full load (limit %s%%), partial %.1f%% (limit %s%%)" \
-    $check_name $idle_pct $idle_limit_pct $partial_pct $partial_limit_pct]
-set figure [format "idle=%.1f%%,partial=%.1f%%" $idle_pct $partial_pct]
-if {$idle_pct > $idle_limit_pct || $partial_pct > $partial_limit_pct} {
+if {$full_limit_mw eq "none"} {
+    puts [format "%s: idle %.1f%% of full load (limit %s%%), partial %.1f%% (limit %s%%)" \
+        $check_name $idle_pct $idle_limit_pct $partial_pct $partial_limit_pct]
+    set figure [format "idle=%.1f%%,partial=%.1f%%" $idle_pct $partial_pct]
+    set failed [expr {$idle_pct > $idle_limit_pct || $partial_pct > $partial_limit_pct}]
+} else {
+    # One pipe
+    # The full-load limit holds at one clk period and corner only. The
+    # partial-load limit has one pipe on a raster op and the other idle, so
+    # with a single pipe there is nothing to hold to it, and the raster-op
+    # share is a figure.
+    set period_ps [get_property [get_clocks clk] period]
+    if {abs($period_ps - $full_limit_period_ps) > 0.5} {
+        check_fail $check_name [format "the full-load limit of %s mW holds at a clk period of %s ps, not %.0f ps" \
+            $full_limit_mw $full_limit_period_ps $period_ps]
+    }
+    set full_judged [expr {$corner eq $full_limit_corner}]
+    puts [format "%s: full load %.3f mW (limit %s mW at %s ps and %s%s)" $check_name $full $full_limit_mw \
+        $full_limit_period_ps $full_limit_corner [expr {$full_judged ? "" : ", not judged here"}]]
+    puts [format "%s: idle %.1f%% of full load (limit %s%%), raster op %.1f%% (reported, not judged)" \
+        $check_name $idle_pct $idle_limit_pct $partial_pct]
+    puts "$check_name: the partial-load limit of $partial_limit_pct% is defined for two pipes, one on a raster op\
+        and the other idle, and has no one-pipe counterpart"
+    set figure [format "full=%.3fmW,idle=%.1f%%,raster=%.1f%%" $full $idle_pct $partial_pct]
+    set failed [expr {($full_judged && $full > $full_limit_mw) || $idle_pct > $idle_limit_pct}]
+}
+if {$failed} {
     puts "CHECK $check_name FAIL $figure"
     exit 1
 }

@@ -4,7 +4,7 @@ set activity [check_setting CHECK_ACTIVITY /var/cache/blit_checks/power]
 set spef [check_setting CHECK_SPEF $results/6_final.spef]
 set windows_file [check_setting CHECK_WINDOWS $activity/windows.txt]
 set work [check_setting CHECK_WORK $activity]
-set scope power_tb/bench/dut
+set scope [check_setting CHECK_SCOPE power_tb/bench/dut]
 
 # Constraints
 # Loads and drivers come from the grade's functional constraints. The tree is
@@ -83,7 +83,9 @@ proc read_run_activity {run} {
         check_fail $check_name "$saif covers [expr {$duration / 1000}] ns, its window [expr {$end - $start}] ns"
     }
 
-    read_saif -scope $scope $saif
+    if {[catch {read_saif -scope $scope $saif} message]} {
+        check_fail $check_name "activity $saif is unread under $scope: $message"
+    }
     set annotation $work/$run.annotation.txt
     report_activity_annotation > $annotation
     set channel [open $annotation]

@@ -1,12 +1,11 @@
 #!/bin/sh
-# Scan shift through every chain: scan_shift.sh [--netlist FILE] [--report LOG] [--out DIR] [--seed N]
+# Scan shift through every chain: scan_shift.sh [--netlist FILE] [--report LOG] [--design JSON] [--out DIR] [--seed N]
 # Record of a failing run: see the section on the scan shift check in the run record of the own checks.
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-results=${CHECK_RESULTS:-build/orfs/results/asap7/blit_engine/base}
-logs=${CHECK_LOGS:-build/orfs/logs/asap7/blit_engine/base}
-netlist=$results/6_final.v
-report=$logs/4_1_cts.log
+netlist=""
+report=""
+design_json=design.json
 out=/var/cache/blit_checks/scan_shift
 seed=1
 threads=${THREADS:-4}
@@ -16,6 +15,7 @@ while [ $# -gt 0 ]; do
     case $1 in
         --netlist) netlist=$2; shift 2 ;;
         --report) report=$2; shift 2 ;;
+        --design) design_json=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --seed) seed=$2; shift 2 ;;
         *) echo "scan_shift: unknown argument $1"; echo "CHECK scan_shift FAIL no-run"; exit 2 ;;
@@ -30,8 +30,20 @@ fail() {
 
 cd "$root" || fail "no project root"
 mkdir -p "$out" || fail "cannot make $out"
+
+# Harness of the top
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design_json") \
+    || fail "$design_json is unread"
+case $top in
+    blit_engine) harness=scan_shift_tb; build=build ;;
+    blit_engine_1p) harness=scan_shift_1p_tb; build=build/1p ;;
+    *) fail "no scan shift harness for the top $top of $design_json" ;;
+esac
+[ -n "$netlist" ] || netlist=${CHECK_RESULTS:-$build/orfs/results/asap7/$top/base}/6_final.v
+[ -n "$report" ] || report=${CHECK_LOGS:-$build/orfs/logs/asap7/$top/base}/4_1_cts.log
 [ -s "$netlist" ] || fail "netlist $netlist is missing"
 [ -s "$report" ] || fail "stitching report $report is missing"
+grep -Eq "^module $top[[:space:]]*\(" "$netlist" || fail "netlist $netlist has no module $top"
 
 # Chain lengths from the stitching report
 # Spare flops are on no chain, so they never appear here. The netlist holds
@@ -45,8 +57,8 @@ python3 scripts/cell_models.py --stdcell "$stdcell" --out "$out/cells.v" > /dev/
     || fail "no cell models from $stdcell"
 log="$out/shift.log"
 rm -f "$log"
-tools/simulate.sh "$log" scan_shift_tb "$seed" "$threads" \
-    "$out/cells.v" tb/models/*.sv "$netlist" tb/scan/scan_shift_tb.sv $lengths
+tools/simulate.sh "$log" $harness "$seed" "$threads" \
+    "$out/cells.v" tb/models/*.sv "$netlist" tb/scan/$harness.sv $lengths
 [ -s "$log" ] || fail "the simulator left no log"
 
 # Verdict

@@ -15,20 +15,29 @@ else
     tree="dirty, $changed files changed or untracked"
 fi
 
-echo "Blit engine hand-off views"
+# Design, named by the one GDS of the folder
+set -- "$views"/*.gds
+[ $# -eq 1 ] && [ -s "$1" ] || { echo "views_manifest: $views holds no single GDS file" >&2; exit 1; }
+design=$(basename "$1" .gds)
+
+if [ "$design" = blit_engine ]; then
+    echo "Blit engine hand-off views"
+else
+    echo "Blit engine hand-off views of $design"
+fi
 echo
 echo "commit   $commit ($tree)"
 echo "build    $(readlink -f "$build")"
 echo "written  $(date -u '+%Y-%m-%d %H:%M UTC')"
 echo "stages   layout $layout_stamp, views $views_stamp"
 echo
-echo "The platform has one set of extraction rules, so blit_engine.spef is the"
+echo "The platform has one set of extraction rules, so $design.spef is the"
 echo "one extraction corner and serves the slow, typical and fast timing alike."
 echo
 printf '%-30s %-10s %12s  %s\n' file stage bytes sha256
 
 # Copies of the final layout, then the views written from it
-for file in blit_engine.gds blit_engine.v blit_engine.spef; do
+for file in $design.gds $design.v $design.spef; do
     [ -s "$views/$file" ] || { echo "views_manifest: $file is missing" >&2; exit 1; }
     printf '%-30s %-10s %12s  %s\n' "$file" layout "$(stat -c %s "$views/$file")" \
         "$(sha256sum "$views/$file" | cut -d' ' -f1)"
@@ -36,7 +45,7 @@ done
 for path in "$views"/*; do
     file=$(basename "$path")
     case $file in
-        blit_engine.gds|blit_engine.v|blit_engine.spef|MANIFEST) continue ;;
+        "$design.gds"|"$design.v"|"$design.spef"|MANIFEST) continue ;;
     esac
     [ -s "$path" ] || { echo "views_manifest: $file is empty" >&2; exit 1; }
     printf '%-30s %-10s %12s  %s\n' "$file" views "$(stat -c %s "$path")" \
