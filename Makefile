@@ -306,13 +306,18 @@ ci:
 	    --out $(B)/signoff/blit_engine_1g2_ci
 	signoff run signoff/blit_engine.toml --only lock,design,bench -j 4 -D build=$(BUILD_DIR) \
 	    --out $(B)/signoff/blit_engine_ci
+	signoff run signoff/blit_engine_1p.toml --only lock,design,bench,coverage,mutants -j 4 -D build=$(BUILD_DIR)/1p \
+	    --out $(B)/1p/signoff/blit_engine_1p_ci
 	$(PYTHON) -m pytest -q tests/model
 	$(MAKE) unit
-	$(MAKE) one-pipe
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) place-1p
+	$(MAKE) equivalence-1p
+	$(MAKE) early-1p
+	$(MAKE) check-floorplan-1p
 
 clean:
 	$(check_folder)
