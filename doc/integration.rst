@@ -679,3 +679,46 @@ Extraction corners                          one set of rules, so one SPEF for ev
                                             corner
 Register-file layout                        all ten instances empty cells in the GDS    *Hand-off reports*
 ==========================================  ==========================================  ====================================
+
+One-pipe derivative
+-------------------
+
+The one-pipe derivative, ``blit_engine_1p``, is a macro of its own for a chip
+that needs half the pixel rate (specification, section "One-pipe
+derivative"). It is handed off as the two-pipe block is, with views named
+after it, and the differences for the chip are these:
+
+==========================  =====================================================
+Item                        Derivative
+==========================  =====================================================
+Outline                     148.392 x 123.660 um (18,350.2 um2), core 2.16 um
+                            inside the die
+Span port                   ``span_tdata[95:0]``, ``span_tstrb[11:0]``, three
+                            pixels a beat; every other port as the two-pipe block
+Pins                        1,088 signal pins in ``flow/pin_plan_1p.csv``;
+                            ``make pin-contract-1p`` compares the LEF with it
+Supply pins                 27 M9 straps (13 VDD, 14 VSS), 1.6 um wide, every
+                            5.4 um alternating, in ``flow/supply_pins_1p.csv``
+Clocks                      ``clk`` at 1.0 GHz only, ``ring_clk`` 5.0 ns; shift
+                            mode both at 10 ns; budgets by interface as in
+                            section "Clocks"
+Scan                        16 core chains and the ring chain on
+                            ``scan_in[16]``, 797 to 798 flops a core chain
+==========================  =====================================================
+
+The derivative's static drop comes from its first full pass (*One-pipe
+derivative: first synthesis, outline and first full pass*), with the block
+fed at all its M9 straps and the register files at 2.0 and 1.2 mW. VSS is
+again the worse rail:
+
+======================  ======================  ================================
+Share                   Drop                    Source
+======================  ======================  ================================
+whole chip, limit       3% (21 mV at 0.70 V)    specification
+block, measured         1.50% (10.5 mV)         first full pass of the derivative
+chip above the M9 pins  1.50% (10.5 mV)         what is left
+======================  ======================  ================================
+
+On VDD the block drops 1.44% (10.0 mV), which leaves the chip 1.56%. The
+worst point of both rails is at the read-return input buffers under the
+north pins, at (80.3, 121.2) um.

@@ -39,6 +39,24 @@ blit_engine_1g2,setup_slack_ns,0.005937
 blit_engine_1g2,synth_cells,86757
 blit_engine_1g2,timed_endpoints,119779
 blit_engine_1g2,wire_length_um,741163
+blit_engine_1p,bench_idle_end_ns,3195
+blit_engine_1p,bench_idle_start_ns,195
+blit_engine_1p,bench_load_end_ns,12474
+blit_engine_1p,bench_load_start_ns,163
+blit_engine_1p,bench_px_per_kcycle,2994
+blit_engine_1p,cell_area_um2,8483.74
+blit_engine_1p,core_area_um2,17193.6
+blit_engine_1p,die_area_um2,18350.2
+blit_engine_1p,excepted_endpoints,304
+blit_engine_1p,exceptions,8
+blit_engine_1p,hold_slack_ns,0.007332
+blit_engine_1p,max_delays_ns,0.8
+blit_engine_1p,period_ns,1
+blit_engine_1p,power_mw,65.5596
+blit_engine_1p,setup_slack_ns,0.03741
+blit_engine_1p,synth_cells,40944
+blit_engine_1p,timed_endpoints,53913
+blit_engine_1p,wire_length_um,341047
 blit_engine_eco,bench_idle_end_ns,3195
 blit_engine_eco,bench_idle_start_ns,195
 blit_engine_eco,bench_load_end_ns,12487

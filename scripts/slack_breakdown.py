@@ -25,6 +25,7 @@ STAGES = [
 
 def unit_of(pin):
     name = pin.rsplit("/", 1)[0]
+    name = re.sub(r"^u_engine\.", "", name)
     parts = name.split(".")
     if parts[0].startswith("u_pipe["):
         return ".".join(parts[:3]) if len(parts) > 3 else ".".join(parts[:2])

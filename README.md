@@ -58,6 +58,40 @@ typical views only, so every figure that rests on them is an estimate.
 | DRC, LVS, antennas | clean; DRC draws with every committed seed as a record | 0 violations, LVS clean, the kit has no antenna rules; the default draw and all 17 committed seeds judged 383 of 418 windows, all clean (window 260, never reached on 1.4, is among them) | final sign-off 1.5, DRC draws |
 | GDS | a rebuild gives the same bytes | two builds gave the same GDS (SHA-256 bc6684d8) | development build and final sign-off 1.5 |
 
+### One-pipe derivative (release 1.6, first part)
+
+`blit_engine_1p` is the same sources with one slice pipe (`PIPES` = 1): 3
+pixels per cycle at 1.0 GHz, five register files, its own outline (148.392 x
+123.660 um), pins, grid, clock tree, scan chains and sign-off
+(`signoff/blit_engine_1p.toml`, `make signoff-1p`, built in `build/1p`). The
+specification's section "One-pipe derivative" gives its function, interface,
+sizing and targets; its RTL freeze is declared there. The figures below come
+from its first full pass, `make signoff-1p` at commit ec92ca3 into an empty
+`build/1p` ([runs/one_pipe_1_6.rst](runs/one_pipe_1_6.rst)). That pass gave
+**SIGNOFF PASS** (28 checks), and every own check and the pin contract
+passed. Closure and release 1.6 are still to come, so the derivative is not
+released. The two-pipe block is unchanged: at `PIPES` = 2 synthesis gives
+release 1.5's netlist byte for byte, and its layout rebuilds to release 1.5's
+GDS (SHA-256 bc6684d8) from the shared flow scripts.
+
+<img src="runs/routed_1p.png" alt="Routed one-pipe derivative" width="320">
+
+| Item | Target | First full pass |
+|---|---|---|
+| Sign-off | SIGNOFF PASS on `blit_engine_1p.toml` | SIGNOFF PASS, 28 checks |
+| Setup, SS | 0 or more: `clk` 1.0 ns in `func`, 10 ns in `shift`; hand-off reports too | +37.4 ps func, +655.1 ps shift; hand-off reports +30.8 ps |
+| Hold | 0 or more at SS, TT, FF; input groups +10 ps at FF | +10.9 / +8.2 / +7.3 ps; input groups rret 16.2, ring 16.8, scan 23.7, cin 24.2, span 26.9, cout_tready 28.5 ps |
+| Throughput | at least 2,985 px per 1,000 cycles | 2,994 |
+| Full-load standard-cell power, TT | at most 35.3 mW | 30.244 mW (one pipe's share of release 1.5: 32.494 mW) |
+| Idle, gated flops, SLVT | 15%, 90%, 32% | 5.0%, 94.7%, 2.6% |
+| Partial load | no one-pipe counterpart; raster-op share reported | 95.2% (the two-pipe block's pending row stays) |
+| Static drop | 3% or less per rail | 1.436% VDD, 1.504% VSS |
+| Cells | at most 90,000; against the planned 45,000 | 40,949 synthesized, 40,832 logic cells in sign-off |
+| Outline | 1.2:1, 53% at start | 148.392 x 123.660 um, 52.9% at start |
+| Scan | every chain shifts at 100 MHz | 17 of 17 chains, 12,959 flops |
+| Function | bench, coverage 90%, mutants | 12 runs pass; 99.86% lines, 99.59% branches; mutants 30 of 30, 19 of 20 in control |
+| DRC, LVS | clean | 0 violations, LVS clean |
+
 The specification's section "RTL freeze" lists every RTL change since the
 freeze at commit 16ce929, each with its reason. Attempts, their figures and
 the runs behind every row are in [runs/runs.rst](runs/runs.rst), and the
@@ -87,7 +121,7 @@ and the synthesis, layout, simulation and equivalence tools named in
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sources, bench, coverage and mutants, the model's tests, the unit and handshake testbenches, the one-pipe build, flow through placement, equivalence, early sign-off, floorplan check with the pin plan |
+| `make ci` | the test command: sources, bench, coverage and mutants of both grades and of the one-pipe derivative, the model's tests, the unit and handshake testbenches, and for each of the two blocks the flow through placement, equivalence, early sign-off and the floorplan check |
 | `make` | synthesis, floorplan and placement |
 | `make gds views` | the routed block and its hand-off views in `build/views/` |
 | `make reports` | timing by clock and interface in both modes at SS, TT and FF, and power of the three activity runs, in `build/reports/GRADE/` |
@@ -95,12 +129,15 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make own-checks GRADE=1g2` (or `1g0`) | the project's own checks of one grade |
 | `make reports GRADE=1g2` (or `1g0`) | the hand-off reports of one grade |
 | `make mutants-1-4` | the hand-made mutants of release 1.4's terms against the top and handshake testbenches |
-| `make unit`, `make one-pipe` | the unit and handshake testbenches; the one-pipe build and its two runs |
+| `make signoff-1p` | the one-pipe derivative from its own empty `build/1p` to GDS and views, its sign-off, own checks (`GRADE=1p`) and pin contract |
+| `make place-1p`, `gds-1p`, `views-1p`, `equivalence-1p`, `early-1p`, `check-floorplan-1p`, `pin-contract-1p`, `pin-plan-1p` | the two-pipe targets for the derivative, in `build/1p` (any other target: `make DESIGN=blit_engine_1p BUILD_DIR=build/1p TARGET`) |
+| `make unit`, `make one-pipe` | the unit and handshake testbenches; the older copy-based one-pipe build and its two runs (outside CI since the derivative has its own bench and flow) |
 | `make spare-list` | the spare cell list of the routed layout, `doc/spare_cells.csv` |
 | `make pin-contract` | the hand-off LEF's pins against the pin plan, and its supply pins against release 1.3's |
 | `make power-by-unit`, `make hold-buffers` | standard-cell power by unit and class; hold buffers by class |
 | `make -j 2 -k drc-windows` | further DRC draws of the sign-off command, and the windows they judged together |
 | `scripts/slack_paths.tcl`, `scripts/slack_breakdown.py` | setup or hold slack of a placed or routed layout by interface, unit and loop stage (see the run record of the 1.2 GHz grade) |
+| `scripts/path_trace.tcl`, `scripts/hold_cause.tcl` and `.py` | one path stage by stage in either timer; the hold paths through the hold buffers, by cause |
 | `python3 -m pytest tests/model` | the reference model's tests |
 | `python3 -m model.gen_cases tests/cases` | the generated test cases |
 
