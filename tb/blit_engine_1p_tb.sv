@@ -1361,6 +1361,64 @@ module blit_engine_1p_tb;
       halt_traffic();
     end
 
+    // Short core reset in mid-job
+    // A reset of a few clk cycles ends long before the ring has seen the
+    // core-reset flag and withdrawn its request, so the core comes out of
+    // reset with the aborted job's request still high and must not start on
+    // it. Data stays offered, and nothing may move until the next start.
+    for (int low = 1; low <= 3; low += 2) begin
+      string what;
+      int    span_taken;
+      int    cin_taken;
+      what = $sformatf("core reset of %0d clk cycles during a job", low);
+      load_case("narrow", low / 2);
+      configure(job);
+      begin_traffic(100, 100, 100);
+      start_job();
+      while (compressed_receiver.total_received() < job.cout_words[0] / 3) begin
+        core_cycles(10);
+      end
+      @(posedge clk);
+      #0.3;
+      rst_n = 1'b0;
+      compressed_receiver.ignore();
+      fork
+        begin
+          core_cycles(low);
+          #0.3;
+          rst_n = 1'b1;
+        end
+        begin
+          core_cycles(2);
+          #0.1;
+          job_expected = 1'b0;
+        end
+      join
+      span_taken = span_driver.accepted;
+      cin_taken  = compressed_driver.accepted;
+      core_cycles(10);
+      compressed_receiver.watch();
+
+      wait_core_out_of_reset(what);
+      ring.read_register(ADDR_STATUS, status);
+      if (status !== 32'd0) begin
+        fail($sformatf("%s: STATUS reads %08x after the core reset, expected busy and done low", what, status));
+      end
+      ring.expect_register(ADDR_ERROR, ERROR_START_RESET, what);
+      expect_signatures(what);
+      core_cycles(100);
+      if (span_driver.accepted != span_taken || compressed_driver.accepted != cin_taken) begin
+        fail($sformatf("%s: %0d span beats and %0d compressed words taken after the reset with no start", what,
+                       span_driver.accepted - span_taken, compressed_driver.accepted - cin_taken));
+      end
+      halt_traffic();
+      ring.write_register(ADDR_ERROR, ERROR_ALL);
+      ring.expect_register(ADDR_ERROR, 32'd0, $sformatf("%s, errors cleared", what));
+
+      // Next job
+      run_case((low == 1) ? "rop_6" : "rop_7", low / 2, 100, 100, 100);
+    end
+
     // Ring reset alone in mid-job, output stalled in part so that the job
     // is still running when the reset ends
     load_case("odd", 1);
