@@ -644,9 +644,12 @@ because the shared logic does not halve. The core then needs (9,500 + 1,358)
 / 0.53 = 20,487 um2, and the die comes to about 162 by 135 um (core 157.680 by
 130.680 um). The six-word FIFO takes about 850 um2 of flops (2,358 at
 0.36 um2) and 1,600 um2 of core off that estimate, which would give a die
-near 156 by 130 um. The first synthesis record gives the final figures. The
-outline is frozen at the derivative's RTL freeze, and it then joins the
-derivative's limits as a goal on the die area.
+near 156 by 130 um. The layout flow's synthesis of the derivative gave
+40,949 cells, 12,969 of them registers (7,735.4 um2 with every flop at the
+scan flop's size), so the core needs (7,735.4 + 1,357.7) / 0.53 = 17,156.7
+um2. The die is 148.392 by 123.660 um (core 144.072 by 119.340 um, 52.9% at
+the start), frozen at the derivative's RTL freeze (section "RTL freeze") and
+held by a goal on the die area in its sign-off configuration.
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -695,7 +698,8 @@ so ``scan_in`` and ``scan_out`` stay 17 bits wide and the test interface
 equals the two-pipe block's. Every flop but the reset synchronizers and the
 spares is on a chain. With the 24-word FIFO the core chains would hold about
 940 flops each. The six-word FIFO takes 2,358 flops off, about 150 a chain,
-so they come to about 790.
+and the first full pass stitched 797 or 798 flops on each core chain and 199
+on the ring chain.
 
 Targets of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -870,8 +874,19 @@ the same GDS bytes. The changes and their reasons are these:
   Liberty, GDS top cell and netlist), while its logic stays in the shared
   sources.
 
-.. freeze-1p: commit and outline to be entered at the freeze
+The derivative's RTL is frozen at commit 2fb66f2, the last change to its
+sources, its design description and its constraints. Its first full pass
+(*One-pipe derivative: first synthesis, outline and first full pass*) was
+built from those sources. The outline is frozen with it:
 
-The derivative's RTL is not frozen yet. Its freeze is declared here with its
-commit and its outline (die width, height and area, core, rows and starting
-utilization), which then join its limits.
+==========================  ===================================
+Item                        Frozen value
+==========================  ===================================
+Die                         148.392 x 123.660 um, 18,350.2 um2
+Core                        144.072 x 119.340 um, 2.16 um margin
+Rows                        442 rows of 0.270 um
+Utilization at start        52.9%
+==========================  ===================================
+
+The die area joins the derivative's sign-off configuration as a goal. Any
+later change to the derivative's sources is listed here with its reason.

@@ -42,6 +42,9 @@ Release 1.4 sign-off       sign-off    51.4      0         8.8        0         
 1.2 GHz first, sign-off    sign-off    8.9       0         8.7        12        n/a  18,465
 1.2 GHz, M6 pair           final       4.6       0         9.0        13        0    18,587
 Release 1.5 sign-off       sign-off    5.9       0         9.0        13        0    18,410
+One-pipe placement         placement   32.3      0         -14.2      n/a       n/a  n/a
+One-pipe first layout      final       30.8      0         6.7        1         0    8,484
+One-pipe first pass        sign-off    37.4      0         7.3        1         0    8,484
 =========================  ==========  ========  ========  =========  ========  ===  =============
 
 The CI run (``.ci/run``) took 9 min 56 s from an empty build folder with 4
@@ -74,11 +77,20 @@ place of the ECO's copy. On 9b7fce0 it failed in the 1.2 GHz grade's
 coverage and mutants, because the handshake testbench's
 ``ring_reset_after_ack`` met no stale acknowledge at 0.832 ns; with that run
 fixed it passed in 15 min 46 s on 369edb4, beside the final sign-off run and
-four DRC draws.
+four DRC draws. From the one-pipe derivative on, CI also runs the
+derivative's lock, design, bench, coverage and mutants, its flow through
+placement, its equivalence proofs, its early sign-off and its floorplan
+check, and the copy-based one-pipe build leaves it. It took 24 min 11 s on
+fdc0461 beside the derivative's first full sign-off run.
+
+The rows of the one-pipe derivative are at 1.0 ns, on its own outline, and
+their area is that of its standard cells alone.
 
 Records:
 
 - :doc:`first_synthesis`: cell count and the outline it sets.
+- :doc:`one_pipe_1_6`: the one-pipe derivative's first synthesis, outline, placement, global route, first full pass, own checks, power by unit and hold buffers by cause.
+- :doc:`handoff_trace_1_5`: release 1.5's scan_in[10] path in both timers and both extractions, and where the hand-off reports and sign-off part.
 - :doc:`first_placement`: the placed floorplan, its timing and worst paths.
 - :doc:`room_count`: the placement after the output buffer's room count left the span port.
 - :doc:`clock_tree_trial`: the first tree, the scan enable's bound in the flow mode and the hold buffers of the scan paths.

@@ -88,3 +88,9 @@ reason = "the core's signatures are copied into the ring only on the step from R
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Outline frozen at the derivative's RTL freeze (2fb66f2): 148.392 x 123.660 um
+[[goal]]
+figure = "die_area_um2"
+min = 18350.1
+max = 18350.2
