@@ -278,6 +278,68 @@ output's pipe bit. The two-pipe netlist is identical byte for byte before and
 after the change (``make synth`` on both). With the old arbiter the target
 fails in elaboration, on four warnings at the rotation.
 
+One-pipe derivative
+-------------------
+
+The derivative has a top testbench of its own, ``tb/blit_engine_1p_tb.sv``,
+written from the specification apart from the RTL change. It reuses the
+locked span source, compressed source and sink, ring host, read-return
+checker and register-file models unchanged. Every case in ``tests/cases`` is
+a two-pipe job whose halves are each a complete one-pipe job, so the bench
+runs either half: it keeps that pipe's input words with their pipe tag set to
+0, feeds the matching half of each span beat to the 96-bit port, and expects
+that half's output words and SIGNATURE0, with SIGNATURE1 at 0. Since every
+tile row starts clean, it can also repeat a job's rows, and computes the
+expected CRC of such a long job itself.
+
+==============  ============================================================
+Run             Content
+==============  ============================================================
+workload        blend, W = 128, 12 rows; ``FIGURE px_per_kcycle`` over the
+                steady-state window (2,994)
+rops            all 16 raster ops on both halves and the blend, a signature
+                read while busy
+idle            no job, data offered, nothing taken
+stalls (2)      random valid and ready on every port, held input words, a
+                paused span stream, seeds 1 and 2
+resets          each reset alone in mid-job with an access in the first
+                cycle after it, start rules around both resets, and a core
+                reset of one and of three cycles in mid-job, after which no
+                beat may move until the next start
+ring            forwarding and dropping with the node in ring reset,
+                register access, illegal geometries, writes while busy
+absent_pipe     starts with PIPES 0b10 and 0b11 (and 0b00) with pipe 1's
+                words offered: each refused with ERROR 0x04, done cleared,
+                no word taken; the same during a core reset gives 0x04; then
+                good jobs
+id              ID 0x424C5402, PIPES bit 2 reads 1 and ignores writes,
+                SIGNATURE1 reads 0 after jobs and resets
+narrow          W = 24 and 40, one- and two-pixel last groups
+stress          noise and flat switches, and a 132-row job
+tagerr          wrong column, pipe-1 tags in mid-job and at both ends, wrong
+                tlast, a word past the end
+==============  ============================================================
+
+The bench was seen to fail on release 1.5's RTL behind the same top (runs
+``absent_pipe``, ``id``, ``ring`` and ``resets``), and on the current RTL
+without the absent-pipe rule (``absent_pipe``). The sign-off command's mutant
+check first left two mutants alive: bit 7 of the slot sequencer's row count,
+which no job of 128 rows or more reached (answered by the 132-row job in
+``stress``), and the core handshake's ``armed`` flag left at 1 out of a core
+reset, which let a request raised before a short core reset start a job
+(answered by the short core resets in ``resets``, which fail with 44
+mismatches on a hand-made copy of that mutant). With both runs the derivative
+reaches 99.86% of lines and 99.59% of branches, and its mutants are caught
+30 of 30 and 20 of 20 in control.
+
+A power bench, ``tb/one_pipe/power_1p_tb.sv``, gives the full-load (blend,
+read-return bus changing every cycle), raster-op and idle activity with the
+same plusargs and markers as the two-pipe block's power bench. The four-state
+and scan-shift harnesses of the derivative (``tb/four_state/four_state_1p_tb.sv``,
+``tb/scan/scan_shift_1p_tb.sv``) are the two-pipe harnesses with the 96-bit
+span port; the check scripts choose them by the top named in the design
+description and refuse a netlist without it.
+
 Start rules (release 1.4)
 -------------------------
 

@@ -89,7 +89,7 @@ GDS (SHA-256 bc6684d8) from the shared flow scripts.
 | Cells | at most 90,000; against the planned 45,000 | 40,949 synthesized, 40,832 logic cells in sign-off |
 | Outline | 1.2:1, 53% at start | 148.392 x 123.660 um, 52.9% at start |
 | Scan | every chain shifts at 100 MHz | 17 of 17 chains, 12,959 flops |
-| Function | bench, coverage 90%, mutants | 12 runs pass; 99.86% lines, 99.59% branches; mutants 30 of 30, 19 of 20 in control |
+| Function | bench, coverage 90%, mutants | 12 runs pass; 99.86% lines, 99.59% branches; mutants 30 of 30, 19 of 20 in control in the first pass, 20 of 20 once the `resets` run took short core resets (CI) |
 | DRC, LVS | clean | 0 violations, LVS clean |
 
 The specification's section "RTL freeze" lists every RTL change since the
