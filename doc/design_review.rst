@@ -842,3 +842,14 @@ result. The smaller points of the review are kept as OP-9 to OP-13.
      - The depth is derived again from the FIFO rule for one pipe: 6 words.
      - throughput goal ``bench_px_per_kcycle`` of at least 2,985 in the
        one-pipe workload run
+
+At the derivative's first full pass (*One-pipe derivative: first synthesis,
+outline and first full pass*) every row was covered as listed, and each
+passed: sign-off timing +37.4 ps in ``func`` and +655.1 ps in ``shift`` at SS
+(OP-1); the ``id`` and ``absent_pipe`` runs, and the two-pipe netlist equal to
+release 1.5's byte for byte (OP-2, OP-7, OP-12); the pin contract with 1,088
+pins and 27 supply shapes (OP-3, OP-10); 40,949 synthesized cells (OP-4); an
+outline of 148.392 by 123.660 um at 52.9%, the floorplan check and, after the
+freeze, the die-area goal (OP-5); a raster-op share of 95.2% (OP-6); 17 of 17
+chains shifting (OP-8); the M6 pair at 117.9 um and a static drop of 1.50%
+(OP-9, OP-11); and 2,994 pixels per 1,000 cycles (OP-13).
