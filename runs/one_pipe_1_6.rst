@@ -237,5 +237,8 @@ Failed and unchecked
   clear its overflow (7,376 tracks at first).
 - Internal hold is thin: +7.3 ps at FF in sign-off, +6.7 ps in the flow,
   against the flow's 10 ps repair margin, with about 3 ps lost in routing.
-- The DRC draws of release 1.5 (every committed seed) were not run on the
-  derivative; the sign-off command's default draw passed.
+- The committed DRC seeds (all 17) were drawn on the derivative's layout
+  after the first pass, with ``make -k drc-windows`` for the derivative; every
+  draw passed. ``scripts/drc_windows.py`` stops on these draws ("shapes spread
+  over more than one window"), since it maps windows on the two-pipe die, so
+  no union of judged windows is recorded for the derivative.

@@ -81,7 +81,17 @@ four DRC draws. From the one-pipe derivative on, CI also runs the
 derivative's lock, design, bench, coverage and mutants, its flow through
 placement, its equivalence proofs, its early sign-off and its floorplan
 check, and the copy-based one-pipe build leaves it. It took 24 min 11 s on
-fdc0461 beside the derivative's first full sign-off run.
+fdc0461 beside the derivative's first full sign-off run, and 23 min 52 s on
+1bceb64 beside a two-pipe ``make signoff``.
+
+The two-pipe ``make signoff THREADS=4`` from a clean clone of b0acad3 (after
+the derivative's changes to the shared sources, flow and checks) took 147 min
+44 s: both grades SIGNOFF PASS, 28 checks each, the GDS again SHA-256
+bc6684d8, the pin contract equal, and the own checks failing only on the
+pending partial-load share (50.9%). Its mutant target failed too: release
+1.4's mutant 14 no longer applied, since the one-pipe change altered a line of
+its context. The patch follows the line from 9ac6ede on and is caught again
+(resets, ring, tagerr); the other 16 were caught in that run.
 
 The rows of the one-pipe derivative are at 1.0 ns, on its own outline, and
 their area is that of its standard cells alone.

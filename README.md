@@ -72,7 +72,10 @@ from its first full pass, `make signoff-1p` at commit ec92ca3 into an empty
 passed. Closure and release 1.6 are still to come, so the derivative is not
 released. The two-pipe block is unchanged: at `PIPES` = 2 synthesis gives
 release 1.5's netlist byte for byte, and its layout rebuilds to release 1.5's
-GDS (SHA-256 bc6684d8) from the shared flow scripts.
+GDS (SHA-256 bc6684d8) from the shared flow scripts. A two-pipe `make signoff`
+at b0acad3 again gave SIGNOFF PASS in both grades, with the same GDS; its
+hand-made mutant 14 no longer applied after the one-pipe change and was
+brought up to date at 9ac6ede ([runs/runs.rst](runs/runs.rst)).
 
 <img src="runs/routed_1p.png" alt="Routed one-pipe derivative" width="320">
 
@@ -90,7 +93,7 @@ GDS (SHA-256 bc6684d8) from the shared flow scripts.
 | Outline | 1.2:1, 53% at start | 148.392 x 123.660 um, 52.9% at start |
 | Scan | every chain shifts at 100 MHz | 17 of 17 chains, 12,959 flops |
 | Function | bench, coverage 90%, mutants | 12 runs pass; 99.86% lines, 99.59% branches; mutants 30 of 30, 19 of 20 in control in the first pass, 20 of 20 once the `resets` run took short core resets (CI) |
-| DRC, LVS | clean | 0 violations, LVS clean |
+| DRC, LVS | clean | 0 violations, LVS clean; all 17 committed DRC seeds drawn afterwards, every draw clean |
 
 The specification's section "RTL freeze" lists every RTL change since the
 freeze at commit 16ce929, each with its reason. Attempts, their figures and
