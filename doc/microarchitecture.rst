@@ -79,17 +79,25 @@ of the slot, and hands the span beat's half to the pipe's combiner as
 0, 1, 2 on admitted slots only. The decoder and the output buffer tell the
 sequencer, a cycle ahead, whether a slot can be admitted:
 
-=================  =====  =========  ============================================
-Signal             Bits   From       Meaning
-=================  =====  =========  ============================================
-dec_col_ready      3      decoder    column c can be admitted in the next cycle
-out_room           1      out        the output buffer can take one more slot
-                                     at MAXGROUP, besides all in flight
-pipe_done          1      out        every word of the job has left the pipe
-=================  =====  =========  ============================================
+==================  =====  =========  ============================================
+Signal              Bits   From       Meaning
+==================  =====  =========  ============================================
+dec_col_ready       3      decoder    column c can be admitted in the next cycle,
+                                      a slot admitted in this one
+dec_col_ready_idle  3      decoder    column c can be admitted in the next cycle,
+                                      no slot admitted in this one
+out_room            1      out        the output buffer can take one more slot
+                                      at MAXGROUP, besides all in flight
+pipe_done           1      out        every word of the job has left the pipe
+==================  =====  =========  ============================================
 
-All three are registered outputs. ``dec_col_ready`` may be conservative, but
-at W = 128 with the input FIFO not empty it must allow a slot every cycle.
+All four are registered outputs. Whether a slot is admitted in this cycle
+depends on every active pipe, so a pipe cannot know it, and it gives its
+readiness for both outcomes. The sequencer reads ``dec_col_ready`` when its
+``span_tready`` is high in this cycle and ``dec_col_ready_idle`` when it is
+low. Both may be conservative, but at W = 128 with the input FIFO not empty
+they must allow a slot every cycle, and a pipe that holds the bits for its
+next slot must be ready without a slot in between.
 
 Decoder
 -------

@@ -203,26 +203,28 @@ module blit_engine #(
   logic [96*PIPES-1:0] span_pixels;
   logic [12*PIPES-1:0] span_strb;
   logic [3*PIPES-1:0]  dec_col_ready;
+  logic [3*PIPES-1:0]  dec_col_ready_idle;
   logic [PIPES-1:0]    out_room;
 
   slot_sequencer #(.PIPES(PIPES)) u_sequencer (
-    .clk           (clk),
-    .rst           (core_rst),
-    .rst_early     (core_rst_early),
-    .job_setup     (job_setup),
-    .tile_area     (tile_area),
-    .cfg_rows      (cfg_rows),
-    .cfg_pipes     (cfg_pipes),
-    .span_tvalid   (span_tvalid),
-    .span_tready   (span_tready),
-    .span_tdata    (span_tdata),
-    .span_tstrb    (span_tstrb),
-    .dec_col_ready (dec_col_ready),
-    .out_room      (out_room),
-    .slot_valid    (slot_valid),
-    .slot_col      (slot_col),
-    .span_pixels   (span_pixels),
-    .span_strb     (span_strb)
+    .clk                (clk),
+    .rst                (core_rst),
+    .rst_early          (core_rst_early),
+    .job_setup          (job_setup),
+    .tile_area          (tile_area),
+    .cfg_rows           (cfg_rows),
+    .cfg_pipes          (cfg_pipes),
+    .span_tvalid        (span_tvalid),
+    .span_tready        (span_tready),
+    .span_tdata         (span_tdata),
+    .span_tstrb         (span_tstrb),
+    .dec_col_ready      (dec_col_ready),
+    .dec_col_ready_idle (dec_col_ready_idle),
+    .out_room           (out_room),
+    .slot_valid         (slot_valid),
+    .slot_col           (slot_col),
+    .span_pixels        (span_pixels),
+    .span_strb          (span_strb)
   );
 
   // Compressed input router
@@ -290,35 +292,36 @@ module blit_engine #(
         !cfg_pipes[p] |-> fifo_data_held == '0 && fifo_col_held == '0 && !fifo_last_held);
 
     slice_pipe #(.FIFO_DEPTH(FIFO_DEPTH)) u_slice (
-      .clk               (clk),
-      .rst               (core_rst),
-      .scan_en           (scan_en),
-      .pipe_clock_enable (pipe_clock_enable[p]),
-      .job_start         (job_start),
-      .cfg_w             (cfg_w),
-      .cfg_h             (cfg_h),
-      .cfg_rows          (cfg_rows),
-      .cfg_op            (cfg_op),
-      .slot_valid        (slot_valid[p]),
-      .slot_col          (slot_col),
-      .span_valid        (slot_valid[p]),
-      .span_pixels       (span_pixels[96*p +: 96]),
-      .span_strb         (span_strb[12*p +: 12]),
-      .dec_col_ready     (dec_col_ready[3*p +: 3]),
-      .out_room          (out_room[p]),
-      .pipe_done         (pipe_done[p]),
-      .fifo_wr           (fifo_wr[p]),
-      .fifo_data         (fifo_data_held),
-      .fifo_col          (fifo_col_held),
-      .fifo_last         (fifo_last_held),
-      .fifo_free         (fifo_free[5*p +: 5]),
-      .err_tag           (pipe_err_tag[p]),
-      .err_tile_end      (pipe_err_tile_end[p]),
-      .ob_valid          (ob_valid[p]),
-      .ob_ready          (ob_ready[p]),
-      .ob_data           (ob_data[128*p +: 128]),
-      .ob_col            (ob_col[2*p +: 2]),
-      .ob_last           (ob_last[p])
+      .clk                (clk),
+      .rst                (core_rst),
+      .scan_en            (scan_en),
+      .pipe_clock_enable  (pipe_clock_enable[p]),
+      .job_start          (job_start),
+      .cfg_w              (cfg_w),
+      .cfg_h              (cfg_h),
+      .cfg_rows           (cfg_rows),
+      .cfg_op             (cfg_op),
+      .slot_valid         (slot_valid[p]),
+      .slot_col           (slot_col),
+      .span_valid         (slot_valid[p]),
+      .span_pixels        (span_pixels[96*p +: 96]),
+      .span_strb          (span_strb[12*p +: 12]),
+      .dec_col_ready      (dec_col_ready[3*p +: 3]),
+      .dec_col_ready_idle (dec_col_ready_idle[3*p +: 3]),
+      .out_room           (out_room[p]),
+      .pipe_done          (pipe_done[p]),
+      .fifo_wr            (fifo_wr[p]),
+      .fifo_data          (fifo_data_held),
+      .fifo_col           (fifo_col_held),
+      .fifo_last          (fifo_last_held),
+      .fifo_free          (fifo_free[5*p +: 5]),
+      .err_tag            (pipe_err_tag[p]),
+      .err_tile_end       (pipe_err_tile_end[p]),
+      .ob_valid           (ob_valid[p]),
+      .ob_ready           (ob_ready[p]),
+      .ob_data            (ob_data[128*p +: 128]),
+      .ob_col             (ob_col[2*p +: 2]),
+      .ob_last            (ob_last[p])
     );
   end
 

@@ -23,6 +23,7 @@ module slice_decoder #(
   input  logic         slot_valid,
   input  logic [1:0]   slot_col,
   output logic [2:0]   dec_col_ready,
+  output logic [2:0]   dec_col_ready_idle,
 
   input  logic         fifo_wr,
   input  logic [127:0] fifo_data,
@@ -410,12 +411,19 @@ module slice_decoder #(
   assign dec_col   = col_at[LAST];
 
   // Admission readiness
+  // The readiness registered now is read by the slot sequencer in the next
+  // cycle, for a slot in the cycle after it. Between this cycle's slot and
+  // that one, the sequencer may admit another slot or not, and only it knows
+  // which: a slot there needs every active pipe ready, not this one alone. So
+  // both outcomes are kept, and the sequencer picks one by its own
+  // span_tready. dec_col_ready holds when that slot is admitted,
+  // dec_col_ready_idle when it is not. Every slot before the one admitted by
+  // this readiness pops before it, so the FIFO must hold a word more than
+  // those slots. A column that has taken all its tile's words needs none.
   logic [2:0] next_first;
   logic [2:0] next_first_next;
-  logic [1:0] rotation;
-  logic [1:0] rotation_now;
-  logic       slot_possible;
   logic       fifo_enough;
+  logic       fifo_enough_idle;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
@@ -424,27 +432,21 @@ module slice_decoder #(
     end
   end
 
-  // The slot of this cycle and one that may be admitted next cycle each pop
-  // before the slot that this readiness admits, so the FIFO must hold a word
-  // more than those. A column that has taken all its tile's words needs none.
-  assign rotation_now  = !slot_valid ? rotation : (slot_col == 2'd2) ? 2'd0 : slot_col + 2'd1;
-  assign slot_possible = dec_col_ready[rotation_now];
-  assign fifo_enough   = 6'(count_next) > 6'(slot_valid) + 6'(slot_possible);
-
-  rotation_in_range: assert property (@(posedge clk) disable iff (rst)
-      rotation_now != 2'd3);
+  assign fifo_enough      = 6'(count_next) > 6'(slot_valid) + 6'd1;
+  assign fifo_enough_idle = 6'(count_next) > 6'(slot_valid);
 
   always_ff @(posedge clk) begin
     if (rst || job_start) begin
-      next_first    <= 3'b111;
-      rotation      <= 2'd0;
-      dec_col_ready <= 3'd0;
+      next_first         <= 3'b111;
+      dec_col_ready      <= 3'd0;
+      dec_col_ready_idle <= 3'd0;
     end else begin
       next_first <= next_first_next;
-      rotation   <= rotation_now;
       for (int c = 0; c < 3; c++) begin
-        dec_col_ready[c] <= setup == 2'd0
-                            && (fifo_enough || (words_left_next[c] == 11'd0 && !next_first_next[c]));
+        dec_col_ready[c]      <= setup == 2'd0
+                                 && (fifo_enough || (words_left_next[c] == 11'd0 && !next_first_next[c]));
+        dec_col_ready_idle[c] <= setup == 2'd0
+                                 && (fifo_enough_idle || (words_left_next[c] == 11'd0 && !next_first_next[c]));
       end
     end
   end

@@ -4,6 +4,9 @@
 // offered and span_tready is high. span_tready is computed a cycle ahead from
 // the pipes' registered readiness for the column that comes next and from the
 // slots left in the job, so the admission needs no logic behind the span port.
+// Each pipe gives its readiness both for a slot admitted in this cycle and for
+// none, since only the sequencer knows which occurs; span_tready, high in every
+// cycle that can admit a slot, picks between them.
 // Columns rotate 0, 1, 2 on admitted slots only, and a job takes three slots
 // for every group of a tile column, for every tile row.
 
@@ -25,6 +28,7 @@ module slot_sequencer #(
   input  logic [12*PIPES-1:0]  span_tstrb,
 
   input  logic [3*PIPES-1:0]   dec_col_ready,
+  input  logic [3*PIPES-1:0]   dec_col_ready_idle,
   input  logic [PIPES-1:0]     out_room,
 
   output logic [PIPES-1:0]     slot_valid,
@@ -80,20 +84,23 @@ module slot_sequencer #(
   end
 
   // Readiness for the next cycle
-  logic [1:0]       next_column;
-  logic             next_running;
-  logic [PIPES-1:0] column_ready;
-  logic [PIPES-1:0] pipe_ready;
+  logic [1:0]         next_column;
+  logic               next_running;
+  logic [3*PIPES-1:0] col_ready;
+  logic [PIPES-1:0]   column_ready;
+  logic [PIPES-1:0]   pipe_ready;
 
   assign next_column  = !admit ? column : group_end ? 2'd0 : column + 2'd1;
   assign next_running = running && !(admit && last_slot);
 
+  assign col_ready = span_tready ? dec_col_ready : dec_col_ready_idle;
+
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
       case (next_column)
-        2'd0:    column_ready[p] = dec_col_ready[3*p];
-        2'd1:    column_ready[p] = dec_col_ready[3*p + 1];
-        default: column_ready[p] = dec_col_ready[3*p + 2];
+        2'd0:    column_ready[p] = col_ready[3*p];
+        2'd1:    column_ready[p] = col_ready[3*p + 1];
+        default: column_ready[p] = col_ready[3*p + 2];
       endcase
       pipe_ready[p] = !cfg_pipes[p] || (column_ready[p] && out_room[p]);
     end
