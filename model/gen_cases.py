@@ -93,6 +93,14 @@ def single1(rng):
     return Job(2, 0x3, 64, 4, 2, destination, span)
 
 
+def twin(rng):
+    geometry = Geometry(64, 1)
+    surface = cut_slice(natural_surface(rng, geometry.height, COLUMNS * geometry.width), geometry, 1)
+    destination = {0: surface, 1: surface}
+    span = spans(rng, geometry, 1, 3, masked=0.02)
+    return Job(3, 0xA, 64, 1, 1, destination, span)
+
+
 CASES = {
     "workload": (workload, 1),
     "partial": (partial, 2),
@@ -102,6 +110,7 @@ CASES = {
     "stress": (stress, 5),
     "drift": (drift, 6),
     "single1": (single1, 7),
+    "twin": (twin, 8),
 }
 
 

@@ -10,7 +10,7 @@ UNIT_BENCHES := combiner_hold_tb combiner_tb out_buffer_tb out_order_gate_tb out
 
 HANDSHAKE_FILES := tb/bench_pkg.sv tb/ring_host.sv tb/span_source.sv tb/compressed_source.sv \
     tb/compressed_sink.sv tb/read_return_checker.sv tests/handshake_tb.sv
-HANDSHAKE_TESTS := ack_with_core_reset core_reset_after_ack ring_reset_after_ack start_in_stale_ack
+HANDSHAKE_TESTS := ack_with_core_reset core_reset_after_ack ring_reset_after_ack start_in_stale_ack last_words_apart
 
 # $(call unit_run,LOG NAME,TOP,RTL FILES,BENCH FILES AND PLUSARGS)
 # A run passes when its bench printed BENCH PASS, with no BENCH FAIL, no

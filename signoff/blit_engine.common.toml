@@ -31,7 +31,8 @@ top = "handshake_tb"
 files = ["tb/bench_pkg.sv", "tb/ring_host.sv", "tb/span_source.sv", "tb/compressed_source.sv",
          "tb/compressed_sink.sv", "tb/read_return_checker.sv", "tests/handshake_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=ack_with_core_reset", "+test=core_reset_after_ack", "+test=ring_reset_after_ack", "+test=start_in_stale_ack"]
+plusargs = ["+test=ack_with_core_reset", "+test=core_reset_after_ack", "+test=ring_reset_after_ack", "+test=start_in_stale_ack",
+            "+test=last_words_apart"]
 
 [[allow]]
 what = "unread_input"

@@ -1,4 +1,5 @@
-// Testbench of the job handshake at the block's ports: resets next to the acknowledge
+// Testbench of the job handshake at the block's ports: resets next to the
+// acknowledge, and a two-pipe job whose last compressed words arrive apart
 module handshake_tb;
   import bench_pkg::*;
 
@@ -680,6 +681,71 @@ module handshake_tb;
     run_job("rop_8");
   endtask
 
+  // Last compressed words apart
+  // Both pipes decode the same slice, so both streams ask for their last word
+  // before the same slot. The source holds pipe 0's last word back until
+  // span_tready has been low for some hundred cycles, then offers it and, a
+  // given number of cycles later, pipe 1's. Each pipe then holds one word,
+  // which that slot needs in both pipes, and the slot must be admitted, with
+  // the whole output and done. The words reach the FIFOs one and three
+  // cycles apart, and in the same cycle (the last case) as a control.
+  task automatic run_last_words_apart();
+    int gaps [3];
+    gaps = '{1, 3, 0};
+    run_job("rop_5");
+    foreach (gaps[i]) begin
+      string what;
+      int    last [2];
+      int    low_cycles;
+      int    cycles;
+      what = $sformatf("pipe 1's last word %0d cycles after pipe 0's", gaps[i]);
+      load_case("twin");
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        last[pipe] = -1;
+        for (int index = compressed_driver.find_pipe_word(0, pipe); index >= 0;
+             index = compressed_driver.find_pipe_word(index + 1, pipe)) begin
+          last[pipe] = index;
+        end
+      end
+      if (last[0] != job.cin_words - 2 || last[1] != job.cin_words - 1) begin
+        fail($sformatf("case twin: last words at %0d and %0d of %0d", last[0], last[1], job.cin_words));
+        finish_run();
+      end
+      compressed_driver.hold_before(0, last[0], 400);
+      if (gaps[i] > 1) begin
+        compressed_driver.hold_before(1, last[1], gaps[i] - 1);
+      end
+      configure();
+      begin_traffic();
+      start_job();
+
+      // span_tready low before pipe 0's last word is taken
+      low_cycles = 0;
+      cycles     = 0;
+      while (!(cin_tvalid && cin_tready && cin_tdest[2] == 1'b0 && cin_tlast)) begin
+        @(posedge clk);
+        low_cycles = span_tready ? 0 : low_cycles + 1;
+        cycles++;
+        if (cycles > job_timeout_cycles()) begin
+          fail($sformatf("%s: pipe 0's last word never taken", what));
+          finish_run();
+        end
+      end
+      if (low_cycles < 200) begin
+        fail($sformatf("%s: span_tready low for only %0d cycles before the last words", what, low_cycles));
+      end
+
+      wait_last_word(what);
+      wait_until_idle(what);
+      ring.expect_register(ADDR_ERROR, 32'd0, what);
+      signature_reported = job.signature;
+      expect_signatures(signature_reported, what);
+      halt_traffic();
+      core_cycles(20);
+    end
+    run_job("rop_8");
+  endtask
+
   initial begin
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
@@ -698,6 +764,7 @@ module handshake_tb;
       "core_reset_after_ack": run_core_reset_after_ack();
       "ring_reset_after_ack": run_ring_reset_after_ack();
       "start_in_stale_ack":   run_start_in_stale_ack();
+      "last_words_apart":     run_last_words_apart();
       default:                fail($sformatf("unknown test %s", test));
     endcase
     core_cycles(20);

@@ -15,6 +15,7 @@ module slice_decoder_tb;
   logic         slot_valid = 1'b0;
   logic [1:0]   slot_col = 2'd0;
   logic [2:0]   dec_col_ready;
+  logic [2:0]   dec_col_ready_idle;
   logic         fifo_wr = 1'b0;
   logic [127:0] fifo_data = '0;
   logic [1:0]   fifo_col = 2'd0;
@@ -35,31 +36,32 @@ module slice_decoder_tb;
   always #0.5 clk = ~clk;
 
   slice_decoder dut (
-    .clk           (clk),
-    .rst           (rst),
-    .job_start     (job_start),
-    .cfg_w         (cfg_w),
-    .cfg_h         (cfg_h),
-    .cfg_rows      (cfg_rows),
-    .slot_valid    (slot_valid),
-    .slot_col      (slot_col),
-    .dec_col_ready (dec_col_ready),
-    .fifo_wr       (fifo_wr),
-    .fifo_data     (fifo_data),
-    .fifo_col      (fifo_col),
-    .fifo_last     (fifo_last),
-    .fifo_free     (fifo_free),
-    .dec_valid     (dec_valid),
-    .dec_col       (dec_col),
-    .dec_pixels    (dec_pixels),
-    .err_tag       (err_tag),
-    .err_tile_end  (err_tile_end),
-    .ls_ren        (ls_ren),
-    .ls_raddr      (ls_raddr),
-    .ls_rdata      (ls_rdata),
-    .ls_wen        (ls_wen),
-    .ls_waddr      (ls_waddr),
-    .ls_wdata      (ls_wdata)
+    .clk                (clk),
+    .rst                (rst),
+    .job_start          (job_start),
+    .cfg_w              (cfg_w),
+    .cfg_h              (cfg_h),
+    .cfg_rows           (cfg_rows),
+    .slot_valid         (slot_valid),
+    .slot_col           (slot_col),
+    .dec_col_ready      (dec_col_ready),
+    .dec_col_ready_idle (dec_col_ready_idle),
+    .fifo_wr            (fifo_wr),
+    .fifo_data          (fifo_data),
+    .fifo_col           (fifo_col),
+    .fifo_last          (fifo_last),
+    .fifo_free          (fifo_free),
+    .dec_valid          (dec_valid),
+    .dec_col            (dec_col),
+    .dec_pixels         (dec_pixels),
+    .err_tag            (err_tag),
+    .err_tile_end       (err_tile_end),
+    .ls_ren             (ls_ren),
+    .ls_raddr           (ls_raddr),
+    .ls_rdata           (ls_rdata),
+    .ls_wen             (ls_wen),
+    .ls_waddr           (ls_waddr),
+    .ls_wdata           (ls_wdata)
   );
 
   regfile_128x64 u_line_lo (
@@ -110,7 +112,9 @@ module slice_decoder_tb;
     end
   end
 
-  // Slot sequencer: the readiness seen in a cycle admits the next one
+  // Slot sequencer: the readiness seen in a cycle admits the next one, the
+  // readiness for a slot in between when this cycle has one, else the
+  // readiness for none
   logic [1:0] next_column = 2'd0;
   int         slot_index;
   int         first_slot_time;
@@ -124,7 +128,7 @@ module slice_decoder_tb;
     if (slot_valid) column = (slot_col == 2'd2) ? 2'd0 : slot_col + 2'd1;
     next_column <= (rst || job_start) ? 2'd0 : column;
     slot_valid  <= 1'b0;
-    if (!rst && feeding && slot_index < slot_count && dec_col_ready[column]
+    if (!rst && feeding && slot_index < slot_count && (slot_valid ? dec_col_ready[column] : dec_col_ready_idle[column])
         && $urandom_range(99) >= bubble_percent) begin
       slot_valid <= 1'b1;
       slot_col   <= column;

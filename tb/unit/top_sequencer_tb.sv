@@ -1,4 +1,5 @@
-// Slot sequencer unit testbench: admission rule, column rotation, slot count and full rate
+// Slot sequencer unit testbench: admission rule, readiness choice, column
+// rotation, slot count and full rate
 `timescale 1ns / 1ps
 
 module top_sequencer_tb;
@@ -15,6 +16,7 @@ module top_sequencer_tb;
   logic [191:0] span_tdata = '0;
   logic [23:0]  span_tstrb = '0;
   logic [5:0]   dec_col_ready = '0;
+  logic [5:0]   dec_col_ready_idle = '0;
   logic [1:0]   out_room = '0;
   logic [1:0]   slot_valid;
   logic [1:0]   slot_col;
@@ -24,23 +26,24 @@ module top_sequencer_tb;
   always #0.5 clk = ~clk;
 
   slot_sequencer #(.PIPES(2)) u_dut (
-    .clk           (clk),
-    .rst           (rst),
-    .rst_early     (rst_early),
-    .job_setup     (job_setup),
-    .tile_area     (tile_area),
-    .cfg_rows      (cfg_rows),
-    .cfg_pipes     (cfg_pipes),
-    .span_tvalid   (span_tvalid),
-    .span_tready   (span_tready),
-    .span_tdata    (span_tdata),
-    .span_tstrb    (span_tstrb),
-    .dec_col_ready (dec_col_ready),
-    .out_room      (out_room),
-    .slot_valid    (slot_valid),
-    .slot_col      (slot_col),
-    .span_pixels   (span_pixels),
-    .span_strb     (span_strb)
+    .clk                (clk),
+    .rst                (rst),
+    .rst_early          (rst_early),
+    .job_setup          (job_setup),
+    .tile_area          (tile_area),
+    .cfg_rows           (cfg_rows),
+    .cfg_pipes          (cfg_pipes),
+    .span_tvalid        (span_tvalid),
+    .span_tready        (span_tready),
+    .span_tdata         (span_tdata),
+    .span_tstrb         (span_tstrb),
+    .dec_col_ready      (dec_col_ready),
+    .dec_col_ready_idle (dec_col_ready_idle),
+    .out_room           (out_room),
+    .slot_valid         (slot_valid),
+    .slot_col           (slot_col),
+    .span_pixels        (span_pixels),
+    .span_strb          (span_strb)
   );
 
   int errors = 0;
@@ -55,17 +58,41 @@ module top_sequencer_tb;
     end
   endfunction
 
-  // Checks on every edge, against the readiness of the cycle before
+  // Checks on every edge, against the readiness of the cycle before: a
+  // pipe's readiness for a slot admitted in that cycle when span_tready was
+  // high there, and its readiness for none when it was low
+  // A running job with span_tready low and every enabled pipe ready for the
+  // next column, without a slot in between, must see span_tready high after
+  // the edge.
   logic [5:0] ready_before = '0;
   logic [1:0] room_before = '0;
   logic [1:0] expected_col = '0;
+  int         slots_left = 0;
+  bit         must_open = 1'b0;
+  bit         all_ready;
 
   always @(posedge clk) begin
+    if (must_open) begin
+      check(span_tready, "span_tready low with every enabled pipe ready for the next column");
+    end
+    must_open = 1'b0;
+    if (rst) begin
+      slots_left = 0;
+    end else if (!rst_early && !job_setup && u_dut.running && !span_tready && slots_left > 0) begin
+      all_ready = 1'b1;
+      for (int p = 0; p < 2; p++) begin
+        if (cfg_pipes[p] && !(dec_col_ready_idle[3*p + int'(expected_col)] && out_room[p])) begin
+          all_ready = 1'b0;
+        end
+      end
+      must_open = all_ready;
+    end
     if (rst) begin
       check(!span_tready, "span_tready low in reset");
     end
     if (span_tvalid && span_tready) begin
       admitted++;
+      slots_left--;
       check(slot_valid == cfg_pipes, "slot to every enabled pipe");
       check(slot_col == expected_col, $sformatf("column %0d, expected %0d", slot_col, expected_col));
       for (int p = 0; p < 2; p++) begin
@@ -78,13 +105,17 @@ module top_sequencer_tb;
     end else begin
       check(slot_valid == 2'b00, "no slot without admission");
     end
-    ready_before = dec_col_ready;
+    ready_before = span_tready ? dec_col_ready : dec_col_ready_idle;
     room_before  = out_room;
   end
 
   // Random readiness and beats
   always @(negedge clk) begin
-    for (int i = 0; i < 6; i++) dec_col_ready[i] = $urandom_range(99) < ready_percent;
+    // Readiness with a slot in between implies readiness without one
+    for (int i = 0; i < 6; i++) begin
+      dec_col_ready[i]      = $urandom_range(99) < ready_percent;
+      dec_col_ready_idle[i] = dec_col_ready[i] || $urandom_range(99) < ready_percent;
+    end
     for (int p = 0; p < 2; p++) out_room[p] = $urandom_range(99) < ready_percent;
     if (!span_tvalid || span_tready) begin
       span_tvalid = $urandom_range(99) < valid_percent;
@@ -104,6 +135,7 @@ module top_sequencer_tb;
     cfg_pipes    = pipes;
     job_setup    = 1'b1;
     expected_col = 2'd0;
+    slots_left   = expected;
     @(negedge clk);
     job_setup = 1'b0;
     cycles    = 0;
@@ -149,6 +181,7 @@ module top_sequencer_tb;
     cfg_pipes = 2'b11;
     job_setup = 1'b1;
     expected_col = 2'd0;
+    slots_left   = 3 * ((1024 + 2) / 3) * 4;
     @(negedge clk);
     job_setup = 1'b0;
     repeat (50) @(negedge clk);

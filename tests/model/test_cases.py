@@ -13,7 +13,7 @@ from model.stream import decode_slice, encode_slice, group_sequence
 
 CASE_ROOT = Path(__file__).resolve().parents[1] / "cases"
 FILES = ["job.memh", "cin.memh", "span.memh", "cout0.memh", "cout1.memh", "signature.memh"]
-SMALL = [name for name in CASES if name.startswith("rop_")] + ["narrow", "stress", "single1"]
+SMALL = [name for name in CASES if name.startswith("rop_")] + ["narrow", "stress", "single1", "twin"]
 
 
 def span_from_beats(beats, geometry, rows, pipe):
