@@ -496,6 +496,16 @@ top edge, so the top rows' current runs up the thin M5 straps. One more M6
 strap pair lies over the top rows, below the M9 supply pins and inside the
 core, so it crosses no signal pin.
 
+Full-load power of the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.2 GHz grade's full-load standard-cell power at TT, ``clk`` at 0.832 ns,
+is at most 76.8 mW. The limit is release 1.4's full load at 1.0 GHz,
+58.173 mW (run record *Final sign-off of release 1.4*), scaled by the grade's
+clock ratio of 1.2, with 10% added as for the derivative: 58.173 x 1.2 x 1.1
+= 76.8 mW. The own check ``power_ratio`` judges it at that period and corner
+alone, and the 1.0 GHz grade reports its full load with no limit.
+
 One-pipe derivative
 -------------------
 
@@ -597,9 +607,10 @@ come from the two room checks of the RTL:
   in steady flow the router needs 3 free entries.
 - A column is ready only when the FIFO, with this cycle's write and pop,
   holds more words than the slots that pop before the slot that the
-  readiness admits (the slot admitted now and one that may be admitted next
-  cycle). Readiness is registered and a slot pops its word one cycle after
-  admission, so the decoder reserves 3 words.
+  readiness admits (the slot admitted now and, in the readiness that the
+  sequencer reads while it can admit a slot, that slot as well). Readiness
+  is registered and a slot pops its word one cycle after admission, so the
+  decoder reserves 3 words.
 
 A group takes at most one word, so the hardest demand is one word in every
 slot. The FIFO then settles with 3 words held and 3 entries free, so a depth

@@ -26,15 +26,17 @@ DESIGN_JSON ?= $(GRADE_DESIGN_$(GRADE))
 CHECK_SDC ?= $(abspath $(GRADE_SDC_$(GRADE)))
 
 # Power runs
-# The derivative's bench runs the one pipe on the raster op in its partial
-# run, so that share is reported, and full load has a limit of its own.
+# Each grade's full-load limit holds at its own period (specification,
+# "Power"); the 1.0 GHz grade has none. The derivative's bench runs the one
+# pipe on the raster op in its partial run, so that share is reported, not
+# judged.
 POWER_SCOPE_blit_engine := power_tb/bench/dut
 POWER_SCOPE_blit_engine_1p := power_1p_tb/bench/dut
-POWER_LIMITS_blit_engine :=
-POWER_LIMITS_blit_engine_1p := CHECK_FULL_LIMIT_MW=35.3 CHECK_FULL_LIMIT_PERIOD_PS=1000
-POWER_SETTINGS := CHECK_SCOPE=$(POWER_SCOPE_$(CHECK_TOP)) $(POWER_LIMITS_$(CHECK_TOP))
-POWER_LINES_blit_engine :=
-POWER_LINES_blit_engine_1p := ^power_ratio: \(full load\|idle [0-9]\|the partial\)\|^CHECK
+POWER_LIMITS_1g0 :=
+POWER_LIMITS_1g2 := CHECK_FULL_LIMIT_MW=76.8 CHECK_FULL_LIMIT_PERIOD_PS=832
+POWER_LIMITS_1p := CHECK_FULL_LIMIT_MW=35.3 CHECK_FULL_LIMIT_PERIOD_PS=1000 CHECK_PARTIAL_LIMIT_PCT=none
+POWER_SETTINGS := CHECK_SCOPE=$(POWER_SCOPE_$(CHECK_TOP)) $(POWER_LIMITS_$(GRADE))
+POWER_LINES := ^power_ratio: \(full load\|idle [0-9]\|the partial\)\|^CHECK
 
 # Each grade keeps its own results, so a folder given on the command line
 # takes the grade as a subfolder.
@@ -89,7 +91,7 @@ power-activity:
 
 power-ratio: power-activity
 	@$(call layout_check,power_ratio,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_ACTIVITY=$(POWER_DIR) \
-	    $(POWER_SETTINGS),,$(POWER_LINES_$(CHECK_TOP)))
+	    $(POWER_SETTINGS),,$(POWER_LINES))
 
 # Power of the three runs by unit and class, outside the own checks
 # The derivative's full load is set beside one pipe's share of release 1.5's

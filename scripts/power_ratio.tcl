@@ -38,17 +38,16 @@ if {$full <= 0.0} {
 }
 set idle_pct [expr {100.0 * [dict get $power_mw idle] / $full}]
 set partial_pct [expr {100.0 * [dict get $power_mw partial] / $full}]
+set failed [expr {$idle_pct > $idle_limit_pct}]
+set figure ""
+
+# Full load
+# A grade's full-load limit holds at its own clk period and corner only, so a
+# limit given for another period fails the check, and at another corner the
+# figure is reported, not judged.
 if {$full_limit_mw eq "none"} {
-    puts [format "%s: idle %.1f%% of full load (limit %s%%), partial %.1f%% (limit %s%%)" \
-        $check_name $idle_pct $idle_limit_pct $partial_pct $partial_limit_pct]
-    set figure [format "idle=%.1f%%,partial=%.1f%%" $idle_pct $partial_pct]
-    set failed [expr {$idle_pct > $idle_limit_pct || $partial_pct > $partial_limit_pct}]
+    puts [format "%s: full load %.3f mW (no limit at this grade)" $check_name $full]
 } else {
-    # One pipe
-    # The full-load limit holds at one clk period and corner only. The
-    # partial-load limit has one pipe on a raster op and the other idle, so
-    # with a single pipe there is nothing to hold to it, and the raster-op
-    # share is a figure.
     set period_ps [get_property [get_clocks clk] period]
     if {abs($period_ps - $full_limit_period_ps) > 0.5} {
         check_fail $check_name [format "the full-load limit of %s mW holds at a clk period of %s ps, not %.0f ps" \
@@ -57,12 +56,29 @@ if {$full_limit_mw eq "none"} {
     set full_judged [expr {$corner eq $full_limit_corner}]
     puts [format "%s: full load %.3f mW (limit %s mW at %s ps and %s%s)" $check_name $full $full_limit_mw \
         $full_limit_period_ps $full_limit_corner [expr {$full_judged ? "" : ", not judged here"}]]
+    set figure [format "full=%.3fmW," $full]
+    if {$full_judged && $full > $full_limit_mw} {
+        set failed 1
+    }
+}
+
+# Idle and partial load
+# The partial-load limit has one pipe on a raster op and the other idle, so
+# with a single pipe (limit none) there is nothing to hold to it, and the
+# raster-op share is a figure.
+if {$partial_limit_pct eq "none"} {
     puts [format "%s: idle %.1f%% of full load (limit %s%%), raster op %.1f%% (reported, not judged)" \
         $check_name $idle_pct $idle_limit_pct $partial_pct]
-    puts "$check_name: the partial-load limit of $partial_limit_pct% is defined for two pipes, one on a raster op\
+    puts "$check_name: the partial-load limit is defined for two pipes, one on a raster op\
         and the other idle, and has no one-pipe counterpart"
-    set figure [format "full=%.3fmW,idle=%.1f%%,raster=%.1f%%" $full $idle_pct $partial_pct]
-    set failed [expr {($full_judged && $full > $full_limit_mw) || $idle_pct > $idle_limit_pct}]
+    append figure [format "idle=%.1f%%,raster=%.1f%%" $idle_pct $partial_pct]
+} else {
+    puts [format "%s: idle %.1f%% of full load (limit %s%%), partial %.1f%% (limit %s%%)" \
+        $check_name $idle_pct $idle_limit_pct $partial_pct $partial_limit_pct]
+    append figure [format "idle=%.1f%%,partial=%.1f%%" $idle_pct $partial_pct]
+    if {$partial_pct > $partial_limit_pct} {
+        set failed 1
+    }
 }
 if {$failed} {
     puts "CHECK $check_name FAIL $figure"
