@@ -557,8 +557,8 @@ alone               this node are dropped and every other word is
                     reported.
 ==================  ====================================================
 
-After ``rst_n`` rises, the core's ports can open again from the fifth ``clk``
-edge. A beat offered earlier simply waits with its valid high. The core
+After ``rst_n`` rises, ``span_tready``, ``cin_tready`` and ``cout_tvalid``
+can rise again on the fifth ``clk`` edge, so a beat can move from the sixth. A beat offered earlier simply waits with its valid high. The core
 ignores the start request until it has seen it low, so a start written before
 the reset never starts a job. Software starts the next job once STATUS bit 2
 reads 0 and ERROR is cleared, since a start with an error bit set is ignored.

@@ -72,7 +72,8 @@ alternates strictly between the two pipes, word by word, while both have words
 left in the job, waiting for the stream whose turn it is. The first word of a
 job with both pipes enabled belongs to pipe 0. With one pipe
 enabled, only its words are sent. ``cin_tlast`` is high on the last word of
-each tile row of each pipe.
+each tile row of each pipe. Outside a job ``cin_tready`` is low, so a word
+offered after a job's end is taken by the next job.
 
 The compressed input port is checked word by word:
 
@@ -111,14 +112,14 @@ no reset.
 =====  ==============  ==========================================================
 cmd    Meaning         Node with hop = 0
 =====  ==============  ==========================================================
-0      none            forwarded, hop decremented
+0      none            forwarded, hop decremented (hop 0 wraps to 15)
 1      write           writes the register, leaves as cmd 3 with the same data
 2      read            leaves as cmd 3 with the register's value in data
-3      response        forwarded, hop decremented
+3      response        forwarded, hop decremented (hop 0 wraps to 15)
 =====  ==============  ==========================================================
 
 A word with hop other than 0 is forwarded with hop decremented, whatever its
-command. A served word leaves with hop 15 and its address unchanged. In a
+command. The fields of a word with valid low are free. A served word leaves with hop 15 and its address unchanged. In a
 ring reset a write or read with hop = 0 is dropped (``ring_out_valid`` low in
 its cycle), and every other word is forwarded as usual. The edges on which
 this starts and ends are given under `Reset at the ports`_.
@@ -128,7 +129,8 @@ Registers
 
 Addresses are word addresses on the ring. Reads of unused addresses return 0
 and writes to them are ignored. Every register except ID resets to 0 on the
-ring reset.
+ring reset, but STATUS bit 2, which shows the core's reset throughout and so
+reads 1 in the first served cycle if the core is still in reset.
 
 =====  ==========  ======  =====================================================
 Addr   Name        Access  Fields
@@ -193,7 +195,8 @@ idle, ERROR 0, legal geometry, core out of reset         accepted, busy set, don
 =======================================================  ====================================
 
 Software must read ERROR after a start, because STATUS alone does not show a
-refused start. After a start it polls until done reads 1 or ERROR is not 0. A
+refused start. After a start it polls until done reads 1 or ERROR is not 0.
+A job's core errors are in ERROR no later than its done. A
 start refused on an idle block leaves done at 0, and its error bit reads 1 in
 the next read of ERROR. A start refused while busy only sets the
 write-while-busy error. It does not clear done, which then reports the job
@@ -214,14 +217,26 @@ Other requests and events:
 Case                                                     Outcome
 =======================================================  ====================================
 write to PIPES, OP, WIDTH, HEIGHT or ROWS while busy     ignored, write-while-busy error set
-core reset during a job                                  job aborted, busy falls, done stays
-                                                         low, start-during-reset error set
+core reset that reaches the ring before the job's        job aborted, busy falls, done stays
+acknowledge                                              low, start-during-reset error set;
+                                                         the start is withdrawn at the end of
+                                                         the first ring cycle in which bit 2
+                                                         reads 1, so a read in that cycle
+                                                         still shows busy, and ERROR bit 4
+                                                         reads 1 from the next cycle
+core reset seen after the job's acknowledge              job complete: done set, no error
 core reset with no job                                   STATUS bit 2 reads 1, done and ERROR
                                                          unchanged
 ring reset                                               every register except ID reads 0,
-                                                         bit 5 and done included
+                                                         bit 5 and done included, but STATUS
+                                                         bit 2, which shows the core's reset
+                                                         throughout and reads 1 in the first
+                                                         served cycle if the core is still
+                                                         in reset
 ring reset during a job                                  job completes in the core, not
-                                                         reported
+                                                         reported; its core errors that
+                                                         arrive after the ring reset are
+                                                         still set in ERROR
 =======================================================  ====================================
 
 After a ring reset during a job, software must apply a core reset before the
@@ -315,7 +330,8 @@ Output                                  Reset           In reset  At its reset v
 ``cout_tdest``
 ``ring_out_valid`` of a write or read   ``ring_rst_n``  0         second ``ring_clk`` edge
 with hop = 0
-``cout_tdata``                          none            held      not reset, the last word stays
+``cout_tdata``                          none            held      not reset; can load on the second
+                                                                  and third edges, then held
 ``rret_out_data``, ``rret_out_side``    none            flowing   not reset, two cycles behind
                                                                   ``rret_in``
 ``ring_out_valid`` of other words,      none            flowing   not reset, one cycle behind
@@ -331,7 +347,8 @@ move and ``span_tready``, ``cin_tready`` and ``cout_tvalid`` fall at 12 ns,
 and the core is in reset from 13 ns.
 
 After the reset input rises, the domain leaves reset on the fifth edge of
-its clock: the core's ports can open from that edge, and a write or read with
+its clock: ``span_tready``, ``cin_tready`` and ``cout_tvalid`` can rise on
+that edge, so a beat can move from the sixth, and a write or read with
 hop = 0 on the ring is dropped on the first four edges and served from the
 fifth. ``cout_tdest`` and ``cout_tlast`` are 0 whenever ``cout_tvalid`` has
 been low since the reset, and ``scan_out`` is low whenever ``scan_en`` is low,
@@ -371,8 +388,7 @@ The source sends pipe 0's words in its slice stream's demand order, and it
 has no second stream to alternate with. A word whose ``cin_tdest`` names pipe
 1 (``tdest`` 4 to 7) while a job runs is accepted and dropped, and it sets
 the tag error, as a word for a disabled pipe does in ``blit_engine``. The
-words of pipe 0 around it are used as usual. Outside a job ``cin_tready``
-is low, so no word is taken.
+words of pipe 0 around it are used as usual.
 
 Registers of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

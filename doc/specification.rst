@@ -6,7 +6,10 @@ its two slice pipes reads a compressed slice of the destination surface,
 decodes one group of three pixels per cycle, combines each pixel with the
 matching pixel of an RGBA span, and encodes the result again at exactly 8 bits
 per pixel. With both pipes the block moves 6 pixels per cycle, at 1.0 GHz in
-its first speed grade and at 1.2 GHz in its second (section "Speed grades"). The
+its first speed grade and at 1.2 GHz in its second (section "Speed grades").
+The sustained rate is counted over a job's admitted span beats, from the first
+to the last, with every source valid and the output ready; its target is
+5,970 pixels per 1,000 cycles, 99.5% of 6 a cycle. The
 block also carries the fabric's 288-bit read-return bus from its north edge to
 its south edge through two register stages, and it is configured over the
 chip's register ring.
@@ -726,7 +729,10 @@ Setup                                0 or more at SS, ``clk`` at 1.0 ns in ``fun
                                      hand-off reports as well
 Hold                                 0 or more at SS, TT and FF, every input group
                                      at least +10 ps at FF
-Throughput                           at least 2,985 pixels per 1,000 cycles
+Throughput                           at least 2,985 pixels per 1,000 cycles,
+                                     counted from the first to the last admitted
+                                     span beat of a job
+                                     with every source valid and the output ready
 Full-load standard-cell power, TT    at most 35.3 mW at 1.0 GHz
 Idle                                 at most 15% of full load
 Gated flops                          at least 90%
