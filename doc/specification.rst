@@ -864,6 +864,17 @@ scripts and sign-off configuration stay in that commit. The RTL has no other
 change for the faster grade, because the routed layout of this RTL meets 0.832 ns
 (section "Speed grades").
 
+Admission readiness
+~~~~~~~~~~~~~~~~~~~
+
+Commit 0806d70 is the sixth change since the freeze, in both blocks. Its
+reason is a failing test: a two-pipe job whose last compressed words reach
+the two pipes' FIFOs on different cycles could stop with both pipes waiting
+(handshake run ``last_words_apart``). Each decoder registers its readiness
+both for a slot admitted in the cycle that the sequencer reads it and for
+none, and the sequencer picks one by its own ``span_tready``
+(:doc:`microarchitecture`, section "Slot interface"). Nothing else changes.
+
 Changes for the one-pipe derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -907,3 +918,5 @@ Utilization at start        52.9%
 
 The die area joins the derivative's sign-off configuration as a goal. Any
 later change to the derivative's sources is listed here with its reason.
+Commit 0806d70 changes its admission readiness with the two-pipe block's
+(section "Admission readiness" above); the outline stays as frozen.

@@ -32,8 +32,8 @@ $(REPORTS)/timing_%.log: $(FINAL_STAMP) scripts/handoff_timing.tcl constraints/b
 # Power at each corner
 # The two-pipe block's power-ratio check fails on the partial-load share,
 # which stands in the pending list, so its figures are kept whatever its
-# verdict, and only a run that gives none fails here. The derivative's
-# full-load limit is judged at TT alone.
+# verdict, and only a run that gives none fails here. A grade's full-load
+# limit is judged at TT alone.
 $(REPORTS)/power_%.log: $(ACTIVITY_STAMP) scripts/power_ratio.tcl scripts/power_runs.tcl $(CHECK_SDC)
 	mkdir -p $(REPORTS)/power_$*
 	( cd $(CURDIR) && CHECK_CORNER=$* CHECK_RESULTS=$(RESULTS) CHECK_SDC=$(CHECK_SDC) CHECK_DEF=$(RESULTS)/6_final.def \
