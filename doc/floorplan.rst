@@ -371,8 +371,10 @@ tree:
 - Every other window is walked backwards, so that a window ends near where
   the next one starts in the tree.
 
-No step goes west by 9 um or more, within the floorplan check's 10 um
-allowance. The scan shift check reads the chain lengths from the clock tree
+No step goes west by 9 um or more. The floorplan check reads the first
+stitch on the placed netlist and allows a step west of 12 um: the 10 um
+within which a clock gate's flops stay together, and 2 um that resizing and
+detailed placement may move a flop. The scan shift check reads the chain lengths from the clock tree
 step. The effect on the hold buffers is in the run record of the hold
 buffers.
 

@@ -28,8 +28,14 @@ RRET_CHANNEL_UM = (10.0, 14.0)
 FLUSH_UM = 0.1
 GRID_UM = 0.001
 CORE_CHAINS = 16
-# Detailed placement moves flops a little after the chains are ordered
-LEGALIZATION_UM = 10.0
+# Scan order after placement
+# The first stitch keeps the flops behind one clock gate together where they
+# lie within 10 um and orders the group by its middle, so a chain may step
+# west by up to that reach when it is stitched. Resizing and detailed
+# placement then move a flop by a few tenths of a micron, rarely by more than
+# 2 um, so a step west of more than both together breaks the order.
+STITCH_REACH_UM = 10.0
+LEGALIZATION_UM = 2.0
 PIN_TOLERANCE_UM = 0.001
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
 # DEF orientations whose pins face east for a macro drawn with its pins on the west
@@ -387,7 +393,7 @@ def check_chains(design, report):
             net = output_net.get(flop)
         lengths.append(len(chain_flops))
         xs = [design.components[f][1] for f in chain_flops]
-        if any(b < a - LEGALIZATION_UM for a, b in zip(xs, xs[1:])):
+        if any(b < a - STITCH_REACH_UM - LEGALIZATION_UM for a, b in zip(xs, xs[1:])):
             problems.append(f"chain {chain} turns west")
         ends = net is not None and ("PIN", f"scan_out[{chain}]") in [
             terminal for n in design.through_buffers(net) for terminal in design.nets[n]]
