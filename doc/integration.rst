@@ -10,37 +10,38 @@ north edge to its south edge. These notes give what the chip needs to place,
 connect and time the macro. The ports themselves and their protocols are
 specified in :doc:`interface`.
 
-These notes describe release 1.5. It is one layout for both speed grades,
-with the pins, supply pins and outline of releases 1.2 to 1.4, so either
-grade fits the same slot. Its RTL carries release 1.4's register change in
-its own synthesis (section *The register map since release 1.4*), and the
-layout is built and timed for 0.832 ns. The chip times it with the views of
-its grade (section *Speed grades*). The figures come from *Final sign-off of
-release 1.5*, the ``make signoff`` that built the layout from a clean
-checkout and signed it off at both periods, and from the hand-off views of
-that build. Where a section below still gives an earlier release's figure,
+These notes describe the release 1.6 layout of the two-pipe block. It is one
+layout for both speed grades, with the pins, supply pins and outline of
+releases 1.2 to 1.5, so either grade fits the same slot. Its RTL carries
+release 1.4's register change (section *The register map since release
+1.4*) and release 1.6's admission-readiness change, and the layout is built
+and timed for 0.832 ns. The chip times it with the views of its grade
+(section *Speed grades*). The figures come from *Release 1.6: admission
+readiness, both blocks laid out and signed off*, the ``make signoff`` that
+built the layout from a clean checkout and signed it off at both periods,
+and from the hand-off views of that build. Where a section below still gives an earlier release's figure,
 it says so. The open items are listed at the end, each with its figure.
 
 ==============================  ==============================================
-Figure                          Release 1.5, 1.2 GHz grade (1.0 GHz grade)
+Figure                          Release 1.6, 1.2 GHz grade (1.0 GHz grade)
 ==============================  ==============================================
-Setup, func, SS / TT / FF       +5.9 / +96.8 / +147.3 ps (+173.9 / +264.8 /
-                                +315.3 ps)
-Hold, func, SS / TT / FF        +15.5 / +14.3 / +9.0 ps, the same in both
-                                grades; every input group at least +13.5 ps
+Setup, func, SS / TT / FF       +8.9 / +101.3 / +152.6 ps (+176.9 / +269.3 /
+                                +320.6 ps)
+Hold, func, SS / TT / FF        +20.7 / +14.6 / +9.3 ps, the same in both
+                                grades; every input group at least +13.8 ps
                                 at FF
-Port register skew              36.5 ps at SS from the mean arrival (41.6 ps
+Port register skew              31.7 ps at SS from the mean arrival (41.6 ps
                                 allowed at 1.2 GHz)
-Full load, standard cells, TT   70.813 mW (58.957 mW)
-Power, workload at TT           155.07 mW at 1.2 GHz (86.9 mW register files,
+Full load, standard cells, TT   71.483 mW (59.519 mW)
+Power, workload at TT           155.70 mW at 1.2 GHz (86.9 mW register files,
                                 an estimate)
-Static drop                     2.010% VDD, 1.999% VSS at 1.2 GHz (1.680%,
-                                1.665% at 1.0 GHz)
+Static drop                     1.965% VDD, 1.953% VSS at 1.2 GHz (1.642%,
+                                1.630% at 1.0 GHz)
 Pins and supply pins            those of releases 1.2 to 1.4, from the pin
                                 plan and release 1.3's supply pins
 Spare cells                     153 groups, 2,448 cells, all unused
                                 (``doc/spare_cells.csv``)
-Scan                            17 chains, 29,093 flops; 16 of 1,805 or 1,806
+Scan                            17 chains, 29,095 flops; 16 of 1,805 or 1,806
                                 flops on ``clk``, one of 200 on ``ring_clk``
 ==============================  ==============================================
 
@@ -288,8 +289,9 @@ Port budgets
 A port's budget is the time that the chip may spend outside the block, as an
 input or output delay in the constraints. It counts from the mean clock
 arrival at the block's registers, so the block's own insertion delay is not
-part of it. Every register behind a port lies within 30 ps of that mean at
-every corner. Release 1.1's own check found 22.0 ps at SS and 16.0 ps at FF,
+part of it. Every register behind a port lies within 5% of the period of
+that mean at every corner, 41.6 ps at 1.2 GHz; the release 1.6 layout has
+31.7 ps at SS. Release 1.1's own check found 22.0 ps at SS and 16.0 ps at FF,
 and the sign-off command's port skew on ``clk`` is 21.8, 17.7 and 16.0 ps at
 SS, TT and FF (*Final sign-off of release 1.1*). Release 1.0's own check
 found 17.5 ps at SS and 18.6 ps at FF (*Final sign-off*). The minimum delay
@@ -339,26 +341,24 @@ timed by the functional mode.
 Timing results
 --------------
 
-The sign-off command found the following for release 1.5 (*Final sign-off
-of release 1.5*):
+The sign-off command found the following for the release 1.6 layout
+(*Release 1.6: admission readiness, both blocks laid out and signed off*):
 
 =============================  =========  =========  =========
 Check                          SS         TT         FF
 =============================  =========  =========  =========
-setup, func, 1.2 GHz grade     +5.9 ps    +96.8 ps   +147.3 ps
-hold, func, either grade       +15.5 ps   +14.3 ps   +9.0 ps
+setup, func, 1.2 GHz grade     +8.9 ps    +101.3 ps  +152.6 ps
+hold, func, either grade       +20.7 ps   +14.6 ps   +9.3 ps
 =============================  =========  =========  =========
 
-The closest setup paths at 0.832 ns are two scan inputs into the first flop
-of their chains (``scan_in[10]`` and ``scan_in[13]``, whose 500 ps budget
-in the functional mode meets the hold buffers that the same inputs need at
-FF), then pipe 0's encoder loop and output buffer. In the 1.0 GHz grade every
-setup path has 168 ps more. The closest hold path is inside the block, and
-every input group keeps at least +13.5 ps at FF (read-return, then ``cin``
-+14.5, span +16.1, ring +18.9, ``cout_tready`` +21.6 and scan +24.9 ps).
-The hand-off reports read the scan inputs' path at -4.6 ps of setup at SS on
-the flow's extraction, where sign-off reads +5.9 ps (*Final sign-off of
-release 1.5*).
+The closest setup path at 0.832 ns is a read-return input into the
+pass-through's first stage, then the span inputs (+14.2 ps). In the 1.0 GHz
+grade every setup path has 168 ps more. The closest hold path is inside the
+block, and every input group keeps at least +13.8 ps at FF (read-return,
+then ring +18.0, span +19.2, ``cin`` +22.3, scan +23.1 and ``cout_tready``
++26.0 ps). The hand-off reports, on the flow's extraction, read +4.5 ps of
+setup at SS inside the block and nothing negative in any group; release
+1.5's read its scan inputs at -4.6 ps.
 
 The rest of this section gives release 1.1's figures, which show how the
 hand-off reports and the sign-off command differ. From *Hand-off reports*,
@@ -600,20 +600,21 @@ Power and the register files
 ----------------------------
 
 The project's own check prices the three activity runs of the testbench at
-TT on release 1.5's final netlist, at each grade's period:
+TT on the release 1.6 final netlist, at each grade's period:
 
 ===============  ====================  ====================  ===============
 Grade            Standard cells, full  Standard cells,       Standard cells,
                                        partial               idle
 ===============  ====================  ====================  ===============
-1.2 GHz          70.813 mW             36.040 mW (50.9%)     2.031 mW (2.9%)
-1.0 GHz          58.957 mW             50.9%                 3.0%
+1.2 GHz          71.483 mW             36.213 mW (50.7%)     2.016 mW (2.8%)
+1.0 GHz          59.519 mW             50.7%                 2.9%
 ===============  ====================  ====================  ===============
 
-The 1.2 GHz grade draws 9.85 pJ a pixel at full load, against 9.72 pJ in
-release 1.4, and every unit is within 5% of release 1.4's energy per cycle
-(*The 1.2 GHz grade*). The register files' estimate in the workload run is
-66.2 mW at 1.2 GHz. The figures below are release 1.1's hand-off reports,
+The 1.2 GHz grade's full load is judged against 76.8 mW at TT
+(specification, section "Full-load power of the 1.2 GHz grade"). In release
+1.5 every unit was within 5% of release 1.4's energy per cycle (*The 1.2 GHz
+grade*). The register files' estimate in the workload run is 66.1 mW at
+1.2 GHz. The figures below are release 1.1's hand-off reports,
 kept for the corners.
 
 *Hand-off reports* ran the power of the three activity runs of the testbench
@@ -653,28 +654,24 @@ Open items
 ==========================================  ==========================================  ====================================
 Item                                        Figure                                      Source
 ==========================================  ==========================================  ====================================
-Partial-load share of standard-cell power   50.9% at TT in the own check of both        *The 1.2 GHz grade*, *Final
-                                            grades of release 1.5, limit 45%. Releases  sign-off of release 1.5*, *Power
-                                            1.3 and 1.4 gave 51.0%, release 1.1 51.0%   by unit*, *Partial load:
+Partial-load share of standard-cell power   50.7% at TT in the own check of both        *Release 1.6*, *Final
+                                            grades of release 1.6, limit 45%. Release   sign-off of release 1.5*, *Power
+                                            1.5 gave 50.9%, releases 1.3 and 1.4 51.0%  by unit*, *Partial load:
                                             and release 1.0 51.5%. The design before    blend-only state held in
                                             any attempt gave 51.7%, and the attempts    raster-op mode*, *Partial load:
                                             as made are listed in the pending list      pass-through without gating*
                                             with their figures
-Hold in the chip's flat timing              +9.0 ps at FF inside the block and +13.5    *Final sign-off of release 1.5*
+Hold in the chip's flat timing              +9.3 ps at FF inside the block and +13.8    *Release 1.6*
                                             ps or more on every input group; flat
                                             timing with the chip has not been run
-Setup of the scan inputs at 1.2 GHz         +5.9 ps at SS in sign-off and -4.6 ps in    *Final sign-off of release 1.5*
-                                            the hand-off reports' timer, on the 500 ps
-                                            budget that the functional mode gives
-                                            ``scan_in``
-Register-file power                         66.2 mW at 1.2 GHz from a typical-only      *The 1.2 GHz grade*, *Hand-off
+Register-file power                         66.1 mW at 1.2 GHz from a typical-only      *Release 1.6*, *Hand-off
                                             view, planned 18.4 mW at 1.0 GHz            reports*
-Static drop at the register files' power    2.01% at sign-off's 1.2 GHz estimate on     *The 1.2 GHz grade*
-                                            release 1.5, limit 3%, not measured with
+Static drop at the register files' power    1.97% at sign-off's 1.2 GHz estimate on     *Release 1.6*
+                                            release 1.6, limit 3%, not measured with
                                             characterized macros
-DRC windows                                 383 of 418 judged by the default draw and   *DRC windows*
-                                            the 17 committed seeds on the release 1.5
-                                            layout, all clean; 35 in no draw, a record
+DRC windows                                 the default draw of the release 1.6 layout  *Release 1.6*, *DRC windows*
+                                            is clean; the 17 committed seeds were drawn
+                                            on release 1.5's layout, not on this one
 Extraction corners                          one set of rules, so one SPEF for every     *Hand-off reports*
                                             corner
 Register-file layout                        all ten instances empty cells in the GDS    *Hand-off reports*
@@ -706,8 +703,8 @@ Scan                        16 core chains and the ring chain on
                             ``scan_in[16]``, 797 to 798 flops a core chain
 ==========================  =====================================================
 
-The derivative's static drop comes from its first full pass (*One-pipe
-derivative: first synthesis, outline and first full pass*), with the block
+The derivative's static drop comes from its release 1.6 layout (*Release
+1.6: admission readiness, both blocks laid out and signed off*), with the block
 fed at all its M9 straps and the register files at 2.0 and 1.2 mW. VSS is
 again the worse rail:
 
@@ -715,10 +712,10 @@ again the worse rail:
 Share                   Drop                    Source
 ======================  ======================  ================================
 whole chip, limit       3% (21 mV at 0.70 V)    specification
-block, measured         1.50% (10.5 mV)         first full pass of the derivative
-chip above the M9 pins  1.50% (10.5 mV)         what is left
+block, measured         1.49% (10.5 mV)         release 1.6 of the derivative
+chip above the M9 pins  1.51% (10.5 mV)         what is left
 ======================  ======================  ================================
 
-On VDD the block drops 1.44% (10.0 mV), which leaves the chip 1.56%. The
-worst point of both rails is at the read-return input buffers under the
-north pins, at (80.3, 121.2) um.
+On VDD the block drops 1.48% (10.4 mV), which leaves the chip 1.52%. The
+worst points of both rails are input buffers under the north pins, at
+(42.7, 121.2) um on VDD and (80.3, 121.0) um on VSS.

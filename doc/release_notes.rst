@@ -1,6 +1,68 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+The sources of release 1.6 are commit 7967161, from which both blocks are
+laid out and signed off (*Release 1.6: admission readiness, both blocks laid
+out and signed off*). The two-pipe block keeps the pins, supply pins and
+outline of releases 1.2 to 1.5, with a new layout from its sources; the
+one-pipe derivative keeps its frozen outline and pins. The derivative's
+closure as a release is still to come.
+
+What changed
+~~~~~~~~~~~~
+
+- Admission readiness (commit 0806d70): each decoder registers its
+  readiness both for a slot admitted in the cycle that the sequencer reads
+  it and for none, and the sequencer picks one by its own ``span_tready``.
+  Release 1.5 could hang a two-pipe job when the last compressed words of
+  the two pipes reached their FIFOs on different cycles, until a core reset.
+  Jobs with one active pipe never hung. The handshake testbench's run
+  ``last_words_apart`` builds the case every time.
+- The own check ``power_ratio`` judges the 1.2 GHz grade's full-load limit
+  of 76.8 mW at 0.832 ns and TT (specification, section "Full-load power of
+  the 1.2 GHz grade"); the 1.0 GHz grade reports its full load.
+- The floorplan check allows a scan step west of 12 um, the stitch's 10 um
+  gate-group reach and 2 um of legalization.
+- Interface: the reset behaviour of ``cout_tdata``, the ring's hop wrap and
+  free fields, where a core reset ends a job, when a start is withdrawn,
+  STATUS bit 2 across a ring reset, when core errors reach ERROR, the fifth
+  edge after reset, and ``cin_tready`` outside a job are stated.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Both grades of the two-pipe block and the derivative gave SIGNOFF PASS. The
+two-pipe block is not signed off in full, because its own check of the
+partial-load share misses 45% in both grades (pending).
+
+=============================  ==========================  ==========================
+Item                           Release 1.6, two-pipe       Release 1.5
+=============================  ==========================  ==========================
+Sign-off                       1.2 GHz and 1.0 GHz grades  the same
+                               SIGNOFF PASS
+Setup at SS                    +8.9 ps at 0.832 ns,        +5.9 ps at 0.832 ns,
+                               +176.9 ps at 1.0 ns         +173.9 ps at 1.0 ns
+Hold at FF; input groups       +9.3 ps; 13.8 ps or more    +9.0 ps; 13.5 ps or more
+Throughput                     5,982 px per 1,000 cycles   5,983
+Full load, standard cells, TT  71.483 mW at 1.2 GHz        70.813 mW at 1.2 GHz
+                               (limit 76.8), 59.519 mW     (no limit judged),
+                               at 1.0 GHz                  58.957 mW at 1.0 GHz
+Partial load, idle             50.7%, 2.8% (2.9%)          50.9%, 2.9% (3.0%)
+Gated flops, SLVT              97.6%, 8.5%                 97.6%, 7.2%
+Static drop                    1.965% / 1.953% at 1.2 GHz  2.010% / 1.999%
+Port register skew at SS       31.7 ps                     36.5 ps
+Scan                           17 of 17, 29,095 flops      17 of 17, 29,093
+Pins, supply pins              equal to release 1.3's      equal to release 1.3's
+Coverage, mutants              99.93% / 99.86%; 30 of 30,  the same
+                               20 of 20; 17 of 17 of 1.4
+=============================  ==========================  ==========================
+
+What is missed: the partial-load share (50.7% against 45%, pending). The
+further DRC draws of the committed seeds were not made on the new layouts.
+
 Release 1.5
 -----------
 

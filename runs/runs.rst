@@ -45,6 +45,10 @@ Release 1.5 sign-off       sign-off    5.9       0         9.0        13        
 One-pipe placement         placement   32.3      0         -14.2      n/a       n/a  n/a
 One-pipe first layout      final       30.8      0         6.7        1         0    8,484
 One-pipe first pass        sign-off    37.4      0         7.3        1         0    8,484
+Release 1.6 layout         final       4.5       0         9.6        13        0    18,619
+Release 1.6 sign-off       sign-off    8.9       0         9.3        13        0    18,443
+One-pipe 1.6 layout        final       53.1      0         6.5        1         0    8,607
+One-pipe 1.6 sign-off      sign-off    58.6      0         5.9        1         0    8,518
 =========================  ==========  ========  ========  =========  ========  ===  =============
 
 The CI run (``.ci/run``) took 9 min 56 s from an empty build folder with 4
@@ -82,7 +86,11 @@ derivative's lock, design, bench, coverage and mutants, its flow through
 placement, its equivalence proofs, its early sign-off and its floorplan
 check, and the copy-based one-pipe build leaves it. It took 24 min 11 s on
 fdc0461 beside the derivative's first full sign-off run, and 23 min 52 s on
-1bceb64 beside a two-pipe ``make signoff``.
+1bceb64 beside a two-pipe ``make signoff``. From release 1.6 on CI runs the
+handshake testbench's fifth run, ``last_words_apart``; on 57a884b it failed
+in the two-pipe floorplan check (a scan step of 10.10 um west against 10 um,
+run record *Release 1.6: admission readiness, both blocks laid out and signed off*), and with the check's allowance corrected it passed
+in 38 min 45 s on bcea554, beside the two-pipe ``make signoff``.
 
 The two-pipe ``make signoff THREADS=4`` from a clean clone of b0acad3 (after
 the derivative's changes to the shared sources, flow and checks) took 147 min
@@ -117,6 +125,7 @@ Records:
 - :doc:`signoff_1_2`: the final sign-off of release 1.2, both configurations and the own checks on both layouts.
 - :doc:`grade_1g2`: the 1.2 GHz grade from the first placement to the released layout: slack by interface, unit and loop stage, the grid change and its drop, failed attempts, worst paths and power by unit against 1.4.
 - :doc:`signoff_1_5`: the final sign-off of release 1.5, both grades on one layout, the own checks of each and the DRC draws of the layout.
+- :doc:`signoff_1_6`: the admission-readiness change and its test, both blocks laid out again and signed off (both grades and the derivative), flow against sign-off, and the own checks seen to fail on bad inputs.
 - :doc:`eco_1_4`: the start-refused ECO of release 1.4 from the 1.3 spares: plan, gates, changed paths, nets, masks and the attempts that failed.
 - :doc:`signoff_1_4`: the final sign-off of release 1.4, both configurations, flow against sign-off and the DRC draws of the ECO layout.
 - :doc:`base_1_3`: the base layout of release 1.3: flow changes, spare cells, hold buffers, power by unit against 1.2, and every attempt that failed.
